@@ -1,0 +1,75 @@
+# Top of the call-auction book and indicative-price publisher
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 14,000 cells of the top's own logic
+cells = 28000
+
+[limits]
+# 3% per rail through the hierarchy, at 1.25 times the sustained workload,
+# shared as 2% top and 1% partition; sign-off runs the workload at 1.0 times
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "M7"
+
+# Clocks
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture"]
+period_ns = 1.176
+
+# Test clock on the core pin during shift
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 2.0
+
+# Five shift groups, each one pulse in five test clock cycles
+[[timing.clock]]
+name = "shift_g*"
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "rclk"
+modes = ["func"]
+period_ns = 10.0
+
+# Order events from the adjacent gateway, both ways
+[[timing.port]]
+name = "evt_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+# Price messages, both ways
+[[timing.port]]
+name = "msg_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+# Register port
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Sustained rate and event-to-message latency, as the testbench measures them
+[[goal]]
+figure = "bench_spread_cycles_per_event"
+max = 2.0
+
+[[goal]]
+figure = "bench_single_cycles_per_event"
+max = 4.0
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 32
