@@ -1,0 +1,175 @@
+Luino-CAB design review
+=======================
+
+Before any design work, the plan was reviewed by engineers who had no part
+in it and had only the requirements and the plan. They worked concrete
+cases through it step by step: ordinary operation, limits, errors and mode
+changes, and the budgets across boundaries and corners. Each row below
+is a fault that was shown with a failing case, the fix now in the
+`Specification <spec.rst>`_, and the testbench run or flow run that
+covers it. A run marked "not built yet" or "not run yet" has no result
+at this stage, so its row is open.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A credit taken at dispatch returns only after the result has crossed
+       the partition, about 24 cycles. With 2 result credits per partition,
+       one instrument runs at 12 cycles per event and an even spread at 3,
+       against the required 4 and 2.
+     - serious
+     - A shared result queue of 16 entries sized to the dispatch loop, and
+       a dispatch rule on its free entries.
+     - workload, single, backpressure
+   * - 2
+     - Nothing spaces the events of one partition. Instruments 0, 4, 8
+       and 12 sent back to back arrive every 2 cycles against a 3-cycle
+       issue slot, and the single input register is overwritten.
+     - serious
+     - A 4-entry input queue per partition, with a credit per entry held
+       by dispatch.
+     - hazards, single
+   * - 3
+     - Orders outside the collar are dropped. With base 1000, an ask of 10
+       at 1100 and a bid of 10 at 1300 give volume 0, where the bid at or
+       above 1100 is 10 and the volume is 10.
+     - serious
+     - A bid above the collar counts at offset 255 and an ask below it at
+       offset 0. A bid below or an ask above carries a change of 0.
+     - collar
+   * - 4
+     - The publish store is read before the previous write lands. On one
+       instrument, add an ask, add a bid, cancel the bid. The third result
+       reads the row as the first left it, compares equal and sends
+       nothing, so the crossed volume stays published.
+     - serious
+     - The store write follows its compare by one cycle, and a result
+       that meets the previous write on the same instrument takes its
+       data.
+     - hazards, single
+   * - 5
+     - A result does not say which of the partition's instruments it
+       belongs to, so the egress can neither address the store nor fill
+       the message's instrument.
+     - minor
+     - The result carries the local instrument (``res_instr``).
+     - workload
+   * - 6
+     - A collar base changes while a result waits at the egress. With
+       ``msg_ready`` low, the instrument's orders are cancelled, it is
+       disabled and its base rewritten, and the waiting result is
+       published against the new base.
+     - serious
+     - A ``BASE`` write is refused while the instrument is enabled, has
+       resting orders or has an event in flight.
+     - regs
+   * - 7
+     - The shift-group ring counter has no start phase. One capture pulse
+       advances it, so the next load starts with group 1, the partitions
+       shift before the top has taken their chain ends, and every chain
+       loses a bit.
+     - serious
+     - The ring is held at the state that pulses group 0 first while
+       ``scan_en`` is low, and it returns to one-hot from any state.
+     - shift simulation, entered after one and after two capture pulses
+       (not built yet)
+   * - 8
+     - Broadcast puts the SRAM unknowns at the same chain places in all
+       four copies. The 768 read-data flops per partition make chain c's
+       compacted output unknown unless all four copies are masked, which
+       blanks chain c everywhere.
+     - serious
+     - Flops that capture SRAM outputs are stitched into 3 X chains per
+       partition and behind them in the top segments, and only those are
+       masked in patterns that read the SRAMs.
+     - shift simulation with unknown SRAM contents, every other chain free
+       of unknowns at ``scan_out`` (not built yet)
+   * - 9
+     - The cell ceilings are twice the estimates (48,000 and 28,000), so
+       72,000 and 42,000 synthesized cells would not be caught at the
+       planned sizes.
+     - serious
+     - None. The requirements give the sizes as estimates, and synthesis
+       settings alone move the count by half. The ceiling catches gross
+       growth, ``INSTR_PER_PART`` is chosen to come nearest 24,000, and
+       the counts are reported against 24,000 and 14,000.
+     - first synthesis (not run yet)
+   * - 10
+     - The latency table had no margin. Counting every register with
+       slot alignment gave 32 to 33 cycles against 32.
+     - minor
+     - A store or partition with nothing pending starts at once, and the
+       register-level table gives 28 cycles for an isolated event.
+     - latency
+   * - 11
+     - The 690 um from the southwest clock pins to the far corner costs
+       590 to 620 ps of insertion with RVT buffers, against 600 ps.
+     - minor
+     - LVT clock buffers on a trunk on M6 and M7.
+     - clock tree, flat timing (not built yet)
+   * - 12
+     - The margin of a shift crossing was overstated. ``u_part3`` launches
+       8 ns after group 0 and the top captures at 10 ns, which leaves
+       2 ns of setup, not 8.
+     - minor
+     - Wording corrected. The margin is positive at both corners.
+     - flat timing in shift at SS and FF (not built yet)
+
+Further cases
+-------------
+
+A second reading of the plan found four more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - The four partitions are identical and take identical loads, so a
+       plain XOR of their chain c always gives 0 when they agree. A
+       failure that all four share flips four bits and cancels.
+     - serious
+     - A rotated compactor, in which channel c takes chain (c+p) mod 16 of
+       partition p. A shift simulation unmasks one partition at a time.
+     - shift simulation (not built yet)
+   * - 14
+     - The rule "stop while free entries are fewer than events in flight"
+       lets dispatch go on with as many free entries as events in flight,
+       which admits one result more than the queue holds.
+     - serious
+     - Dispatch only while the free entries exceed the events in flight,
+       counting the event being dispatched.
+     - backpressure, with ``msg_ready`` low until ingress stops
+   * - 15
+     - A clock insertion of about 500 ps uses up the message outputs'
+       budget of 1176 - 640 - 35 = 501 ps, unless the receiver's clock is
+       as late.
+     - serious
+     - The port budgets count from the block's mean clock arrival, the
+       integration notes require the neighbours' clock at that arrival
+       per corner, and the top's tree is designed for well under 600 ps.
+     - clock tree, with the top's timing after it (not built yet)
+   * - 16
+     - The scan ports are on divided clocks whose phase is not visible at
+       the boundary, so the tester cannot tell when ``scan_in`` may change
+       or ``scan_out`` is valid.
+     - serious
+     - An output ``scan_phase`` carries the ring's group 0 phase, and
+       ``scan_in``, ``scan_out`` and ``scan_mask_en`` are specified
+       against it.
+     - shift simulation (not built yet)

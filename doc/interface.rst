@@ -1,0 +1,282 @@
+Luino-CAB interface
+===================
+
+This is what you see at the ports of ``cab_top`` and ``cab_part`` and
+through the register port, with the outcome wherever two requests meet on
+one address or resource. The function behind it is described in the
+`Specification <spec.rst>`_. Every port is sampled or driven at the rising
+edge of its clock, and every output named "registered" comes straight
+from a flop.
+
+
+Top ports
+---------
+
+================ ===== ===== ============== =====================================================
+Port             Dir   Width Clock          Meaning
+================ ===== ===== ============== =====================================================
+``clk``          in    1     \-             core clock, 500 MHz test clock in shift
+``rst_n``        in    1     asynchronous   core reset, active low
+``rclk``         in    1     \-             register port clock, asynchronous to ``clk``
+``rrst_n``       in    1     asynchronous   register port reset, active low
+``evt_valid``    in    1     ``clk``        an event is offered on ``evt_data``
+``evt_ready``    out   1     ``clk``        registered, the block takes an event
+``evt_data``     in    64    ``clk``        event (see `Event format`_)
+``msg_valid``    out   1     ``clk``        registered, a message is offered on ``msg_data``
+``msg_ready``    in    1     ``clk``        the receiver takes a message
+``msg_data``     out   96    ``clk``        registered message (see `Message format`_)
+``reg_req``      in    1     ``rclk``       register request, four-phase
+``reg_we``       in    1     ``rclk``       1 write, 0 read
+``reg_addr``     in    12    ``rclk``       word address
+``reg_wdata``    in    32    ``rclk``       write data
+``reg_ack``      out   1     ``rclk``       registered acknowledge
+``reg_rdata``    out   32    ``rclk``       registered read data, 0 for a write
+``test_mode``    in    1     static         1 in capture and shift
+``scan_en``      in    1     ``clk``        1 in shift
+``scan_mask_en`` in    1     ``clk``        1 while the compactor masks load
+``scan_in``      in    16    shift groups   scan channels, broadcast to the four partitions
+``scan_out``     out   16    shift group 0  compacted scan channels
+``scan_phase``   out   1     ``clk``        registered, phase of the shift groups
+================ ===== ===== ============== =====================================================
+
+Event format
+~~~~~~~~~~~~
+
+=========== ======= =============================================================
+Bits        Field   Meaning
+=========== ======= =============================================================
+[63:62]     op      01 add, 10 cancel, 11 modify, 00 reserved (rejected)
+[61:50]     id      order id, 4096 ids
+[49:46]     instr   instrument
+[45]        side    1 bid, 0 ask
+[44:31]     tick    absolute price tick
+[30:11]     qty     quantity
+[10:0]      \-      ignored
+=========== ======= =============================================================
+
+A cancel reads only op and id. A modify reads op, id and quantity, and
+takes instrument, side and tick from the order table.
+
+Message format
+~~~~~~~~~~~~~~
+
+=========== =========== =============================================================
+Bits        Field       Meaning
+=========== =========== =============================================================
+[95:92]     instr       instrument
+[91]        found       1 when volume is above 0
+[90]        side        1 bid surplus, 0 otherwise
+[89:76]     tick        collar base + p*
+[75:44]     volume      executable volume at the tick
+[43:12]     imbalance   magnitude of bid at or above minus ask at or below
+[11:0]      sequence    per instrument, +1 per message, wraps at 4096
+=========== =========== =============================================================
+
+Event and message handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes an event at every rising edge of ``clk`` at which
+``evt_valid`` and ``evt_ready`` are both high. ``evt_ready`` is high in at
+most one of any two consecutive cycles and does not depend on
+``evt_valid``. You may change or withdraw an event that has not been
+taken.
+
+A message is taken at every rising edge at which ``msg_valid`` and
+``msg_ready`` are both high. Once ``msg_valid`` is high, ``msg_valid`` and
+``msg_data`` hold until the message is taken. ``msg_valid`` does not
+depend on ``msg_ready``. The counter ``MESSAGES`` counts taken messages.
+
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``rclk``.
+
+===== ================================================================
+Step  Action
+===== ================================================================
+1     You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
+      ``reg_wdata`` stable.
+2     The block performs the access in the core and raises ``reg_ack``,
+      with ``reg_rdata`` valid for a read and 0 for a write.
+3     You drop ``reg_req``.
+4     The block drops ``reg_ack``.
+===== ================================================================
+
+Keep ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req``
+is high, and raise ``reg_req`` again only after you have seen ``reg_ack``
+low. ``reg_rdata`` is valid while ``reg_ack`` is high. The request
+crosses to ``clk`` and the acknowledge back through two-flop
+synchronizers, so ``reg_ack`` rises 3 or 4 ``rclk`` edges after the edge
+that takes ``reg_req``, and later while the core is in reset or clearing.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. ``i`` runs over the instruments 0 to 15.
+
+=============== ==================== ====== ============ ===========================================
+Address         Name                 Access Reset value  Content
+=============== ==================== ====== ============ ===========================================
+0x000           ``STATUS``           RO     see text     [0] ready (clearing done),
+                                                         [3:1] ``INSTR_PER_PART``, [31:4] 0
+0x001           ``ENABLE``           RW     0            [15:0] one bit per instrument
+0x010 + i       ``BASE[i]``          RW     0            [13:0] collar base of instrument i
+0x020           ``ACCEPTED``         RO     0            accepted events
+0x021           ``REJ_RESERVED``     RO     0            events with op 00
+0x022           ``REJ_ADD_ZERO``     RO     0            adds with quantity 0
+0x023           ``REJ_ADD_USED``     RO     0            adds to a used id
+0x024           ``REJ_CANCEL_FREE``  RO     0            cancels of a free id
+0x025           ``REJ_MODIFY_FREE``  RO     0            modifies of a free id
+0x026           ``REJ_MODIFY_ZERO``  RO     0            modifies to quantity 0
+0x027           ``REJ_DISABLED``     RO     0            events for a disabled or absent instrument
+0x028           ``MESSAGES``         RO     0            messages taken on the port
+0x029           ``REFUSED``          RO     0            refused ``BASE`` writes
+0x030 + i       ``RESTING[i]``       RO     0            [12:0] resting orders of instrument i
+=============== ==================== ====== ============ ===========================================
+
+Each counter from 0x020 to 0x029 is 32 bits and wraps. A rejected event
+increments one counter only, the first that applies in the order of the
+addresses from 0x021 to 0x027. ``ENABLE`` bits at or above ``NUM_INSTR``
+(``4 x INSTR_PER_PART``) stay 0. For an instrument at or above
+``NUM_INSTR``, ``BASE[i]`` and ``RESTING[i]`` read 0 and a write to
+``BASE[i]`` is ignored without counting. Because an access waits for
+clearing, a read of ``STATUS`` returns ready = 1, and with 4 instruments
+per partition it reads 0x9.
+
+``ENABLE`` and ``BASE`` take effect at the core edge that performs the
+write. An event sees the new value when that edge comes at or before the
+edge that brings the event into the dispatch stage (edge 2 of the
+latency table in the specification).
+
+A ``BASE`` write is refused, with no change and ``REFUSED`` + 1, when any
+of the following holds at the edge that performs it:
+
+- the instrument is enabled,
+- the instrument has resting orders,
+- the instrument has an event in flight, from its dispatch decision until
+  its result has passed the publish compare,
+- the written word, read as a 32-bit unsigned number, is above 16128, so
+  that base + 255 fits 14 bits.
+
+To move a collar, you cancel the instrument's resting orders while it is
+enabled, clear its ``ENABLE`` bit and write ``BASE[i]``. The write is
+refused while the last cancels are still in flight, which you see as a
+rise of ``REFUSED``, and you then repeat it. Set the ``ENABLE`` bit again
+afterwards. A cancel of a disabled instrument's order is rejected like
+any other event for it.
+
+
+Partition ports
+---------------
+
+Every port of ``cab_part`` except ``test_mode`` is on the partition's
+``clk``, which is its group clock from the top.
+
+================== ===== ===== ===============================================================
+Port               Dir   Width Meaning
+================== ===== ===== ===============================================================
+``clk``            in    1     group clock from the top
+``rst``            in    1     synchronous reset, active high, registered in the top
+``upd_valid``      in    1     one event
+``upd_instr``      in    2     local instrument
+``upd_offset``     in    8     clamped tick offset
+``upd_side``       in    1     1 bid
+``upd_change``     in    21    signed volume change
+``upd_credit``     out   1     registered one-cycle pulse, an input queue entry became free
+``res_valid``      out   1     registered one-cycle pulse, one result
+``res_instr``      out   2     local instrument
+``res_found``      out   1     1 when volume is above 0
+``res_offset``     out   8     p*
+``res_volume``     out   32    executable volume
+``res_imbalance``  out   32    magnitude of the imbalance
+``res_side``       out   1     1 bid surplus
+``clear_busy``     out   1     high from ``rst`` until the tree is zeroed
+``test_mode``      in    1     static
+``scan_en``        in    1     1 in shift
+``scan_in``        in    16    chain inputs
+``scan_out``       out   16    chain outputs, 0 in the RTL, connected by scan insertion
+================== ===== ===== ===============================================================
+
+The top holds 4 credits per partition and sends ``upd_valid`` only with a
+credit, so the partition's 4-entry input queue never overflows. The
+partition never waits on its output. ``res_valid`` pulses once per event,
+in the order the events were issued, and the top always has room for the
+result. No event arrives while ``clear_busy`` is high.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Back-to-back events on one order id
+     - Each event sees the entry as the previous event left it, through the
+       order table's one-deep forward. The outcome equals handling the
+       events one at a time in arrival order.
+   * - Back-to-back events on one tree word (one instrument)
+     - Each result is computed from the book after exactly its own event
+       and every earlier one. Events issued 3 cycles apart take the
+       previous event's word through the bank's forward, and events issued
+       6 or more apart read the written word.
+   * - Events on one instrument
+     - Results and messages leave in event order, and the sequence number
+       rises by one per message. A result that meets the previous
+       result's store write takes that write's data.
+   * - Events on different instruments
+     - Their messages may leave in any order relative to each other.
+       Results of different partitions that arrive together enter the
+       result queue in partition order.
+   * - ``ENABLE`` write against events in flight
+     - Events already past the dispatch stage finish and publish as
+       usual. Later events of a disabled instrument are rejected and
+       counted in ``REJ_DISABLED``. Resting orders and the book stay as
+       they are.
+   * - ``BASE`` write against events in flight
+     - Refused and counted in ``REFUSED`` while the instrument has an event
+       in flight, so a published tick always uses the base its event was
+       clamped with.
+   * - Counter or ``RESTING`` read against its increment in the same core
+       cycle
+     - The read returns the value before the increment. The increment is
+       kept.
+   * - ``msg_ready`` held low
+     - The message register and one spare hold messages. The result queue
+       then fills, dispatch stops while the queue has no room for the
+       events in flight, and ``evt_ready`` falls once 4 taken events wait
+       for dispatch. No event or result is lost, and traffic resumes when
+       ``msg_ready`` rises.
+   * - Events during clearing
+     - ``evt_ready`` stays low from the reset until the order table, the
+       publish store and every tree are cleared. ``evt_valid`` may be high
+       meanwhile.
+   * - Register access during clearing
+     - The access waits, and ``reg_ack`` rises after clearing.
+   * - Register transfer across ``rst_n``
+     - The core holds no request in reset or clearing. A request that it
+       had not yet answered is performed after clearing, so a read returns
+       the value after the reset and a write takes effect after it. A
+       request whose acknowledge had reached the ``rclk`` side before the
+       reset completes with the data read before it, and a write's effect
+       is then undone by the reset. A request whose acknowledge had been
+       raised but not yet seen on the ``rclk`` side is performed again
+       after clearing, and you see only that second answer.
+   * - Register transfer across ``rrst_n``
+     - ``reg_ack`` falls and ``reg_rdata`` reads 0, and the requester gets
+       no acknowledge. A request that the ``rclk`` side had taken is
+       performed once in the core, and a write takes effect. The core
+       drops its acknowledge when it sees the request withdrawn. After
+       ``rrst_n`` ends, a request still or newly held high is taken as a
+       new request once the core's acknowledge, synchronized, is low.
+   * - Both resets together
+     - Both outcomes apply. A request open at the reset is performed at
+       most once and is not acknowledged. The port is usable once both
+       resets have ended and clearing is done.
+   * - ``BASE`` write above 16128
+     - Refused, no change, ``REFUSED`` + 1.
+   * - Write to a read-only or unmapped address
+     - Ignored and acknowledged. Reads of an unmapped address return 0.

@@ -1,0 +1,662 @@
+Luino-CAB specification
+=======================
+
+Luino-CAB keeps the call-auction book of one matching engine and publishes
+an indicative price for each of its instruments. It takes order events
+(add, cancel, modify), keeps the resting orders in an order table, adds
+each event's volume change into a segment tree of bid and ask volume per
+instrument, and after every event searches the tree for the tick that
+maximizes executable volume. When that result differs from the last one
+published for the instrument, the block sends a message.
+
+The block is hardened in ASAP7 at 850 MHz at SS, 0.63 V and
+100 C, as two levels. The top, ``cab_top``, holds the event ingress, the
+order table, dispatch, the result queue, the publish store and the
+register port. The partition, ``cab_part``, holds the trees of its
+instruments and is placed four times (``u_part0`` to ``u_part3``).
+Instrument ``i`` belongs to partition ``i mod 4`` as local index
+``i div 4``, so events spread over the instruments also spread over the
+partitions. The sizing parameter ``INSTR_PER_PART`` sets the instruments
+per partition. It is 4, which gives 16 instruments, and the first
+synthesis may lower it to 2 or 3 (see `Sizes to be confirmed`_).
+
+You find the ports, the event and message formats and the registers in
+`Interface <interface.rst>`_, and the hook-up of clocks, resets, test
+port and power in `Integration notes <integration.rst>`_.
+
+
+Function
+--------
+
+Order table
+~~~~~~~~~~~
+
+The order table has 4096 entries, one per order id. An entry holds
+instrument, side, tick and quantity, and a quantity of 0 marks a free
+entry. Every entry is free after the core reset.
+
+Each event is checked in the order of the table below. The first check
+that applies rejects the event and names its counter. A rejected event
+changes nothing but that counter and sends no message.
+
+===== ======================================================= ===================
+Order Condition                                               Counter
+===== ======================================================= ===================
+1     Reserved operation (op 00)                              ``REJ_RESERVED``
+2     Add with quantity 0                                     ``REJ_ADD_ZERO``
+3     Add to a used id                                        ``REJ_ADD_USED``
+4     Cancel of a free id                                     ``REJ_CANCEL_FREE``
+4     Modify of a free id                                     ``REJ_MODIFY_FREE``
+5     Modify to quantity 0                                    ``REJ_MODIFY_ZERO``
+6     Instrument disabled, or at or above ``NUM_INSTR``       ``REJ_DISABLED``
+===== ======================================================= ===================
+
+The instrument of check 6 is the event's own for an add and the table
+entry's for a cancel or modify. An accepted event changes the table and
+the book as follows, and increments ``ACCEPTED``.
+
+======= =============================== ================================ ===============
+Op      Order table                     Volume change                    Resting count
+======= =============================== ================================ ===============
+add     writes the entry                +quantity at the event's tick    +1
+cancel  frees the entry                 -old quantity at the entry's     -1
+                                        tick
+modify  writes the new quantity         new minus old quantity (may be   unchanged
+                                        0) at the entry's tick
+======= =============================== ================================ ===============
+
+A modify changes quantity only. Instrument, side and tick come from the
+table, so a price change is a cancel followed by an add. The change fits
+21 bits signed because a quantity has 20 bits.
+
+Collar
+~~~~~~
+
+Each instrument has a collar of 256 ticks starting at its collar base
+(``BASE``). The offset of an event is its tick minus the base, taken as a
+signed number. An offset outside 0 to 255 is clamped where that keeps every
+sum inside the collar right, because a bid above the collar and an ask
+below it are executable at every collar tick.
+
+=========================== ===================================
+Case                        Offset and change sent to the tree
+=========================== ===================================
+Offset 0 to 255             offset as is, change as is
+Bid above (offset > 255)    offset 255, change as is
+Ask below (offset < 0)      offset 0, change as is
+Bid below or ask above      offset 0, change 0
+=========================== ===================================
+
+Every accepted event is dispatched to its partition and produces exactly
+one result, including an event whose change is 0.
+
+Book and result
+~~~~~~~~~~~~~~~
+
+The book of an instrument is ``bid[t]`` and ``ask[t]`` for t from 0 to
+255, the sums of the clamped changes. With 4096 orders of at most
+2\ :sup:`20` - 1 lots, no sum reaches 2\ :sup:`32`, so 32-bit sums never
+overflow. After each event the block computes a result from the book as
+it stands after that event. Write ``A(<=p)`` for the ask volume at or
+below tick p, ``B(>=p)`` for the bid volume at or above p, and
+``L(p) = A(<p)``.
+
+============= ===========================================================
+Result field  Value
+============= ===========================================================
+p*            the highest p in 0 to 255 with ``L(p) <= B(>=p)``
+volume        ``min(A(<=p*), B(>=p*))``
+found         1 when volume is above 0
+imbalance     ``|B(>=p*) - A(<=p*)|``
+side          1 when ``B(>=p*) > A(<=p*)``, else 0
+tick          base + p*, 14 bits
+============= ===========================================================
+
+Since ``L(0) = 0``, p* always exists. The rule for p* is also the
+tie-break between ticks of equal volume, and the reference model follows
+it exactly.
+
+Publish
+~~~~~~~
+
+The publish store keeps, per instrument, the last published found, side,
+tick, volume, imbalance and sequence number, all 0 after the core reset.
+A result whose found, side, tick, volume and imbalance differ from the
+stored ones is sent as a message with the stored sequence number plus 1
+(modulo 4096) and then stored. An equal result sends nothing. Messages of
+one instrument leave in event order. Messages of different instruments may
+interleave in any order.
+
+
+Pipeline
+--------
+
+An event passes five stages from west to east. They are the ingress with
+the order table, dispatch, the partition's tree, the result queue, and
+publish. The top paces events at one every 2 cycles, because the order
+table and the publish store each take a read and a write per event on
+one port.
+
+Order table
+~~~~~~~~~~~
+
+The ingress registers ``evt_data`` at the pins. The table is two 2048x39
+macros (bank = id bit 0), and the 2 cycles per event give one read slot
+and one write slot. The table write of event k lands after the read of
+event k+1, so event k+1's read data is replaced by event k's new entry
+when both carry the same id. This one-deep forward makes back-to-back
+events on one id behave as if each had finished before the next.
+
+========= ============================================================
+Edge      Step
+========= ============================================================
+0         ingress register at the pins
+1         table read (the macro samples the address)
+2         table data registered, forward from the previous write
+3         dispatch register with the decision, new entry, change,
+          clamped offset, credit and result-queue checks
+4         table write of this event (after the next event's read)
+========= ============================================================
+
+Dispatch
+~~~~~~~~
+
+Dispatch sends the local instrument, offset, side and change along the
+spine to the owning partition through two registers. Dispatch needs two
+things for an event.
+
+- A credit for the target partition. Each partition has a 4-entry input
+  queue and returns one credit per freed entry, through two spine
+  registers. The credit loop from the dispatch register to the credit's
+  return is 8 cycles, so 4 credits allow one event every 2 cycles into a
+  partition, more than the partition's own rate of one every 3.
+- Room in the result queue. An event is dispatched only while the free
+  entries of the result queue exceed the events in flight, counting the
+  event being dispatched. An event is in flight from its dispatch until
+  its result enters the queue.
+
+The result queue has 16 entries and takes up to four results per cycle
+(in partition order when they arrive together). It feeds the publish
+stage one result every 2 cycles. Its size follows from the dispatch loop.
+From the dispatch register (edge 3) to the queue (edge 25) is 22 cycles,
+and partition slot alignment adds up to 2, so at one event every 2
+cycles 12 events are in flight. The rule needs one free entry more than
+that, 13, and the remaining 3 absorb results from several partitions
+that arrive together. The partitions never stall.
+
+Partition
+~~~~~~~~~
+
+Each partition keeps, per instrument, a radix-4 tree of bid and ask
+volume over the collar. A word is one node's four children, each as a
+64-bit lane of bid and ask. The root words are flops, and levels 1, 2 and 3
+are the three banks (see `Memories`_). Each bank is single-port and sees
+three accesses per event: the update read, the update write and the
+descent read. The partition issues an event into a slot of 3 cycles whose
+phases give each access its own cycle, and level l+1 runs 3 cycles after
+level l. In each bank, counted from the bank's update read of event k:
+
+========= ======== ================ ==================== ======= ======= ============
+Cycle     0        1                2                    3       4       5
+========= ======== ================ ==================== ======= ======= ============
+Event k   read     data registered  modify (add into     held    write   descent read
+                                    registered or
+                                    forwarded data)
+Event k+1                                                read
+========= ======== ================ ==================== ======= ======= ============
+
+Event k+1 reads before event k has written. When the rows match, its
+modify step takes event k's held word in place of the read data. This
+one-deep forward keeps the modify at one cycle. The descent of event k
+reads after k's write and before k+1's, at every level, so it sees
+exactly the book after event k. The root words are updated in flops in
+the issue cycle, and the descent works from a copy of the root taken
+after its own event's update.
+
+An event issues when the previous issue was exactly 3 cycles earlier or
+at least 6 cycles earlier. Otherwise it waits in the input queue. The
+rule follows from the schedule above. An issue 1 cycle after event k
+would write in the cycle of k's descent read, and 4 or 5 cycles after
+would read in the cycle of k's write or descent read. An issue 2 cycles
+after k fits k alone, but it would collide with the event before k when
+that one issued 3 cycles before k, and its modify would need a second
+forward path. A partition with no bank access pending issues an
+arriving event at once.
+
+Descent
+~~~~~~~
+
+The descent finds p* level by level, from the root to the ticks. It keeps
+two running sums, ``Lacc`` (ask volume below the current node) and
+``Uacc`` (bid volume at or above the end of the current node), both 0 at
+the root. For child j of the node, with first tick t\ :sub:`j`, it forms
+
+- ``L_j = Lacc + sum over i < j of ask_i``,
+- ``U_j = Uacc + sum over i >= j of bid_i``,
+
+and chooses the last j with ``L_j <= U_j``. It then sets
+``Lacc = L_j`` and ``Uacc = Uacc + sum over i > j of bid_i`` and goes
+down into child j. Child 0 always qualifies, because ``L_0 = 0`` at the
+root, and below the root child 0 starts at the tick that qualified in the
+parent. At the leaves p* = t\ :sub:`j`, ``A(<=p*) = L_j + ask_j`` and
+``B(>=p*) = U_j``.
+
+Each level takes 3 cycles (read, register, prefix sums and compare with
+the next address), so the descent moves down the tree at the pace of the
+update. Results leave the partition in issue order.
+
+Why p* maximizes the executable volume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``L(p)`` never falls as p rises and ``B(>=p)`` never rises, so the ticks
+with ``L(p) <= B(>=p)`` form a run from 0 up to p*, and the descent finds
+its end. At each node, ``L_j`` and ``U_j`` are exactly ``L`` and ``B(>=)``
+at the child's first tick, so the last qualifying child holds p*.
+
+Write ``f(p) = min(A(<=p), B(>=p))``. For p < p*,
+``f(p) <= A(<=p) <= A(<p*) = L(p*) <= B(>=p*)``, and
+``A(<=p) <= A(<=p*)``, so ``f(p) <= f(p*)``. For p > p*, the tick p*+1
+fails the condition, so
+``B(>=p) <= B(>=p*+1) < L(p*+1) = A(<=p*)``, and
+``B(>=p) <= B(>=p*)``, so again ``f(p) <= f(p*)``. Hence p* maximizes
+``min(ask at or below, bid at or above)``, and among ticks of equal
+volume the rule picks the highest crossing tick.
+
+Publish
+~~~~~~~
+
+The egress reads the result queue one result every 2 cycles, reads the
+instrument's row of the publish store, compares, and offers a message on
+a change. The store write is sampled in the cycle after the compare. A
+result that reads the row before the previous result's write has landed
+takes that write's data when the instruments match, the same one-deep
+forward as in the order table.
+
+
+Memories
+--------
+
+Every memory is a single-port macro of the ASAP7 kit behind a wrapper.
+Read data is valid in the cycle after the read edge only and is
+registered at the next edge.
+
+================ ======================= ===== ========================== =====================================
+Memory           Instances (macro)       Rows  Row of an access           Word
+                                         used
+================ ======================= ===== ========================== =====================================
+Order table      ``u_table0``,           2048  id[11:1], bank id[0]       {instrument 4, side 1, tick 14,
+                 ``u_table1`` (2048x39)  each                             quantity 20}, instrument at bit 38
+Publish store    ``u_publish_a``,        16    instrument                 A {tick 14, volume 32},
+                 ``u_publish_b`` (32x46)                                  B {imbalance 32, side 1, found 1,
+                                                                          sequence 12}
+Tree root        flops, 256 per local    \-    local instrument           four lanes, lane = offset[7:6]
+                 instrument
+Tree level 1     ``u_level1`` (64x256)   4 x   instr x 4 + offset[7:6]    four lanes, lane = offset[5:4]
+                                         IPP
+Tree level 2     ``u_level2`` (64x256)   16 x  instr x 16 + offset[7:4]   four lanes, lane = offset[3:2]
+                                         IPP
+Tree level 3     ``u_level3_bid``,       64 x  instr x 64 + offset[7:2]   bid or ask half of four lanes,
+                 ``u_level3_ask``        IPP                              lane = offset[1:0]
+                 (256x128)
+================ ======================= ===== ========================== =====================================
+
+IPP stands for ``INSTR_PER_PART`` and instr for the local instrument. A
+256-bit word holds four lanes, and lane j is bits ``[64*j +: 64]`` with
+ask in its low 32 bits and bid in its high 32 bits. At level 3 the bid
+macro holds the bid of lane j at ``[32*j +: 32]`` and the ask macro the ask
+of lane j at the same bits. At 4 instruments per partition, levels 2 and
+3 use every row of their macros, so 4 is the largest value these macros
+allow. Level 1 uses 16 of its 64 rows, because the 64x256 is the
+library's only 256-bit macro.
+
+
+Throughput and latency
+----------------------
+
+=============================== ================== =====================================
+Stage                           Rate               Limit
+=============================== ================== =====================================
+Ingress, order table, publish   1 event / 2 cycles read slot and write slot on one port
+Partition                       1 event / 3 cycles three bank accesses per event
+Events spread evenly            1 event / 2 cycles each partition gets 1 / 8 on average
+Events on one instrument        1 event / 4 cycles needed, 1 / 3 available
+=============================== ================== =====================================
+
+Latency is counted in registers from the edge at which ``evt_valid`` and
+``evt_ready`` are both high (edge 0) to the edge at which the message is
+first offered on ``msg_valid``. A store or partition with nothing
+pending starts at once.
+
+======== ======================================================
+Edge     Register
+======== ======================================================
+0        ingress register at the pins
+1        order-table read (the macro samples)
+2        table data registered
+3        dispatch register
+4, 5     spine registers
+6        partition input register
+7        issue, with the root update and the level 1 update read
+12       descent read of level 1
+15       descent read of level 2
+18       descent read of level 3
+19       leaf data registered
+20       leaf prefix sums
+21       result register
+22       partition output register
+23, 24   spine registers
+25       egress input register (result queue)
+26       publish read (the macros sample)
+27       publish data registered, compare
+28       message register, ``msg_valid``
+======== ======================================================
+
+An isolated event takes 28 cycles against the requirement's bound of 32.
+Under load without contention, slot alignment adds at most 1 cycle at
+the order table, 2 at the partition's issue and 1 at the publish store,
+so the latency stays within 32.
+
+
+Clocks and modes
+----------------
+
+The core clock ``clk`` and the register clock ``rclk`` are asynchronous
+to each other. In shift, ``clk`` carries a 500 MHz test clock.
+
+======== ============= =========== ========== ========================================
+Mode     ``test_mode`` ``scan_en`` ``clk``    Group gates
+======== ============= =========== ========== ========================================
+func     0             0           1.176 ns   open, ``rclk`` at 10 ns drives the
+                                              register port
+capture  1             0           1.176 ns   open, the register port runs on group 0
+shift    1             1           2.0 ns     each passes one pulse in five
+======== ============= =========== ========== ========================================
+
+The clock control in the top (``u_clock_ctrl``) sits at the split of the
+clock trunk in the spine. It holds a five-bit ring counter ``ring`` on the
+ungated ``clk`` and five group gates, which are clock-gating cells.
+Group 0 clocks the top's logic and groups 1 to 4 clock ``u_part0`` to
+``u_part3``. Gate n is enabled by ``!(test_mode & scan_en) | ring[n]``.
+The ring counter's next state is
+
+- ``5'b00001`` while ``scan_en`` is low,
+- the rotation ``{ring[3:0], ring[4]}`` while ``scan_en`` is high and
+  ``ring`` is one-hot,
+- ``5'b00001`` otherwise.
+
+In shift, group n therefore pulses 2n ns after group 0, with a period of
+10 ns, and the generated clocks ``shift_g0`` to ``shift_g4`` sit on the
+gates' outputs. Every shift cycle starts with group 0, so the top takes
+the partitions' chain ends before the partitions move. The ring has no
+reset and reaches one-hot within one cycle from any state. The output
+``scan_phase`` is ``ring[0]``, a flop output, and is high in the test
+clock cycle whose closing rising edge pulses ``shift_g0``. It is high
+whenever ``scan_en`` is low.
+
+The register port's flops take ``rclk`` in functional mode and group 0
+in test mode, through a clock multiplexer (``u_rclk_mux``), so they are
+scanned with the top. Wide enabled registers at both levels have their
+own clock gates, whose test enable is ``scan_en``.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``rrst_n`` the register port's ``rclk``
+side. Each passes a two-flop synchronizer and an output flop in its own
+clock domain, and both assert and release synchronously, because no
+ASAP7 scan flop has an asynchronous reset. Every register that needs a
+reset takes it synchronously.
+
+============== ============================================================= ==========
+Reset          Effect                                                        Minimum
+============== ============================================================= ==========
+``rst_n``      Resets every core register that has a reset, which covers     8 ``clk``
+alone          pipeline valid bits, queues, credits, counters, ``ENABLE``,
+               ``BASE``, the scan masks and the core side of the register
+               bridge. After the release the top clears the order table
+               (2048 cycles, both banks at once) and the publish store,
+               and each partition clears its tree. ``evt_ready`` stays
+               low and register accesses wait until clearing is done.
+``rrst_n``     Resets only the ``rclk`` side of the register bridge, so      4 ``rclk``
+alone          ``reg_ack`` is low, ``reg_rdata`` 0 and no request open.
+               Events and messages go on.
+Both           Both effects. The register port is usable again once both     both
+               have ended and clearing is done.
+============== ============================================================= ==========
+
+No port accepts a transfer while the logic behind it is in reset or
+clearing. ``evt_ready`` and ``msg_valid`` are low then, and ``reg_ack``
+is not raised.
+
+A register transfer that a reset meets is answered once at most. Across
+``rst_n``, the core performs a request after clearing unless its
+acknowledge had already reached the ``rclk`` side, so a read returns
+either the value before the reset or the value after clearing. The
+core's read-data holding register has no reset for that reason. Across
+``rrst_n``, a request already taken on the ``rclk`` side is performed
+once in the core but not acknowledged, and the ``rclk`` side takes no new
+request until the core's acknowledge, synchronized, is low. The
+interface description lists each case.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must stay low at its pin until it has reached the last register
+that it resets, counted from the first clock edge that samples the pin
+low. A fall that meets a clock edge is sampled cleanly one cycle later at
+the latest, and the synchronized pulse is as long as the pin's low time
+within one cycle, so a reset of the minimum length reaches every register.
+
+=========================================================== ============= =============
+Step                                                        ``rst_n``     ``rrst_n``
+=========================================================== ============= =============
+Two-flop synchronizer                                       2             2
+Output flop of the synchronizer                             1             1
+Register in the top that drives each partition's ``rst``    1             \-
+Last registers take the reset (the partition's, or the      1             1
+register port's)
+Margin                                                      3             \-
+Total                                                       8 ``clk``     4 ``rclk``
+=========================================================== ============= =============
+
+The margin of the core reset covers a release that meets a clock edge,
+with two cycles to spare. The register port's 4 ``rclk`` cycles also
+cover the core side's reaction to a request
+withdrawn by that reset, which takes a few ``clk`` cycles, well under one
+``rclk`` cycle. The partition clears ``64 x INSTR_PER_PART`` rows, fewer
+than the top's 2048, so the top's clearing covers it.
+
+Scan
+----
+
+Both levels are full scan, and every chain enters its partition through
+the top. Each partition has 16 chains, and each partition chain is
+followed by a short segment of top flops, which makes 64 chains. The
+chains are stitched by location during scan insertion.
+
+The four partitions are copies, so ``scan_in[c]`` is broadcast, without a
+top flop in the way, to chain c of all four, and one pattern tests all
+four copies (Test Compression, chapter 8 of the lecture notes based on
+VLSI Test Principles and Architectures, section Broadcast-Scan Based
+Scheme). On the way out, the compactor in the top XORs one chain
+end of each partition into each channel, each through a mask bit:
+
+``scan_out[c] = XOR over p of (chain (c+p) mod 16 of partition p) & mask[p][(c+p) mod 16]``
+
+A mask bit of 1 observes the chain. The 64 mask bits are 0 after the core
+reset. While ``scan_mask_en`` is high they shift in from the channels at
+each group 0 edge (``mask[0][c]`` takes ``scan_in[c]`` and ``mask[p][c]``
+takes ``mask[p-1][c]``), and they hold otherwise.
+
+The rotation by p is there because the four copies take identical loads.
+Their good responses on one chain are identical, so a plain XOR of the
+four copies of chain c would always give 0, and a failure that all four
+share, such as a systematic defect in one flop's logic, would flip all
+four bits and cancel. With the rotation, one channel sees four different
+chains, and one flop failing in all four copies reaches four different
+channels.
+
+The SRAM outputs are the unknowns. Because the four copies take the same
+load, an unknown lands at the same place of a chain in every copy, and a
+chain mask would have to blank that chain in all of them. Every flop that
+captures an SRAM output directly is therefore stitched into an X chain.
+The read-data registers of the three banks, 256 flops each, make 3 X
+chains per partition. The top's order-table and publish read registers
+go into the top segments behind the partitions' X chains. Only the X
+chains are masked in patterns that read the SRAMs, and the other 52
+chains are observed in every pattern (Test Compression, section
+X-Blocking or Masking Techniques). An unknown that reaches the compactor
+corrupts every bit compacted with it (Multi-modal response compaction
+adaptive to x-density variation, introduction), which is why the masks
+act per chain and per partition.
+
+The ring counter and the mask register are on no chain, because the ring
+makes the shift clocks and the masks must hold through the shift.
+
+Every crossing between groups runs from a partition to the top. Partition
+p launches at 2(p+1) ns after group 0 and the top captures at the next
+group 0 edge, 10 ns after the last, which leaves at least 2 ns of setup
+(``u_part3``) and 2 ns of hold (``u_part0``). A crossing the other way
+would capture the new value 2 ns after launch. ``scan_in`` reaches every
+group, so its timing at the test port is given against ``scan_phase``
+(see `Integration notes <integration.rst>`_).
+
+Shift length
+~~~~~~~~~~~~
+
+========================================== ==================
+Item                                       Estimate
+========================================== ==================
+Bank word registers (3 banks x 3 x 256)    2,304 flops
+Root words (4 x 256)                       1,024 flops
+Descent, input queue and port registers    about 1,300 flops
+Flops per partition                        4,600
+Longest partition chain (4,600 / 16,       about 300
+X chains holding 256)
+Result queue (16 entries)                  about 1,300 flops
+Spine registers                            about 900 flops
+Registers and counters                     about 800 flops
+Other top stages                           about 1,000 flops
+Flops in the top                           4,000
+Top segment (4,000 / 64)                   about 60
+Shift cycles per load                      about 360
+========================================== ==================
+
+The shift length stays under the required 800 cycles as long as a
+partition holds fewer than about 10,000 flops. Loading the masks takes 4
+more shift cycles, one per partition. A shift cycle is one period of the
+group clocks.
+
+
+Floorplan and clocking
+----------------------
+
+Top
+~~~
+
+The top is a 2:1 rectangle. Events flow west to east.
+
+- The west column holds the pins for ``evt_*``, ``reg_*`` and ``scan_*``,
+  the ingress, the register port and the two 2048x39 macros. The macros
+  stand upright (166.6 um tall) with their pin edges facing the ingress
+  logic, leaving room for the pins and the spine's entry.
+- The four partitions sit 2 x 2 on either side of a west-to-east spine.
+  The northern two are placed R0 with their ports on their south edge.
+  The southern two are mirrored (MX), so their ports face the spine too.
+- The spine is a logic channel for the dispatch and return registers,
+  the clock trunk and the group gates. The plain channel between the
+  western and eastern pairs is at most 12 um wide.
+- The east column holds the egress, the two 32x46 macros and the
+  ``msg_*`` pins.
+- Both clock pins sit at the southwest corner, where the chip's spine
+  ends.
+
+The top routes M1 to M7 and the partitions M1 to M6. M8 and M9 carry
+power.
+
+Partition
+~~~~~~~~~
+
+The four macros line the partition's outer edge, each placed so that its
+pin edge faces its bank's datapath. The root flops and the descent logic
+sit between the banks. The port registers line the spine edge, inputs on
+its west half and outputs on its east half, with the clock pin at its
+middle. The partition's utilization is 53%, counting standard cells with
+taps and the macros over the core area.
+
+============================== ========================== ==============
+Item                           Derivation                 Estimate
+============================== ========================== ==============
+Partition macros               2 x 33.25 x 46.8 um +      5,900 um\ :sup:`2`
+                               2 x 16.72 x 84.0 um
+Partition cells                4,600 scan flops of        3,400 um\ :sup:`2`
+                               0.36 um\ :sup:`2`, 19,400
+                               others of 0.09
+                               um\ :sup:`2`
+Partition core                 (macros + cells) / 0.53    17,600 um\ :sup:`2`
+Partition outline              about 20 um of logic under  170 x 104 um
+                               the 84 um macros
+Top width                      2 partitions, the 12 um    480 um
+                               channel, west and east
+                               columns of about 64 um
+Top height                     2 partitions and a 30 um   240 um
+                               spine
+============================== ========================== ==============
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree runs a trunk of LVT clock buffers on M6 and M7 from the
+southwest pins to the centre of the spine. The group gates sit at the
+trunk's split, one on each branch, so the 2 ns offsets between groups
+hold within 150 ps at both corners. From the split, equal branches reach
+the four partition clock pins and the top's own regions, allowing for
+each partition's own insertion delay from its timing views. Insertion is
+at most 600 ps and skew at most 100 ps over every register of the
+hierarchy. The trunk's insertion is estimated at 500 ps with LVT
+buffers, where RVT buffers would reach the limit.
+
+The port budgets count from the block's mean clock arrival at its
+registers. With an output delay of 640 ps and 35 ps of setup
+uncertainty, a message output has 1176 - 640 - 35 = 501 ps from that
+arrival, which holds only when the receiver's clock arrives as late as
+the block's. The integration notes give that arrival as a requirement,
+and the top's tree is designed for an insertion well under its limit.
+
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit is 3% per rail through the hierarchy, at 1.25
+times the power of the sustained workload. Because the drops of the two
+levels add, the limit is shared as 2% for the top and 1% for the
+partition. Static drop scales with power, so sign-off measures at 1.0
+times the workload against 1.6% and 0.8%. Each shift group is checked
+alone with half its flops toggling at the 500 MHz edge rate.
+
+============ ================ ========================
+Macro        Power            Count
+============ ================ ========================
+256x128      2.0 mW           2 per partition
+64x256       2.0 mW           2 per partition
+2048x39      2.5 mW           2 in the top
+32x46        0.5 mW           2 in the top
+============ ================ ========================
+
+The top's M8 and M9 mesh lies under bumps at a 50 um pitch that cover
+the outline, alternating VDD and VSS. It reaches each partition's top
+straps through via stacks.
+
+
+Sizes to be confirmed
+---------------------
+
+The first synthesis fixes ``INSTR_PER_PART`` within 2 to 4, choosing the
+value whose partition comes nearest to the planned 24,000 cells (the top
+is planned at 14,000). The instruments (``4 x INSTR_PER_PART``), the
+tree rows, the root flops and the outlines follow from it, and the rates
+and the latency do not depend on it. Until that run, every
+area, flop count, chain length and insertion delay in this
+specification is an estimate, and the outlines in the table above rest
+on the macros' abstracts.
