@@ -151,15 +151,20 @@ module cab_dispatch #(
   end
 
   // Events in flight per instrument
-  // Counting starts from the registered accept pulse, the edge at which the
-  // event can first leave for its partition.
+  // Counting starts one cycle after the registered accept pulse and ends one
+  // cycle after the publish compare. Both pulses are registered first,
+  // because they come from the west column and from the egress. The count
+  // only blocks base writes, which also need the instrument disabled, so
+  // the extra cycle at either end is safe.
   for (genvar i = 0; i < 16; i++) begin : g_inflight
     if (i < NUM_INSTR) begin : g_present
       logic start;
       logic finish;
 
-      assign start = inflight_start & (inflight_instr == 4'(i));
-      assign finish = publish_done & (publish_instr == 4'(i));
+      always_ff @(posedge clk) begin
+        start <= inflight_start & (inflight_instr == 4'(i));
+        finish <= publish_done & (publish_instr == 4'(i));
+      end
 
       always_ff @(posedge clk) begin
         if (rst) begin

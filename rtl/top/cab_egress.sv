@@ -29,6 +29,7 @@ module cab_egress (
 );
 
   logic [15:0][13:0] local_base;
+  logic [13:0] read_base;
 
   typedef struct packed {
     logic found;
@@ -166,6 +167,7 @@ module cab_egress (
 
   always_ff @(posedge read_clock) begin
     read_result <= '{instr: head_instr, found: head_found, offset: head_offset, volume: head_volume, imbalance: head_imbalance, side: head_side};
+    read_base <= local_base[head_instr];
   end
 
   // Unpack the stored record and forward the previous write
@@ -205,7 +207,7 @@ module cab_egress (
     compare_instr <= read_result.instr;
     compare_value.found <= read_result.found;
     compare_value.side <= read_result.side;
-    compare_value.tick <= local_base[read_result.instr] + 14'(read_result.offset);
+    compare_value.tick <= read_base + 14'(read_result.offset);
     compare_value.volume <= read_result.volume;
     compare_value.imbalance <= read_result.imbalance;
     stored <= forward ? write_record : read_record;

@@ -24,6 +24,7 @@ module cab_ingress #(
   logic slot;
   logic accept;
   logic [HOLD_BITS-1:0] held;
+  logic release_late;
   logic [63:11] event_word;
 
   // Alternate table read and write slots
@@ -37,12 +38,24 @@ module cab_ingress #(
 
   assign accept = evt_valid & evt_ready;
 
+  // Register the dispatch release
+  // Dispatch sits in the spine, a cycle's wire away. Counting its release a
+  // cycle late only holds the count high for that cycle, which errs on the
+  // safe side of the dispatch queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_late <= 1'b0;
+    end else begin
+      release_late <= release_dispatch;
+    end
+  end
+
   // Count events accepted and not yet dispatched or rejected
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
     end else begin
-      held <= held + HOLD_BITS'(accept) - HOLD_BITS'(release_reject) - HOLD_BITS'(release_dispatch);
+      held <= held + HOLD_BITS'(accept) - HOLD_BITS'(release_reject) - HOLD_BITS'(release_late);
     end
   end
 

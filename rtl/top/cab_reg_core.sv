@@ -17,6 +17,7 @@ module cab_reg_core (
 );
 
   logic req_synced;
+  logic start;
 
   // Synchronize the port request
   cab_sync2 u_req_sync (
@@ -25,15 +26,29 @@ module cab_reg_core (
     .q(req_synced)
   );
 
-  // Perform once per request
-  assign access_valid = !rst & ready & req_synced & !ack_level;
+  // Take the request once
+  assign start = ready & req_synced & !ack_level & !access_valid;
 
-  // The request fields come straight from the port-side flops. They are
-  // stable from before the request level rises until it falls, so they
-  // cross without synchronizers.
-  assign access_we = req_we;
-  assign access_addr = req_addr;
-  assign access_wdata = req_wdata;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= start;
+    end
+  end
+
+  // Capture the request fields
+  // They are stable from before the request level rises until it falls, and
+  // are taken only once the synchronized level is seen, so they cross
+  // without synchronizers. Registering them here keeps the port-side flops,
+  // which share the core clock in capture mode, off the decode paths.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_we <= req_we;
+      access_addr <= req_addr;
+      access_wdata <= req_wdata;
+    end
+  end
 
   // Acknowledge level
   always_ff @(posedge clk) begin

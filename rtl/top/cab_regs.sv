@@ -38,6 +38,7 @@ module cab_regs (
   logic base_accept;
   logic [15:0][12:0] resting;
   logic [NUM_COUNTER-1:0][31:0] counter;
+  logic [15:0] blocked;
   logic [NUM_COUNTER-1:0] counter_step;
 
   // Decode the address
@@ -59,9 +60,19 @@ module cab_regs (
     end
   end
 
+  // Register the use of each instrument
+  // The in-flight counts come from dispatch across the die. A view one cycle
+  // old is safe: a base write follows an enable write by a whole register
+  // transfer, and no event of a disabled instrument is dispatched.
+  for (genvar i = 0; i < 16; i++) begin : g_blocked
+    always_ff @(posedge clk) begin
+      blocked[i] <= enable[i] | (resting[i] != '0) | inflight_busy[i];
+    end
+  end
+
   // Refuse a base change while the instrument is in use
   assign base_write = write_valid & base_select & instr_present;
-  assign base_blocked = enable[index] | (resting[index] != '0) | inflight_busy[index];
+  assign base_blocked = blocked[index];
   assign base_refused = base_write & (base_blocked | (access_wdata > 32'(cab_pkg::BASE_MAX)));
   assign base_accept = base_write & !base_refused;
 
