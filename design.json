@@ -14,16 +14,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "rclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rrst_n", "active": "low", "sync": false}
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cab_tb",
-    "files": ["model/cab_ref_model.sv", "tb/cab_tb.sv"],
+    "files": [
+      "model/cab_ref_model.sv",
+      "tb/cab_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -36,14 +55,34 @@
       "+test=rejects",
       "+test=regs",
       "+test=backpressure",
-      "+test=resets"
+      "+test=resets",
+      "+test=sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +mode=capture"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cab_ref_model.sv",
-  "macros": ["fakeram7_2048x39", "fakeram_32x46", "fakeram7_64x256", "fakeram_256x128", "cab_part"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_32x46",
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "cab_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cab_top/setup.tcl", "sdc": ["constraints/cab_top.sdc"]},
-  "goal": {"figure": "bench_spread_cycles_per_event", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cab_top/setup.tcl",
+    "sdc": [
+      "constraints/cab_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spread_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

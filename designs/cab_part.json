@@ -9,9 +9,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "cab_tb",
     "instance": "dut.u_part0",
@@ -36,14 +44,31 @@
       "+test=rejects",
       "+test=regs",
       "+test=backpressure",
-      "+test=resets"
+      "+test=resets",
+      "+test=sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +mode=capture"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cab_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cab_part/setup.tcl", "sdc": ["constraints/cab_part.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cab_part/setup.tcl",
+    "sdc": [
+      "constraints/cab_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
