@@ -22,6 +22,7 @@ module cab_part (
   output logic [15:0] scan_out
 );
 
+  logic local_reset;
   logic in_valid;
   logic [1:0] in_instr;
   logic [7:0] in_offset;
@@ -77,9 +78,16 @@ module cab_part (
   logic result_side;
   logic result_found;
 
+  // Register the reset at the pin
+  // Every reset below takes this copy one cycle later, so the pin drives
+  // three flops. The top holds rst long enough to cover the extra cycle.
+  always_ff @(posedge clk) begin
+    local_reset <= rst;
+  end
+
   // Input register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= upd_valid;
@@ -98,7 +106,7 @@ module cab_part (
   // Input queue and issue
   cab_part_queue u_queue (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
     .in_valid(in_valid),
     .in_instr(in_instr),
     .in_offset(in_offset),
@@ -112,8 +120,11 @@ module cab_part (
   );
 
   // Return a credit per issued event
+  // Take the pin as well as the registered reset, so that the pulse is low
+  // from the first reset edge until the next issue and the top's four
+  // credits match the four empty entries.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | local_reset) begin
       upd_credit <= 1'b0;
     end else begin
       upd_credit <= issue_valid;
@@ -123,7 +134,7 @@ module cab_part (
   // Root words
   cab_part_root u_root (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
     .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_instr(issue_instr),
@@ -136,7 +147,8 @@ module cab_part (
   // Tree clearing
   cab_part_clear u_clear (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
+    .reset_pin(rst),
     .clear_valid(clear_valid),
     .clear_row(clear_row),
     .clear_busy(clear_busy)
@@ -149,7 +161,7 @@ module cab_part (
     .SPLIT(1'b0)
   ) u_bank1 (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
     .scan_en(scan_en),
     .upd_valid(issue_valid),
     .upd_instr(issue_instr),
@@ -189,7 +201,7 @@ module cab_part (
     .SPLIT(1'b0)
   ) u_bank2 (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
     .scan_en(scan_en),
     .upd_valid(level2_upd_valid),
     .upd_instr(level2_upd_instr),
@@ -229,7 +241,7 @@ module cab_part (
     .SPLIT(1'b1)
   ) u_bank3 (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
     .scan_en(scan_en),
     .upd_valid(level3_upd_valid),
     .upd_instr(level3_upd_instr),
@@ -276,7 +288,7 @@ module cab_part (
   // the issue, and takes the instrument from the level 1 event register.
   cab_part_descent u_descent (
     .clk(clk),
-    .rst(rst),
+    .rst(local_reset),
     .scan_en(scan_en),
     .start_valid(level2_upd_valid),
     .start_instr(level2_upd_instr),
@@ -301,7 +313,7 @@ module cab_part (
 
   // Output register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= result_valid;
@@ -309,7 +321,7 @@ module cab_part (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       res_instr <= 2'd0;
       res_found <= 1'b0;
       res_offset <= 8'd0;

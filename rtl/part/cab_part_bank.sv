@@ -55,6 +55,7 @@ module cab_part_bank #(
   logic [ROW_BITS-1:0] write_row;
   logic write_now;
   logic clear_write;
+  logic [7:0][31:0] write_word;
   logic [ROW_BITS-1:0] row_select;
 
   // Row of the arriving update
@@ -152,14 +153,14 @@ module cab_part_bank #(
   assign updated_field = base_field + change_wide;
 
   // A forwarded word is already in the modify register, so only the changed
-  // field loads. Every field is zeroed during reset and feeds the clearing.
+  // field loads.
   for (genvar field = 0; field < 8; field++) begin : g_field
     logic field_enable;
     logic field_clock;
     logic [31:0] field_next;
     logic [31:0] field_value;
 
-    assign field_enable = rst | (upd_stage[2] & (!event_forward | event_field == 3'(field)));
+    assign field_enable = upd_stage[2] & (!event_forward | event_field == 3'(field));
 
     cab_clock_gate u_field_gate (
       .clk(clk),
@@ -168,15 +169,7 @@ module cab_part_bank #(
       .gclk(field_clock)
     );
 
-    always_comb begin
-      if (rst) begin
-        field_next = 32'd0;
-      end else if (event_field == 3'(field)) begin
-        field_next = updated_field;
-      end else begin
-        field_next = read_field[field];
-      end
-    end
+    assign field_next = event_field == 3'(field) ? updated_field : read_field[field];
 
     always_ff @(posedge field_clock) begin
       field_value <= field_next;
@@ -206,14 +199,17 @@ module cab_part_bank #(
                     | ({ROW_BITS{clear_write}} & clear_row[ROW_BITS-1:0]);
   assign mem_addr = ADDR_BITS'(row_select);
 
+  // Write zeros while clearing
+  assign write_word = clear_valid ? '0 : modified;
+
   // Split the level 3 word into its bid and ask halves
   if (SPLIT) begin : g_split_write
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      assign mem_wdata[32 * lane +: 32] = modified[2 * lane];
-      assign mem_wdata[128 + 32 * lane +: 32] = modified[2 * lane + 1];
+      assign mem_wdata[32 * lane +: 32] = write_word[2 * lane];
+      assign mem_wdata[128 + 32 * lane +: 32] = write_word[2 * lane + 1];
     end
   end else begin : g_whole_write
-    assign mem_wdata = modified;
+    assign mem_wdata = write_word;
   end
 
 endmodule

@@ -25,14 +25,15 @@ module cab_part_pairs #(
   assign bid_pair[2] = bid[3] + bid[2];
   assign bid_pair[1] = bid[1];
 
-  // Only the leaf level reads the four-lane totals, so the levels above
-  // pass the outer lane through unused instead of spending an adder on it.
+  // Only the leaf level reads the four-lane totals. Above it the descent
+  // never reads these two slots, so they carry the plain word's bits in the
+  // same places, and the bank's read register needs no select for them.
   if (LEAF) begin : g_leaf
     assign ask_pair[3] = ask[2] + ask[3];
     assign bid_pair[0] = bid[1] + bid[0];
   end else begin : g_upper
-    assign ask_pair[3] = ask[3];
-    assign bid_pair[0] = bid[0];
+    assign ask_pair[3] = word[96 +: 32];
+    assign bid_pair[0] = word[128 +: 32];
   end
 
   // Ask pairs in the low half, bid pairs in the high half

@@ -13,6 +13,13 @@ module cab_part_root (
 
   localparam int INSTR_PER_PART = cab_pkg::INSTR_PER_PART;
 
+  // Fields kept in flops
+  // Above the leaf the descent always keeps the first child and carries
+  // only the bids above the chosen one, so lane 0 bid (field 1) and lane 3
+  // ask (field 6) never reach a result. The root holds no register for them
+  // and reads them as zero.
+  localparam logic [7:0] KEPT_FIELDS = 8'b1011_1101;
+
   logic [INSTR_PER_PART-1:0][7:0][31:0] root;
   logic select_valid;
   logic add_valid;
@@ -23,7 +30,6 @@ module cab_part_root (
   logic [31:0] change_wide;
   logic [31:0] updated_field;
   logic [7:0][31:0] instr_word;
-  logic [7:0][31:0] snapshot_next;
   logic snapshot_clock;
 
   // Update stages
@@ -42,7 +48,8 @@ module cab_part_root (
 
   // Decode the field at issue
   // A registered one-hot select keeps the decode and its fanout to the
-  // 1024 root flops out of the add and write cycles.
+  // root flops out of the add and write cycles. An event on a field that is
+  // not kept still selects its instrument for the snapshot.
   always_ff @(posedge clk) begin
     if (issue_valid) begin
       for (int instr = 0; instr < INSTR_PER_PART; instr++) begin
@@ -88,27 +95,31 @@ module cab_part_root (
     end
   end
 
-  // One gated register per field, loaded by its update or during reset
+  // One gated register per kept field, loaded by its update or during reset
   for (genvar instr = 0; instr < INSTR_PER_PART; instr++) begin : g_instr
     for (genvar field = 0; field < 8; field++) begin : g_field
-      logic field_enable;
-      logic field_clock;
-      logic [31:0] field_value;
+      if (KEPT_FIELDS[field]) begin : g_kept
+        logic field_enable;
+        logic field_clock;
+        logic [31:0] field_value;
 
-      assign field_enable = rst | (add_valid & field_select[instr][field]);
+        assign field_enable = rst | (add_valid & field_select[instr][field]);
 
-      cab_clock_gate u_field_gate (
-        .clk(clk),
-        .enable(field_enable),
-        .test_enable(scan_en),
-        .gclk(field_clock)
-      );
+        cab_clock_gate u_field_gate (
+          .clk(clk),
+          .enable(field_enable),
+          .test_enable(scan_en),
+          .gclk(field_clock)
+        );
 
-      always_ff @(posedge field_clock) begin
-        field_value <= updated_field;
+        always_ff @(posedge field_clock) begin
+          field_value <= updated_field;
+        end
+
+        assign root[instr][field] = field_value;
+      end else begin : g_dropped
+        assign root[instr][field] = 32'd0;
       end
-
-      assign root[instr][field] = field_value;
     end
   end
 
@@ -122,10 +133,6 @@ module cab_part_root (
     end
   end
 
-  for (genvar field = 0; field < 8; field++) begin : g_snapshot
-    assign snapshot_next[field] = lane_select[field] ? updated_field : instr_word[field];
-  end
-
   cab_clock_gate u_snapshot_gate (
     .clk(clk),
     .enable(add_valid),
@@ -133,8 +140,14 @@ module cab_part_root (
     .gclk(snapshot_clock)
   );
 
-  always_ff @(posedge snapshot_clock) begin
-    snapshot <= snapshot_next;
+  for (genvar field = 0; field < 8; field++) begin : g_snapshot
+    if (KEPT_FIELDS[field]) begin : g_kept
+      always_ff @(posedge snapshot_clock) begin
+        snapshot[32 * field +: 32] <= lane_select[field] ? updated_field : instr_word[field];
+      end
+    end else begin : g_dropped
+      assign snapshot[32 * field +: 32] = 32'd0;
+    end
   end
 
 endmodule
