@@ -138,7 +138,11 @@ module cab_regs (
     end else if (base_select) begin
       access_rdata = {18'd0, base[index]};
     end else if (counter_select) begin
-      access_rdata = counter[index];
+      for (int k = 0; k < NUM_COUNTER; k++) begin
+        if (index == 4'(k)) begin
+          access_rdata = counter[k];
+        end
+      end
     end else if (resting_select) begin
       access_rdata = {19'd0, resting[index]};
     end
