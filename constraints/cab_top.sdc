@@ -155,19 +155,21 @@ set_output_delay {*}$core_arrival -min 0 $test_outputs
 
 # Scan outputs at speed
 # The tester strobes scan_out only in shift. In func and capture the pins
-# need only settle within the core cycle, so they get no outside budget.
+# need only settle within the core cycle, with 100 ps kept for the pad.
 if {$mode ne "shift"} {
-  set_output_delay {*}$core_arrival -max 0 [get_ports scan_out*]
+  set_output_delay {*}$core_arrival -max 100 [get_ports scan_out*]
 }
 
 # Scan enable in the flow
 # The flow leaves scan_en free, so its paths to every scan mux would be timed
 # as at-speed data. The test procedure changes scan_en only while clk is held
-# low, and every sign-off mode holds it by case analysis, so the flow drops
-# those paths and leaves scan_en only to the buffering of its fanout.
+# low, and every sign-off mode holds it by case analysis, so the flow bounds
+# those paths by one shift-group period instead.
 if {!$mode_named} {
-  # Scan enable is static while clk runs
-  set_false_path -from [get_ports scan_en]
+  # Scan enable settles within one group period while clk is stopped
+  set_max_delay 10000 -from [get_ports scan_en]
+  # Drop its hold check, since clk is stopped when it changes
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Mask load enable at speed
@@ -177,8 +179,8 @@ if {$mode_named && $mode ne "shift"} {
   # Hold the mask load off outside shift
   set_case_analysis 0 [get_ports scan_mask_en]
 } elseif {!$mode_named} {
-  # Mask load enable changes only in shift, at 2 ns
-  set_false_path -from [get_ports scan_mask_en]
+  # Mask load enable changes only in shift, within one group period
+  set_max_delay 10000 -from [get_ports scan_mask_en]
 }
 
 # Asynchronous resets

@@ -45,6 +45,13 @@ load_ff = 10
 # port, on the core pin's clock with 40% of its period outside. That is
 # 0.47 ns at speed and 0.8 ns on the 2 ns test clock. Order events and
 # messages keep their functional budgets in shift.
+# The tester strobes scan_out only in shift. At speed the pins need only
+# settle within the core cycle, with 100 ps kept for the pad.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]

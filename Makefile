@@ -1,0 +1,144 @@
+# Luino-CAB build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+PACKAGE ?= rtl/cab_pkg.sv
+
+include tools/tools.mk
+
+# Sources by level
+# The top reads only the partition's own file, which declares its black box.
+WRAPPER_SOURCES = $(sort $(wildcard rtl/wrappers/*.sv))
+SOURCES_cab_part = $(PACKAGE) $(WRAPPER_SOURCES) $(sort $(wildcard rtl/part/*.sv))
+SOURCES_cab_top = $(PACKAGE) $(WRAPPER_SOURCES) $(sort $(wildcard rtl/top/*.sv)) rtl/part/cab_part.sv
+SYNTH_BLACKBOXES_cab_top = cab_part
+SYNTH_RESETS_cab_part = rst
+SYNTH_RESETS_cab_top = rst_n rrst_n
+SDC_cab_part ?= constraints/cab_part.sdc
+SDC_cab_top ?= constraints/cab_top.sdc
+
+# Clocks and held inputs of the equivalence check
+# Scan enable is held low, since scan is compared in functional mode.
+EQUIVALENCE_CLOCKS_cab_part = clk
+EQUIVALENCE_CONSTANTS_cab_part = scan_en 0
+EQUIVALENCE_CLOCKS_cab_top = clk rclk
+EQUIVALENCE_CONSTANTS_cab_top = scan_en 0
+
+LEVELS = cab_part cab_top
+
+.PHONY: help synth-cab_part synth-cab_top equivalence-cab_part equivalence-cab_top equivalence-layout-cab_part equivalence-layout-cab_top bench ci FORCE
+
+help:
+	@echo "Targets: synth-<level> floorplan-<level> place-<level> views-cab_part cts-<level> route-<level> finish-<level>"
+	@echo "         equivalence-<level> equivalence-layout-<level> check-floorplan-<level> check-scan-<level>"
+	@echo "         bench unit unit-faults scan-doc ci (levels: cab_part cab_top)"
+	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
+
+# Content stamps
+# A stamp is rewritten only when the sums of its inputs or its settings
+# change, so its date moves with content and not with file dates.
+# Arguments: stamp file, settings, input files
+define update_stamp
+	@mkdir -p $(dir $1)
+	@for file in $3; do test -f $$file || { echo "missing input: $$file"; exit 1; }; done
+	@{ echo "$2"; sha256sum $3; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs changed: $1"; fi
+endef
+
+# Synthesis
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/synth.stamp: FORCE ; \
+  $$(call update_stamp,$$@,$$(call synth_settings,$(level)) sdc=$$(SDC_$(level)),\
+    $$(SOURCES_$(level)) $$(SDC_$(level)) $$(call synth_inputs,$(level)) scripts/count_cells.py)))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	$(call synth_run,$*,$(SOURCES_$*),$(SDC_$*),$(BUILD)/$*)
+
+synth-cab_part: $(BUILD)/cab_part/synth.v
+synth-cab_top: $(BUILD)/cab_top/synth.v
+
+# Equivalence of netlist and RTL
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/equivalence.stamp: $(BUILD)/$(level)/synth.v FORCE ; \
+  $$(call update_stamp,$$@,$$(call equivalence_settings,$(level)),\
+    $(BUILD)/$(level)/synth.v $(BUILD)/$(level)/synth_reference.v $$(call equivalence_inputs,$(level)))))
+
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
+	rm -f $@
+	$(call equivalence_run,$*,$(BUILD)/$*)
+	touch $@
+
+equivalence-cab_part: $(BUILD)/cab_part/equivalence.pass
+equivalence-cab_top: $(BUILD)/cab_top/equivalence.pass
+
+# Equivalence of the placed, stitched netlist and RTL
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/equivalence_layout.stamp: $(BUILD)/$(level)/place.odb FORCE ; \
+  $$(call update_stamp,$$@,$$(call equivalence_settings,$(level)),\
+    $(BUILD)/$(level)/scan.v $$(SOURCES_$(level)) tools/scan_netlist.py $$(call equivalence_inputs,$(level)))))
+
+$(BUILD)/%/equivalence_layout.pass: $(BUILD)/%/equivalence_layout.stamp
+	rm -f $@
+	$(call equivalence_layout_run,$*,$(BUILD)/$*/scan.v,$(BUILD)/$*,$(SOURCES_$*))
+	touch $@
+
+equivalence-layout-cab_part: $(BUILD)/cab_part/equivalence_layout.pass
+equivalence-layout-cab_top: $(BUILD)/cab_top/equivalence_layout.pass
+
+# Layout stages
+-include flow/flow.mk
+
+# Testbench in Verilator
+# Files, top and runs come from design.json; each run must end in BENCH PASS.
+DESIGN_JSON = design.json
+BENCH_DIR = $(BUILD)/bench
+bench_query = $(shell jq -r '$1' $(DESIGN_JSON) 2>/dev/null)
+BENCH_TOP = $(call bench_query,.bench.top)
+BENCH_SOURCES = $(call bench_query,.files[]) $(sort $(wildcard sim/macros/*.sv)) $(call bench_query,.bench.files[])
+BENCH_INCLUDES = $(addprefix -I,$(call bench_query,.inc[]) $(call bench_query,.bench.inc[]))
+BENCH_PERIOD = $(call bench_query,.clocks[0].period_ns)
+BENCH_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+bench:
+	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) is missing"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  --Mdir $(BENCH_DIR)/obj $(BENCH_INCLUDES) $(BENCH_SOURCES) -v $(BENCH_CELL_MODELS) \
+	  -o bench > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  echo "bench: run $$name"; \
+	  $(BENCH_DIR)/obj/bench $$plusargs +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep "^FIGURE" $(BENCH_DIR)/$$name.log; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1)" != "BENCH PASS" ] || \
+	     grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; then \
+	    echo "bench: $$name FAILED (log $(BENCH_DIR)/$$name.log)"; tail -5 $(BENCH_DIR)/$$name.log; exit 1; \
+	  fi; \
+	  echo "bench: $$name passed"; \
+	done
+
+# Unit benches of the scan control
+include tb/unit/unit.mk
+
+# Continuous integration
+# Sign-off's function checks at both levels, the unit benches and their
+# failure checks, the partition through placement with its floorplan and
+# chain checks, equivalence of its stitched netlist, and sign-off's early
+# checks of both levels' constraints.
+CI_OUT = $(BUILD)/ci
+SIGNOFF ?= signoff
+
+ci:
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/cab_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/cab_top-function
+	$(SIGNOFF) run signoff/cab_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/cab_part-function
+	$(MAKE) unit unit-faults
+	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
+	$(MAKE) equivalence-layout-cab_part
+	$(MAKE) synth-cab_top
+	$(SIGNOFF) run signoff/cab_part.toml --early $(BUILD)/cab_part/place.def --out $(CI_OUT)/cab_part-early
+	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/synth.v --out $(CI_OUT)/cab_top-early
+	@echo "ci: every check passed"
+
+FORCE:

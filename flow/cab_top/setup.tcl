@@ -1,0 +1,52 @@
+# Top settings
+
+set design cab_top
+set macro_masters {fakeram7_2048x39 fakeram_32x46}
+set block_views $::env(BUILD_DIR)/../cab_part/views
+set block_lefs [list $block_views/cab_part.lef]
+set block_libs [list $block_views/cab_part_%s.lib]
+
+# Outline: a 2:1 rectangle whose spine height follows from the columns
+set outline_aspect 2.0
+set core_margin 1.08
+set spine_height_min 21.6
+
+# West column: the two order-table macros face each other across the
+# ingress logic, with a strip for the port escapes at the die edge
+set west_strip 4.32
+set ingress_gap 21.6
+set west_column_gap 4.32
+
+# East column: publish macros beside the egress logic and message ports
+set east_column_width 28.08
+
+# Plain channel between the western and eastern partition pairs
+set partition_channel 5.4
+
+# Keep-outs around blocks and macros
+set macro_halo_x 2.7
+set macro_halo_y 1.08
+set row_min_width 14.0
+
+# Ports
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_ports {clk rclk}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing and grid
+set routing_layer_min M2
+set routing_layer_max M7
+set clock_layer_min M4
+set grid_pin_layer M9
+
+# Scan: the ring counter makes the shift clocks, so it stays off the chains
+set scan_enable_port scan_en
+set scan_exempt_pattern {*u_clock_ctrl*ring*}
+
+# Placement
+set place_density 0.60
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}

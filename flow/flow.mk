@@ -1,0 +1,150 @@
+# Floorplan and placement rules
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR ?= openroad
+PNR_THREADS ?= 4
+OPENROAD ?= openroad
+FLOW_LEVELS = cab_part cab_top
+
+# Settings and scripts that every stage reads
+FLOW_COMMON = flow/flow.mk flow/common.tcl
+FLOW_BLOCK = flow/$1/setup.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/$1/floorplan.tcl flow/$1/grid.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/picture.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
+FLOW_VERSION := $(shell $(PNR) -version 2>/dev/null)
+
+# The netlist may be given from elsewhere while synthesis is not ready
+NETLIST_cab_part ?= $(BUILD)/cab_part/synth.v
+NETLIST_cab_top ?= $(BUILD)/cab_top/synth.v
+
+# The top places the partition's abstract and timing views, which one rule
+# makes together
+FLOW_VIEWS_cab_part =
+FLOW_VIEWS_cab_top = $(BUILD)/cab_part/views/cab_part.lef
+FLOW_VIEW_FILES_cab_part =
+FLOW_VIEW_FILES_cab_top = $(addprefix $(BUILD)/cab_part/views/,cab_part.lef cab_part_slow.lib cab_part_fast.lib) $(BUILD)/cab_part/scan_chains.tsv
+
+# Run one stage of one level
+# Arguments: level, stage script, log name, further environment, threads
+define flow_run
+	mkdir -p $(BUILD)/$1/reports
+	$4 LEVEL=$1 BUILD_DIR=$(BUILD)/$1 NETLIST=$(NETLIST_$1) SDC_FILE=$(SDC_$1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) -no_init -threads $(or $5,$(PNR_THREADS)) -exit -log $(BUILD)/$1/reports/$3.log flow/$2.tcl > /dev/null || \
+	  { tail -20 $(BUILD)/$1/reports/$3.log; exit 1; }
+	! grep -E "not found|does nothing|no valid objects" $(BUILD)/$1/reports/$3.log || \
+	  { echo "$1 $3: a constraint or query matches nothing"; exit 1; }
+endef
+
+# Draw a stage's layout from its DEF
+# Arguments: level, stage
+define flow_picture
+	LEVEL=$1 BUILD_DIR=$(BUILD)/$1 STAGE=$2 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit -log $(BUILD)/$1/reports/$2_picture.log flow/picture.tcl > /dev/null
+endef
+
+# Stage rules of one level
+# Arguments: level
+define flow_level_rules
+$(BUILD)/$1/floorplan.stamp: $(NETLIST_$1) $(FLOW_VIEWS_$1) FORCE
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION) netlist=$(NETLIST_$1),$(NETLIST_$1) $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call FLOORPLAN_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
+
+$(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.stamp
+	$$(call flow_run,$1,floorplan,floorplan)
+
+$(BUILD)/$1/place.stamp: $(BUILD)/$1/floorplan.odb FORCE
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/floorplan.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(PLACE_SCRIPTS) $(FLOW_VIEW_FILES_$1))
+
+$(BUILD)/$1/place.odb: $(BUILD)/$1/place.stamp
+	$$(call flow_run,$1,place,place)
+	$$(call flow_picture,$1,place)
+	cat $(BUILD)/$1/reports/place_summary.rpt
+
+floorplan-$1: $(BUILD)/$1/floorplan.odb
+place-$1: $(BUILD)/$1/place.odb
+
+# Hold the placed layout to the floorplan and scan targets
+check-floorplan-$1: $(BUILD)/$1/place.odb
+	LEVEL=$1 BUILD_DIR=$(BUILD)/$1 STAGE=place PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
+
+# Trace every scan chain of the placed layout
+check-scan-$1: $(BUILD)/$1/place.odb
+	LEVEL=$1 BUILD_DIR=$(BUILD)/$1 STAGE=place PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit scripts/check_scan.tcl
+
+.PHONY: floorplan-$1 place-$1 check-floorplan-$1 check-scan-$1
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
+
+# Partition abstract and timing views, one session a corner, so that each
+# view holds its own corner's delays. They come from the routed partition;
+# PARTITION_VIEW_STAGE=place gives early views from the placement.
+PARTITION_VIEW_STAGE ?= final
+$(BUILD)/cab_part/views.stamp: $(BUILD)/cab_part/$(PARTITION_VIEW_STAGE).odb FORCE
+	$(call update_stamp,$@,version=$(FLOW_VERSION) stage=$(PARTITION_VIEW_STAGE),$(BUILD)/cab_part/$(PARTITION_VIEW_STAGE).odb $(SDC_cab_part) $(FLOW_COMMON) $(call FLOW_BLOCK,cab_part) flow/views.tcl)
+
+$(BUILD)/cab_part/views/cab_part.lef: $(BUILD)/cab_part/views.stamp
+	$(call flow_run,cab_part,views,views_slow,CORNER=slow VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+	$(call flow_run,cab_part,views,views_fast,CORNER=fast VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+
+views-cab_part: $(BUILD)/cab_part/views/cab_part.lef
+
+.PHONY: views-cab_part
+
+# Clock tree, routing and finishing rules
+CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/$1/clock.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/$1/clock.tcl flow/$1/eco.tcl
+FINISH_SCRIPTS = flow/finish.tcl flow/stream.py flow/picture.tcl
+KLAYOUT ?= klayout
+ROUTE_THREADS_cab_part = $(PNR_THREADS)
+ROUTE_THREADS_cab_top = 8
+
+# The top streams the partition's own layout into its GDS
+FINISH_BLOCK_GDS_cab_part =
+FINISH_BLOCK_GDS_cab_top = $(BUILD)/cab_part/final.gds
+
+# Arguments: level
+define flow_route_rules
+$(BUILD)/$1/cts.stamp: $(BUILD)/$1/place.odb FORCE
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/place.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call CTS_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
+
+$(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.stamp
+	$$(call flow_run,$1,cts,cts)
+	cat $(BUILD)/$1/reports/cts_corners.rpt | grep -E "^(slow|fast) " 
+
+$(BUILD)/$1/route.stamp: $(BUILD)/$1/cts.odb FORCE
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/cts.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call ROUTE_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
+
+$(BUILD)/$1/route.odb: $(BUILD)/$1/route.stamp
+	$$(call flow_run,$1,route,route,,$(ROUTE_THREADS_$1))
+	cat $(BUILD)/$1/reports/route_summary.rpt
+
+$(BUILD)/$1/finish.stamp: $(BUILD)/$1/route.odb $(FINISH_BLOCK_GDS_$1) FORCE
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/route.odb $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(FINISH_SCRIPTS) $(FINISH_BLOCK_GDS_$1))
+
+$(BUILD)/$1/final.odb: $(BUILD)/$1/finish.stamp
+	$$(call flow_run,$1,finish,finish,KLAYOUT=$(KLAYOUT) BLOCK_GDS="$(FINISH_BLOCK_GDS_$1)")
+	$$(call flow_picture,$1,final)
+	cat $(BUILD)/$1/reports/finish_summary.rpt
+
+$(BUILD)/$1/final.gds: $(BUILD)/$1/final.odb
+
+cts-$1: $(BUILD)/$1/cts.odb
+route-$1: $(BUILD)/$1/route.odb
+finish-$1: $(BUILD)/$1/final.odb
+
+.PHONY: cts-$1 route-$1 finish-$1
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
+
+# The top's chain check reads the partition's
+check-scan-cab_top: check-scan-cab_part
+
+# Copy the generated scan description into the documents
+scan-doc: $(BUILD)/cab_part/place.odb $(BUILD)/cab_top/place.odb
+	mkdir -p doc/scan
+	cp $(BUILD)/cab_part/scan/*.txt $(BUILD)/cab_top/scan/*.txt doc/scan/
+
+.PHONY: scan-doc
