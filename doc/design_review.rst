@@ -6,9 +6,12 @@ in it and had only the requirements and the plan. They worked concrete
 cases through it step by step: ordinary operation, limits, errors and mode
 changes, and the budgets across boundaries and corners. Each row below
 is a fault that was shown with a failing case, the fix now in the
-`Specification <spec.rst>`_, and the testbench run or flow run that
-covers it. A run marked "not built yet" or "not run yet" has no result
-at this stage, so its row is open.
+`Specification <spec.rst>`_, and the test or run that covers it. The
+testbench runs are named as the testbench names them (``make bench``).
+The unit benches in ``tb/unit`` check the clock control and the scan
+compactor (``make unit``), and ``make unit-faults`` shows that each of
+them fails on a broken copy of its unit. A check marked "not run yet"
+has no result at this stage, so its row stays open.
 
 Findings on the plan
 --------------------
@@ -30,7 +33,7 @@ Findings on the plan
      - serious
      - A shared result queue of 16 entries sized to the dispatch loop, and
        a dispatch rule on its free entries.
-     - workload, single, backpressure
+     - testbench runs workload, single and backpressure
    * - 2
      - Nothing spaces the events of one partition. Instruments 0, 4, 8
        and 12 sent back to back arrive every 2 cycles against a 3-cycle
@@ -38,7 +41,7 @@ Findings on the plan
      - serious
      - A 4-entry input queue per partition, with a credit per entry held
        by dispatch.
-     - hazards, single
+     - testbench runs hazards, single and random
    * - 3
      - Orders outside the collar are dropped. With base 1000, an ask of 10
        at 1100 and a bid of 10 at 1300 give volume 0, where the bid at or
@@ -46,7 +49,7 @@ Findings on the plan
      - serious
      - A bid above the collar counts at offset 255 and an ask below it at
        offset 0. A bid below or an ask above carries a change of 0.
-     - collar
+     - testbench run collar
    * - 4
      - The publish store is read before the previous write lands. On one
        instrument, add an ask, add a bid, cancel the bid. The third result
@@ -56,14 +59,14 @@ Findings on the plan
      - The store write follows its compare by one cycle, and a result
        that meets the previous write on the same instrument takes its
        data.
-     - hazards, single
+     - testbench runs hazards and single
    * - 5
      - A result does not say which of the partition's instruments it
        belongs to, so the egress can neither address the store nor fill
        the message's instrument.
      - minor
      - The result carries the local instrument (``res_instr``).
-     - workload
+     - testbench run workload
    * - 6
      - A collar base changes while a result waits at the egress. With
        ``msg_ready`` low, the instrument's orders are cancelled, it is
@@ -72,7 +75,7 @@ Findings on the plan
      - serious
      - A ``BASE`` write is refused while the instrument is enabled, has
        resting orders or has an event in flight.
-     - regs
+     - testbench run regs
    * - 7
      - The shift-group ring counter has no start phase. One capture pulse
        advances it, so the next load starts with group 1, the partitions
@@ -81,8 +84,8 @@ Findings on the plan
      - serious
      - The ring is held at the state that pulses group 0 first while
        ``scan_en`` is low, and it returns to one-hot from any state.
-     - shift simulation, entered after one and after two capture pulses
-       (not built yet)
+     - clock-control unit bench, shift entered after capture pulses.
+       Final-netlist shift simulation through every chain (not run yet)
    * - 8
      - Broadcast puts the SRAM unknowns at the same chain places in all
        four copies. The 768 read-data flops per partition make chain c's
@@ -92,8 +95,10 @@ Findings on the plan
      - Flops that capture SRAM outputs are stitched into 3 X chains per
        partition and behind them in the top segments, and only those are
        masked in patterns that read the SRAMs.
-     - shift simulation with unknown SRAM contents, every other chain free
-       of unknowns at ``scan_out`` (not built yet)
+     - scan description of the first placement
+       (``runs/first-placement.rst``), which lists the X chains.
+       Final-netlist shift simulation with unknown SRAM contents (not run
+       yet)
    * - 9
      - The cell ceilings are twice the estimates (48,000 and 28,000), so
        72,000 and 42,000 synthesized cells would not be caught at the
@@ -103,27 +108,27 @@ Findings on the plan
        settings alone move the count by half. The ceiling catches gross
        growth, ``INSTR_PER_PART`` is chosen to come nearest 24,000, and
        the counts are reported against 24,000 and 14,000.
-     - first synthesis (not run yet)
+     - ``runs/first-synthesis.rst``
    * - 10
      - The latency table had no margin. Counting every register with
        slot alignment gave 32 to 33 cycles against 32.
      - minor
      - A store or partition with nothing pending starts at once, and the
        register-level table gives 28 cycles for an isolated event.
-     - latency
+     - testbench run latency
    * - 11
      - The 690 um from the southwest clock pins to the far corner costs
        590 to 620 ps of insertion with RVT buffers, against 600 ps.
      - minor
      - LVT clock buffers on a trunk on M6 and M7.
-     - clock tree, flat timing (not built yet)
+     - the top's clock tree and flat timing (not run yet)
    * - 12
      - The margin of a shift crossing was overstated. ``u_part3`` launches
        8 ns after group 0 and the top captures at 10 ns, which leaves
        2 ns of setup, not 8.
      - minor
      - Wording corrected. The margin is positive at both corners.
-     - flat timing in shift at SS and FF (not built yet)
+     - flat timing in shift at SS and FF (not run yet)
 
 Further cases
 -------------
@@ -144,32 +149,42 @@ A second reading of the plan found four more faults.
        plain XOR of their chain c always gives 0 when they agree. A
        failure that all four share flips four bits and cancels.
      - serious
-     - A rotated compactor, in which channel c takes chain (c+p) mod 16 of
-       partition p. A shift simulation unmasks one partition at a time.
-     - shift simulation (not built yet)
+     - Fixed with a rotated compactor, in which channel c takes chain
+       (c+p) mod 16 of partition p.
+     - compactor unit bench
    * - 14
      - The rule "stop while free entries are fewer than events in flight"
        lets dispatch go on with as many free entries as events in flight,
        which admits one result more than the queue holds.
      - serious
-     - Dispatch only while the free entries exceed the events in flight,
-       counting the event being dispatched.
-     - backpressure, with ``msg_ready`` low until ingress stops
+     - Fixed. Dispatch only while the free entries exceed the events in
+       flight, counting the event being dispatched, so one entry always
+       stays free.
+     - testbench run backpressure, with ``msg_ready`` low until ingress
+       stops
    * - 15
      - A clock insertion of about 500 ps uses up the message outputs'
        budget of 1176 - 640 - 35 = 501 ps, unless the receiver's clock is
        as late.
      - serious
-     - The port budgets count from the block's mean clock arrival, the
-       integration notes require the neighbours' clock at that arrival
-       per corner, and the top's tree is designed for well under 600 ps.
-     - clock tree, with the top's timing after it (not built yet)
+     - Handled by counting the port budgets from the block's mean clock
+       arrival, with the rule in the integration notes that the
+       neighbours receive their clock at that arrival per corner.
+     - timing after the top's clock tree (not run yet)
    * - 16
      - The scan ports are on divided clocks whose phase is not visible at
        the boundary, so the tester cannot tell when ``scan_in`` may change
        or ``scan_out`` is valid.
      - serious
-     - An output ``scan_phase`` carries the ring's group 0 phase, and
-       ``scan_in``, ``scan_out`` and ``scan_mask_en`` are specified
+     - Fixed with an output ``scan_phase`` that carries the ring's group 0
+       phase. ``scan_in``, ``scan_out`` and ``scan_mask_en`` are specified
        against it.
-     - shift simulation (not built yet)
+     - clock-control unit bench, and the testbench's ``scan_phase`` check
+
+
+Checks not run yet
+------------------
+
+The final-netlist shift simulation, flat timing across the hierarchy,
+the top's clock tree and the IR-drop runs have not run yet. The rows
+that name them stay open until they pass.

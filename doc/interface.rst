@@ -77,14 +77,16 @@ Event and message handshakes
 
 The block takes an event at every rising edge of ``clk`` at which
 ``evt_valid`` and ``evt_ready`` are both high. ``evt_ready`` is high in at
-most one of any two consecutive cycles and does not depend on
-``evt_valid``. You may change or withdraw an event that has not been
-taken.
+most one of any two consecutive cycles, on a fixed phase that the core
+reset sets, and does not depend on ``evt_valid``. It falls once 4 taken
+events wait for dispatch. You may change or withdraw an event that has
+not been taken.
 
 A message is taken at every rising edge at which ``msg_valid`` and
 ``msg_ready`` are both high. Once ``msg_valid`` is high, ``msg_valid`` and
 ``msg_data`` hold until the message is taken. ``msg_valid`` does not
-depend on ``msg_ready``. The counter ``MESSAGES`` counts taken messages.
+depend on ``msg_ready``. The counter ``MESSAGES`` counts a taken message
+one ``clk`` cycle after the transfer.
 
 
 Register port
@@ -105,10 +107,27 @@ Step  Action
 
 Keep ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req``
 is high, and raise ``reg_req`` again only after you have seen ``reg_ack``
-low. ``reg_rdata`` is valid while ``reg_ack`` is high. The request
-crosses to ``clk`` and the acknowledge back through two-flop
-synchronizers, so ``reg_ack`` rises 3 or 4 ``rclk`` edges after the edge
-that takes ``reg_req``, and later while the core is in reset or clearing.
+low. ``reg_rdata`` is valid while ``reg_ack`` is high.
+
+The request crosses to ``clk`` and the acknowledge back through two-flop
+synchronizers. Counted from the ``rclk`` edge that takes ``reg_req``:
+
+======================================================== ==========================
+Step                                                     Time
+======================================================== ==========================
+Request level reaches the core through its synchronizer  2 to 3 ``clk`` edges
+Core captures the request fields                         1 ``clk`` edge
+Core performs the access and raises its acknowledge      1 ``clk`` edge
+Total in the core, at most 5 edges of 1.176 ns           before the next ``rclk``
+                                                         edge
+Acknowledge synchronizer on ``rclk``                     2 ``rclk`` edges
+``reg_ack`` register                                     1 ``rclk`` edge
+======================================================== ==========================
+
+``reg_ack`` therefore rises at the third ``rclk`` edge after the edge
+that takes ``reg_req``. Counted from the rise of ``reg_req``, which the
+next ``rclk`` edge takes, that is 3 to 4 ``rclk`` cycles. It is later
+while the core is in reset or clearing.
 
 Register map
 ~~~~~~~~~~~~
@@ -145,19 +164,24 @@ clearing, a read of ``STATUS`` returns ready = 1, and with 4 instruments
 per partition it reads 0x9.
 
 ``ENABLE`` and ``BASE`` take effect at the core edge that performs the
-write. An event sees the new value when that edge comes at or before the
-edge that brings the event into the dispatch stage (edge 2 of the
-latency table in the specification).
+write. An event sees the new ``ENABLE`` value when that edge comes at or
+before the edge that brings the event into the decision stage (edge 2 of
+the latency table in the specification). A ``BASE`` write can only be
+accepted while its instrument is disabled and idle, so every event uses
+the base that was in place when it was taken.
 
-A ``BASE`` write is refused, with no change and ``REFUSED`` + 1, when any
-of the following holds at the edge that performs it:
+A ``BASE`` write is refused, with no change and ``REFUSED`` + 1, in
+either of two cases. The first is that the instrument was enabled, had
+resting orders, or had an event in flight in the core cycle before the
+write. The second is that the written word, read as a 32-bit unsigned
+number, is above 16128, so that base + 255 fits 14 bits.
 
-- the instrument is enabled,
-- the instrument has resting orders,
-- the instrument has an event in flight, from its dispatch decision until
-  its result has passed the publish compare,
-- the written word, read as a 32-bit unsigned number, is above 16128, so
-  that base + 255 fits 14 bits.
+An event is in flight from one cycle after its accept decision is
+registered (edge 5 of the latency table for an uncontended event) until
+one cycle after its publish compare (edge 29). The refusal reads these
+conditions one core cycle old. This is safe, because an enable write and
+a base write are separate register transfers, and no event of a
+disabled instrument is accepted.
 
 To move a collar, you cancel the instrument's resting orders while it is
 enabled, clear its ``ENABLE`` bit and write ``BASE[i]``. The write is
@@ -177,13 +201,15 @@ Every port of ``cab_part`` except ``test_mode`` is on the partition's
 Port               Dir   Width Meaning
 ================== ===== ===== ===============================================================
 ``clk``            in    1     group clock from the top
-``rst``            in    1     synchronous reset, active high, registered in the top
+``rst``            in    1     synchronous reset, active high, registered in the top and
+                               again at the pin
 ``upd_valid``      in    1     one event
 ``upd_instr``      in    2     local instrument
 ``upd_offset``     in    8     clamped tick offset
 ``upd_side``       in    1     1 bid
 ``upd_change``     in    21    signed volume change
-``upd_credit``     out   1     registered one-cycle pulse, an input queue entry became free
+``upd_credit``     out   1     registered one-cycle pulse, an input queue entry became free,
+                               low from the first edge with ``rst`` high until the next issue
 ``res_valid``      out   1     registered one-cycle pulse, one result
 ``res_instr``      out   2     local instrument
 ``res_found``      out   1     1 when volume is above 0
@@ -243,17 +269,21 @@ Where requests meet
    * - Counter or ``RESTING`` read against its increment in the same core
        cycle
      - The read returns the value before the increment. The increment is
-       kept.
+       kept. ``MESSAGES`` counts a message one ``clk`` cycle after the
+       transfer, so a read in the cycle of the transfer or the next one
+       returns the count without it.
    * - ``msg_ready`` held low
      - The message register and one spare hold messages. The result queue
        then fills, dispatch stops while the queue has no room for the
-       events in flight, and ``evt_ready`` falls once 4 taken events wait
+       events on their way, and ``evt_ready`` falls once 4 taken events wait
        for dispatch. No event or result is lost, and traffic resumes when
        ``msg_ready`` rises.
-   * - Events during clearing
-     - ``evt_ready`` stays low from the reset until the order table, the
-       publish store and every tree are cleared. ``evt_valid`` may be high
-       meanwhile.
+   * - Events during reset and clearing
+     - ``evt_ready`` and ``msg_valid`` fall at the first ``clk`` edge after
+       the internal core reset rises, which is the fourth or fifth edge
+       after ``rst_n`` falls. ``evt_ready`` stays low until the order
+       table, the publish store and every tree are cleared. ``evt_valid``
+       may be high meanwhile.
    * - Register access during clearing
      - The access waits, and ``reg_ack`` rises after clearing.
    * - Register transfer across ``rst_n``

@@ -18,7 +18,7 @@ Instrument ``i`` belongs to partition ``i mod 4`` as local index
 ``i div 4``, so events spread over the instruments also spread over the
 partitions. The sizing parameter ``INSTR_PER_PART`` sets the instruments
 per partition. It is 4, which gives 16 instruments, and the first
-synthesis may lower it to 2 or 3 (see `Sizes to be confirmed`_).
+synthesis confirmed it (see `Sizes`_).
 
 You find the ports, the event and message formats and the registers in
 `Interface <interface.rst>`_, and the hook-up of clocks, resets, test
@@ -140,7 +140,13 @@ one port.
 Order table
 ~~~~~~~~~~~
 
-The ingress registers ``evt_data`` at the pins. The table is two 2048x39
+The ingress registers ``evt_data`` at the pins. It raises ``evt_ready``
+in at most one of two cycles, on a fixed phase that the egress shares, and
+lowers it once 4 accepted events wait for dispatch. The ingress counts an
+event's release by dispatch one cycle late, which can only hold
+``evt_ready`` low for one cycle more than needed.
+
+The table is two 2048x39
 macros (bank = id bit 0), and the 2 cycles per event give one read slot
 and one write slot. The table write of event k lands after the read of
 event k+1, so event k+1's read data is replaced by event k's new entry
@@ -153,36 +159,57 @@ Edge      Step
 0         ingress register at the pins
 1         table read (the macro samples the address)
 2         table data registered, forward from the previous write
-3         dispatch register with the decision, new entry, change,
-          clamped offset, credit and result-queue checks
+3         decision register with the new entry and the change, and the
+          dispatch queue entry with the clamped offset
 4         table write of this event (after the next event's read)
 ========= ============================================================
 
 Dispatch
 ~~~~~~~~
 
-Dispatch sends the local instrument, offset, side and change along the
-spine to the owning partition through two registers. Dispatch needs two
-things for an event.
+Each accepted event enters a 4-entry dispatch queue at edge 3, between
+the decision register and the spine. The queue's head is sent in the same
+cycle when it may go, so an event that finds the queue empty reaches the
+first spine register at edge 4. Dispatch sends the local instrument,
+offset, side and change along the spine to the owning partition through
+two registers. Dispatch needs two things for an event.
 
 - A credit for the target partition. Each partition has a 4-entry input
   queue and returns one credit per freed entry, through two spine
-  registers. The credit loop from the dispatch register to the credit's
-  return is 8 cycles, so 4 credits allow one event every 2 cycles into a
+  registers. The credit loop from dispatch to the credit's return is 8
+  cycles, so 4 credits allow one event every 2 cycles into a
   partition, more than the partition's own rate of one every 3.
 - Room in the result queue. An event is dispatched only while the free
-  entries of the result queue exceed the events in flight, counting the
-  event being dispatched. An event is in flight from its dispatch until
-  its result enters the queue.
+  entries of the result queue exceed the events on their way to it,
+  counting the event being dispatched. An event is on its way from its
+  dispatch until its result enters the queue. Dispatch counts the results sent and not
+  yet read out of the queue and sends while that count is below 15, which
+  is the same rule. One of the 16 entries therefore always stays free, and
+  the queue holds at most 15 results.
 
 The result queue has 16 entries and takes up to four results per cycle
 (in partition order when they arrive together). It feeds the publish
 stage one result every 2 cycles. Its size follows from the dispatch loop.
-From the dispatch register (edge 3) to the queue (edge 25) is 22 cycles,
-and partition slot alignment adds up to 2, so at one event every 2
-cycles 12 events are in flight. The rule needs one free entry more than
-that, 13, and the remaining 3 absorb results from several partitions
-that arrive together. The partitions never stall.
+From the dispatch queue (edge 3) to the publish read (edge 26) is 23
+cycles, and partition slot alignment adds up to 2, so at one event every
+2 cycles about 12 results are sent and not yet read out. That is below
+the 15 that the rule allows, and the remaining entries absorb results
+from several partitions that arrive together. The partitions never stall.
+
+The ingress's hold limit and the dispatch queue both count 4 events, so
+the queue never overflows. Events wait in it while a partition has no
+credit or the result queue has no room, and ``evt_ready`` falls when it
+is full.
+
+Dispatch also keeps an in-flight count per instrument for the ``BASE``
+write rule. The count rises one cycle after the registered accept pulse
+of the decision register (edge 5 for an uncontended event) and falls one
+cycle after the publish compare (edge 29). The register block reads a
+registered busy vector that ORs, per instrument, the enable bit, a
+resting count above 0 and an in-flight count above 0, so its view is one
+core cycle old. This is safe because an enable write and a base write are
+separate register transfers, and no event of a disabled instrument is
+accepted.
 
 Partition
 ~~~~~~~~~
@@ -196,22 +223,36 @@ descent read. The partition issues an event into a slot of 3 cycles whose
 phases give each access its own cycle, and level l+1 runs 3 cycles after
 level l. In each bank, counted from the bank's update read of event k:
 
-========= ======== ================ ==================== ======= ======= ============
-Cycle     0        1                2                    3       4       5
-========= ======== ================ ==================== ======= ======= ============
-Event k   read     data registered  modify (add into     held    write   descent read
-                                    registered or
-                                    forwarded data)
-Event k+1                                                read
-========= ======== ================ ==================== ======= ======= ============
+========= ======== ================== =============== ======= ======= ============
+Cycle     0        1                  2               3       4       5
+========= ======== ================== =============== ======= ======= ============
+Event k   read     data registered,   modify (add     held    write   descent read
+                   changed field      the change)
+                   selected
+Event k+1                                               read
+========= ======== ================== =============== ======= ======= ============
 
-Event k+1 reads before event k has written. When the rows match, its
-modify step takes event k's held word in place of the read data. This
+At cycle 1 the bank registers the read word and, beside it, the 32-bit
+field that the event changes, taken from the read data or from the
+forward. At cycle 2 it adds the change into that field and loads the
+modified word. Event k+1 reads before event k has written. When the rows
+match, its changed field is taken from event k's modified word, which is
+still held in the modify register, and only that field loads. This
 one-deep forward keeps the modify at one cycle. The descent of event k
 reads after k's write and before k+1's, at every level, so it sees
-exactly the book after event k. The root words are updated in flops in
-the issue cycle, and the descent works from a copy of the root taken
-after its own event's update.
+exactly the book after event k. A descent read is registered as lane
+pair sums, with the asks of lanes 0 and 1 and the bids of lanes 2 and 3
+already added (and at the leaves the other two pairs as well), which
+moves one add ahead of the register.
+
+The root words are flops, 192 per instrument. The descent never reads
+the bid of lane 0 or the ask of lane 3 above the leaves, because it
+always keeps the first child and carries only the bids above the chosen
+one, so those two fields are not kept and read as 0. The root field is
+selected at the issue edge (7), the change is added at edge 8, and at
+edge 9 the field is written together with a copy of the instrument's
+root word, from which the descent starts. The timing at the partition's
+ports is the same as with an update in the issue cycle.
 
 An event issues when the previous issue was exactly 3 cycles earlier or
 at least 6 cycles earlier. Otherwise it waits in the input queue. The
@@ -267,8 +308,13 @@ Publish
 
 The egress reads the result queue one result every 2 cycles, reads the
 instrument's row of the publish store, compares, and offers a message on
-a change. The store write is sampled in the cycle after the compare. A
-result that reads the row before the previous result's write has landed
+a change. It keeps its own copy of the 16 collar bases, one cycle behind
+the registers, and selects the instrument's base at the read stage to
+form the tick. The copy cannot be stale for a result, because a ``BASE``
+write is refused while its instrument has an event in flight.
+
+The store write is sampled in the cycle after the compare. A result that
+reads the row before the previous result's write has landed
 takes that write's data when the instruments match, the same one-deep
 forward as in the order table.
 
@@ -333,10 +379,11 @@ Edge     Register
 0        ingress register at the pins
 1        order-table read (the macro samples)
 2        table data registered
-3        dispatch register
+3        decision register and dispatch queue
 4, 5     spine registers
 6        partition input register
-7        issue, with the root update and the level 1 update read
+7        issue, with the root field select and the level 1 update read
+8, 9     root add, root write with the descent's copy
 12       descent read of level 1
 15       descent read of level 2
 18       descent read of level 3
@@ -426,8 +473,9 @@ Both           Both effects. The register port is usable again once both     bot
 ============== ============================================================= ==========
 
 No port accepts a transfer while the logic behind it is in reset or
-clearing. ``evt_ready`` and ``msg_valid`` are low then, and ``reg_ack``
-is not raised.
+clearing. ``evt_ready`` and ``msg_valid`` fall at the first ``clk`` edge
+after the internal core reset rises and stay low until clearing is done,
+and ``reg_ack`` is not raised.
 
 A register transfer that a reset meets is answered once at most. Across
 ``rst_n``, the core performs a request after clearing unless its
@@ -454,18 +502,23 @@ Step                                                        ``rst_n``     ``rrst
 Two-flop synchronizer                                       2             2
 Output flop of the synchronizer                             1             1
 Register in the top that drives each partition's ``rst``    1             \-
+Partition's pin register                                    1             \-
 Last registers take the reset (the partition's, or the      1             1
 register port's)
-Margin                                                      3             \-
+Margin                                                      2             \-
 Total                                                       8 ``clk``     4 ``rclk``
 =========================================================== ============= =============
 
 The margin of the core reset covers a release that meets a clock edge,
-with two cycles to spare. The register port's 4 ``rclk`` cycles also
-cover the core side's reaction to a request
-withdrawn by that reset, which takes a few ``clk`` cycles, well under one
-``rclk`` cycle. The partition clears ``64 x INSTR_PER_PART`` rows, fewer
-than the top's 2048, so the top's clearing covers it.
+with one cycle to spare. The partition registers its ``rst`` once at the
+pin, and only that register, ``clear_busy`` and ``upd_credit`` take the
+pin directly. ``upd_credit`` is low from the first reset edge until the
+next issue, so the top's 4 credits always match the 4 empty queue
+entries. The register port's 4 ``rclk`` cycles also cover the core
+side's reaction to a request withdrawn by that reset, which takes a few
+``clk`` cycles, well under one ``rclk`` cycle. The partition clears
+``64 x INSTR_PER_PART`` rows, fewer than the top's 2048, so the top's
+clearing covers it.
 
 Scan
 ----
@@ -487,7 +540,9 @@ end of each partition into each channel, each through a mask bit:
 A mask bit of 1 observes the chain. The 64 mask bits are 0 after the core
 reset. While ``scan_mask_en`` is high they shift in from the channels at
 each group 0 edge (``mask[0][c]`` takes ``scan_in[c]`` and ``mask[p][c]``
-takes ``mask[p-1][c]``), and they hold otherwise.
+takes ``mask[p-1][c]``), and they hold otherwise. After 4 such edges,
+the bit driven first on ``scan_in[c]`` sits in ``mask[3][c]`` and the bit
+driven last in ``mask[0][c]``.
 
 The rotation by p is there because the four copies take identical loads.
 Their good responses on one chain are identical, so a plain XOR of the
@@ -499,20 +554,29 @@ channels.
 
 The SRAM outputs are the unknowns. Because the four copies take the same
 load, an unknown lands at the same place of a chain in every copy, and a
-chain mask would have to blank that chain in all of them. Every flop that
-captures an SRAM output directly is therefore stitched into an X chain.
-The read-data registers of the three banks, 256 flops each, make 3 X
-chains per partition. The top's order-table and publish read registers
-go into the top segments behind the partitions' X chains. Only the X
-chains are masked in patterns that read the SRAMs, and the other 52
+chain mask would have to blank that chain in all of them. Every flop
+whose D input an SRAM read output reaches through logic alone is
+therefore stitched into an X chain. In the partition these are the
+read-data registers of the three banks and the 32-bit changed-field
+register of each bank, 864 flops, which fill chains 13, 14 and 15. The
+top's flops of this kind, which capture the order-table and publish read
+data, go into the top segments behind the partitions' X chains. Only the
+X chains are masked in patterns that read the SRAMs, and the other 52
 chains are observed in every pattern (Test Compression, section
 X-Blocking or Masking Techniques). An unknown that reaches the compactor
 corrupts every bit compacted with it (Multi-modal response compaction
 adaptive to x-density variation, introduction), which is why the masks
 act per chain and per partition.
 
-The ring counter and the mask register are on no chain, because the ring
-makes the shift clocks and the masks must hold through the shift.
+Two groups of top flops are left off the chains. The 5 flops of the ring
+counter make the shift clocks, so shifting them would change the clocks
+that shift them. The 64 mask flops must hold through the shift, because
+they decide what each shift cycle observes.
+
+Every chain flop is an SDFH cell, whose only output is the inverted QN,
+so every flop inverts the bit that it passes on. The parity of each
+chain and segment, which tells whether a bit leaves inverted, is listed
+in the scan description.
 
 Every crossing between groups runs from a partition to the top. Partition
 p launches at 2(p+1) ns after group 0 and the top captures at the next
@@ -522,31 +586,41 @@ would capture the new value 2 ns after launch. ``scan_in`` reaches every
 group, so its timing at the test port is given against ``scan_phase``
 (see `Integration notes <integration.rst>`_).
 
-Shift length
-~~~~~~~~~~~~
+Scan description
+~~~~~~~~~~~~~~~~
 
-========================================== ==================
-Item                                       Estimate
-========================================== ==================
-Bank word registers (3 banks x 3 x 256)    2,304 flops
-Root words (4 x 256)                       1,024 flops
-Descent, input queue and port registers    about 1,300 flops
-Flops per partition                        4,600
-Longest partition chain (4,600 / 16,       about 300
-X chains holding 256)
-Result queue (16 entries)                  about 1,300 flops
-Spine registers                            about 900 flops
-Registers and counters                     about 800 flops
-Other top stages                           about 1,000 flops
-Flops in the top                           4,000
-Top segment (4,000 / 64)                   about 60
-Shift cycles per load                      about 360
-========================================== ==================
+The flow stitches the chains by location at placement and writes the
+scan description, which ``make scan-doc`` copies into the repository as
+``doc/scan/cab_part_chains.txt`` (the 16 partition chains, flop by flop)
+and ``doc/scan/cab_top_segments.txt`` (the 64 top segments, the channel
+of each chain, the mask bit order and the flops on no chain). The
+figures below come from the description generated at the placement after
+the fixes of ``runs/first-placement.rst`` and are estimates of the final
+layout.
 
-The shift length stays under the required 800 cycles as long as a
-partition holds fewer than about 10,000 flops. Loading the masks takes 4
-more shift cycles, one per partition. A shift cycle is one period of the
-group clocks.
+=============================================== ==================
+Item                                            Placement
+=============================================== ==================
+Partition chains                                16
+Flops per partition chain                       272 to 273
+X chains (13, 14, 15), flops each               288
+Top segments                                    64
+Flops per top segment                           12 to 87
+Top flops in the segments behind X chains       145
+Top flops on no chain                           69
+Shift cycles per load                           359
+Shift cycles per load, required at most         800
+=============================================== ==================
+
+A load takes as many shift cycles as the longest partition chain with
+its segment. Loading the masks takes 4 more shift cycles, one per
+partition. A shift cycle is one period of the group clocks.
+
+Segment lengths move by a few flops from one placement to the next,
+because each synchronizer's last stage follows its first stage on the same
+segment. ``make check-scan-cab_top`` compares the traced chains with the
+list that the description is made from, so run it and ``make scan-doc``
+after every placement.
 
 
 Floorplan and clocking
@@ -585,24 +659,52 @@ its west half and outputs on its east half, with the clock pin at its
 middle. The partition's utilization is 53%, counting standard cells with
 taps and the macros over the core area.
 
-============================== ========================== ==============
-Item                           Derivation                 Estimate
-============================== ========================== ==============
-Partition macros               2 x 33.25 x 46.8 um +      5,900 um\ :sup:`2`
-                               2 x 16.72 x 84.0 um
-Partition cells                4,600 scan flops of        3,400 um\ :sup:`2`
-                               0.36 um\ :sup:`2`, 19,400
-                               others of 0.09
-                               um\ :sup:`2`
-Partition core                 (macros + cells) / 0.53    17,600 um\ :sup:`2`
-Partition outline              about 20 um of logic under  170 x 104 um
-                               the 84 um macros
-Top width                      2 partitions, the 12 um    480 um
-                               channel, west and east
-                               columns of about 64 um
-Top height                     2 partitions and a 30 um   240 um
-                               spine
-============================== ========================== ==============
+The plan derived the outlines below from the macro abstracts and cell
+estimates. The last column gives the outlines of the first placement
+(run record ``runs/first-placement.rst``). They were measured before
+routing and are estimates of the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 18 22
+
+   * - Item
+     - Derivation
+     - Plan
+     - First placement
+   * - Partition macros
+     - 2 x 33.25 x 46.8 um + 2 x 16.72 x 84.0 um
+     - 5,900 um\ :sup:`2`
+     - same
+   * - Partition cells
+     - 4,600 scan flops of 0.36 um\ :sup:`2`, 19,400 others of
+       0.09 um\ :sup:`2`
+     - 3,400 um\ :sup:`2`
+     - 4,402 flops, 15,781 cells (first synthesis)
+   * - Partition core
+     - (macros + cells) / 0.53
+     - 17,600 um\ :sup:`2`
+     - 52.2% utilization after placement
+   * - Partition outline
+     - about 20 um of logic under the 84 um macros
+     - 170 x 104 um
+     - 174.53 x 102.60 um
+   * - Channel between the partition pairs
+     - plain channel
+     - at most 12 um
+     - 5.62 um
+   * - Spine
+     - dispatch and return registers, clock trunk, group gates
+     - 30 um
+     - 21.6 um
+   * - Top width
+     - 2 partitions, the channel, west and east columns of about 64 um
+     - 480 um
+     - 457.92 um
+   * - Top height
+     - 2 partitions and the spine
+     - 240 um
+     - 228.96 um (2:1)
 
 Clock tree
 ~~~~~~~~~~
@@ -649,14 +751,26 @@ the outline, alternating VDD and VSS. It reaches each partition's top
 straps through via stacks.
 
 
-Sizes to be confirmed
----------------------
+Sizes
+-----
 
-The first synthesis fixes ``INSTR_PER_PART`` within 2 to 4, choosing the
-value whose partition comes nearest to the planned 24,000 cells (the top
-is planned at 14,000). The instruments (``4 x INSTR_PER_PART``), the
-tree rows, the root flops and the outlines follow from it, and the rates
-and the latency do not depend on it. Until that run, every
-area, flop count, chain length and insertion delay in this
-specification is an estimate, and the outlines in the table above rest
+The first synthesis (run record ``runs/first-synthesis.rst``) set
+``INSTR_PER_PART`` by the partition's cell count, taking the value that
+comes nearest to the planned 24,000 cells. The instruments
+(``4 x INSTR_PER_PART``), the tree rows, the root flops and the outlines
+follow from it, and the rates and the latency do not depend on it.
+
+=============== =============== ==================================== ===========
+Level           Planned cells   First synthesis                      Choice
+=============== =============== ==================================== ===========
+``cab_part``    24,000          15,781 cells (4,402 flops, 63 clock  4
+                                gates) at 4 instruments, 15.0k at 3,
+                                14.5k at 2
+``cab_top``     14,000          15,139 cells                         \-
+=============== =============== ==================================== ===========
+
+``INSTR_PER_PART`` stays 4, the largest value that the tree macros allow
+and the one nearest the plan. Cell counts, flop counts, chain lengths,
+outlines and insertion delays that come from synthesis or placement are
+estimates of the final layout until routing, and the SRAM figures rest
 on the macros' abstracts.
