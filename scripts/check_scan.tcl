@@ -236,11 +236,44 @@ foreach inst [$block getInsts] {
 set captures_sram [sram_capture_flops $block $macro_masters]
 puts "check_scan: [dict size $chained] flops to find on chains, [dict size $captures_sram] capture SRAM data"
 
-# Hold each chain to its ends, length, class and the other chains
+# Read the stitching's chain list
+# The scan description is made from this list, so a layout from another
+# placement run than the list shows up here as a different order.
+set listed [dict create]
+set list_file $build_dir/scan_chains.tsv
+if {[file exists $list_file]} {
+  set channel [open $list_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {[lindex $line 0] in {chain segment}} {
+      dict set listed [lindex $line 1] [dict get $line flops]
+    }
+  }
+  close $channel
+}
+if {[dict size $listed] == 0} {
+  fail "no chain list in $list_file"
+}
+
+# Hold each chain to its ends, length, class, the other chains and the list
 set owner [dict create]
 set lengths [dict create]
 proc take_chain {name flops x_chain} {
-  global owner captures_sram
+  global owner captures_sram listed list_file
+
+  # Compare with the stitching's list, flop by flop
+  set traced [lmap flop $flops {string map {\\ {}} [$flop getName]}]
+  if {![dict exists $listed $name]} {
+    fail "chain $name is missing from $list_file"
+  } elseif {$traced ne [dict get $listed $name]} {
+    set expected [dict get $listed $name]
+    set place 0
+    while {[lindex $traced $place] eq [lindex $expected $place]} {
+      incr place
+    }
+    fail "chain $name traces [llength $traced] flops and $list_file lists [llength $expected], first apart at place [expr {$place + 1}] ([lindex $traced $place] against [lindex $expected $place])"
+  }
+
+  # Hold each flop to one chain and its class
   foreach flop $flops {
     set flop_name [$flop getName]
     if {[dict exists $owner $flop_name]} {

@@ -81,3 +81,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched to the channel ports during layout"
+
+# Partition bench at its own ports, for what the top cannot see: data held
+# while res_valid is low, credits around reset, every used row cleared
+[[extra_bench]]
+top = "cab_part_tb"
+files = ["tb/cab_part_tb.sv"]
+plusargs = ["+test=latency", "+test=forward", "+test=large", "+test=reset +seed=1", "+test=random +seed=1", "+test=random +seed=2"]

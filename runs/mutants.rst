@@ -1,0 +1,56 @@
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and runs every testbench run against each. The bars are 85% and 70%.
+
+Results
+-------
+
+=====================  ========  ==========  ===================================
+Level                  All       Control     Run, commit
+=====================  ========  ==========  ===================================
+cab_top, first         29 of 30  19 of 20    before commit f011a1d
+cab_top                30 of 30  20 of 20    ``make ci``, 44ddb2d
+cab_part, first        29 of 30  18 of 20    ``make ci``, 44ddb2d
+cab_part               29 of 30  19 of 20    with the partition bench, 8e94837
+=====================  ========  ==========  ===================================
+
+Survivors and answers
+---------------------
+
+``u_root.snapshot[149]`` stuck at 0 (cab_top, first). The bit is an ask
+field of lane 2 above 2^21. The descent never reads the bid of lane 0 or
+the ask of lane 3 above the leaves, which showed that 256 root flops per
+partition served nothing. They were removed (commit f011a1d), and the
+testbench's ``rejects`` run fills all 4,096 ids with maximum quantities, so
+every root field now carries sums above 2^21.
+
+``u_reg_core.start`` inverted in the capture of the request fields
+(cab_top, first). The port side sets the request fields two synchronizer
+stages before the core can see the request, and holds them until the
+acknowledge returns, so the fields are equal in every cycle in which the
+capture could differ. No input sequence that keeps the four-phase protocol
+tells the two apart. The later draw of the same RTL did not pick it.
+
+``res_offset`` updating while ``res_valid`` is low (cab_part, first). The
+top reads the partition's results only when valid, so the top-level
+testbench could not see it. The partition bench ``tb/cab_part_tb.sv``,
+written from the specification as an extra bench of the partition, checks
+every result output in every cycle and catches it.
+
+``u_clear.clear_row[1]`` inverted (cab_part). The clearing then visits the
+rows in another order but still visits every row once in the same number
+of cycles, so the tree is zero when ``clear_busy`` falls. The partition
+bench fills every row before each reset and reads every row after it, and
+passes with this mutant as it must.
+
+``clear_row < ROWS`` stuck at 1 in level 1 (cab_part). Level 1 uses 16 of
+the macro's 64 rows. The mutant also writes zeros into rows 16 to 63,
+which no event ever addresses, so no port shows it.
+
+Not checked
+-----------
+
+The last two survivors rest on the reasoning above and were not proved by a
+tool. The draw changes with the RTL, so each later run can bring others.
