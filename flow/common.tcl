@@ -30,7 +30,8 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tags {slow SS fast FF typical TT}
+set corner_tag [dict get $corner_tags $corner]
 if {![info exists skip_liberty]} {
   foreach vt {RVT LVT SLVT} {
     foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_2[12]*.lib*]] {
@@ -41,7 +42,7 @@ if {![info exists skip_liberty]} {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
   }
   foreach view $block_libs {
-    read_liberty [format $view $corner]
+    read_liberty [format $view $corner_tag]
   }
 }
 

@@ -22,7 +22,7 @@ NETLIST_cab_top ?= $(BUILD)/cab_top/synth.v
 FLOW_VIEWS_cab_part =
 FLOW_VIEWS_cab_top = $(BUILD)/cab_part/views/cab_part.lef
 FLOW_VIEW_FILES_cab_part =
-FLOW_VIEW_FILES_cab_top = $(addprefix $(BUILD)/cab_part/views/,cab_part.lef cab_part_slow.lib cab_part_fast.lib) $(BUILD)/cab_part/scan_chains.tsv
+FLOW_VIEW_FILES_cab_top = $(addprefix $(BUILD)/cab_part/views/,cab_part.lef cab_part_SS.lib cab_part_TT.lib cab_part_FF.lib) $(BUILD)/cab_part/scan_chains.tsv
 
 # Run one stage of one level
 # Arguments: level, stage script, log name, further environment, threads
@@ -86,6 +86,7 @@ $(BUILD)/cab_part/views.stamp: $(BUILD)/cab_part/$(PARTITION_VIEW_STAGE).odb FOR
 
 $(BUILD)/cab_part/views/cab_part.lef: $(BUILD)/cab_part/views.stamp
 	$(call flow_run,cab_part,views,views_slow,CORNER=slow VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+	$(call flow_run,cab_part,views,views_typical,CORNER=typical VIEW_STAGE=$(PARTITION_VIEW_STAGE))
 	$(call flow_run,cab_part,views,views_fast,CORNER=fast VIEW_STAGE=$(PARTITION_VIEW_STAGE))
 
 views-cab_part: $(BUILD)/cab_part/views/cab_part.lef
@@ -97,6 +98,8 @@ CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/$1/clock.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/$1/clock.tcl flow/$1/eco.tcl
 FINISH_SCRIPTS = flow/finish.tcl flow/stream.py flow/picture.tcl
 KLAYOUT ?= klayout
+
+# Detailed routing of the top takes 8 threads
 ROUTE_THREADS_cab_part = $(PNR_THREADS)
 ROUTE_THREADS_cab_top = 8
 
@@ -104,6 +107,7 @@ ROUTE_THREADS_cab_top = 8
 FINISH_BLOCK_GDS_cab_part =
 FINISH_BLOCK_GDS_cab_top = $(BUILD)/cab_part/final.gds
 
+# Stage rules after placement of one level
 # Arguments: level
 define flow_route_rules
 $(BUILD)/$1/cts.stamp: $(BUILD)/$1/place.odb FORCE
@@ -111,7 +115,7 @@ $(BUILD)/$1/cts.stamp: $(BUILD)/$1/place.odb FORCE
 
 $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.stamp
 	$$(call flow_run,$1,cts,cts)
-	cat $(BUILD)/$1/reports/cts_corners.rpt | grep -E "^(slow|fast) " 
+	grep -E "^(slow|fast) " $(BUILD)/$1/reports/cts_corners.rpt
 
 $(BUILD)/$1/route.stamp: $(BUILD)/$1/cts.odb FORCE
 	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/cts.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call ROUTE_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
@@ -121,7 +125,7 @@ $(BUILD)/$1/route.odb: $(BUILD)/$1/route.stamp
 	cat $(BUILD)/$1/reports/route_summary.rpt
 
 $(BUILD)/$1/finish.stamp: $(BUILD)/$1/route.odb $(FINISH_BLOCK_GDS_$1) FORCE
-	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/route.odb $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(FINISH_SCRIPTS) $(FINISH_BLOCK_GDS_$1))
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/route.odb $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(FINISH_SCRIPTS) $(FINISH_BLOCK_GDS_$1) $(FLOW_VIEW_FILES_$1))
 
 $(BUILD)/$1/final.odb: $(BUILD)/$1/finish.stamp
 	$$(call flow_run,$1,finish,finish,KLAYOUT=$(KLAYOUT) BLOCK_GDS="$(FINISH_BLOCK_GDS_$1)")
@@ -143,8 +147,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
 check-scan-cab_top: check-scan-cab_part
 
 # Copy the generated scan description into the documents
+# The top writes both files, the partition's chains with its own segments.
 scan-doc: $(BUILD)/cab_part/place.odb $(BUILD)/cab_top/place.odb
 	mkdir -p doc/scan
-	cp $(BUILD)/cab_part/scan/*.txt $(BUILD)/cab_top/scan/*.txt doc/scan/
+	cp $(BUILD)/cab_top/scan/*.txt doc/scan/
 
 .PHONY: scan-doc

@@ -15,6 +15,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitch the scan chains by location, then place again around their wires
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Buffer every data port, so that the level's own cells meet the ports and
+# the views see one buffer a pin
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

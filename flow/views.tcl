@@ -20,7 +20,9 @@ if {$stage eq "place"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/views/${design}_$corner_tag.spef
+  read_spef $build_dir/views/${design}_$corner_tag.spef
 }
 
 # Abstract once, from the slow session
@@ -29,4 +31,4 @@ if {$corner eq "slow"} {
 }
 
 # Timing view of this corner alone
-write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner_tag $build_dir/views/${design}_$corner_tag.lib
