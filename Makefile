@@ -120,6 +120,7 @@ bench:
 
 # Unit benches of the scan control
 include tb/unit/unit.mk
+include tb/xsim/xsim.mk
 
 # Continuous integration
 # Sign-off's function checks at both levels, the unit benches and their
