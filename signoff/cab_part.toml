@@ -88,3 +88,10 @@ reason = "scan chains are stitched to the channel ports during layout"
 top = "cab_part_tb"
 files = ["tb/cab_part_tb.sv"]
 plusargs = ["+test=latency", "+test=forward", "+test=large", "+test=reset +seed=1", "+test=random +seed=1", "+test=random +seed=2"]
+
+# Power
+# The kit's SRAM views carry no power, so each gets the figure of the
+# specification's power budget. The partition is fed over its M6 pins.
+[power]
+macro_mw.fakeram7_64x256 = 2.0
+macro_mw.fakeram_256x128 = 2.0

@@ -159,3 +159,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched to the channel ports during layout"
+
+# Power
+# The kit's SRAM views carry no power, so each gets the figure of the
+# specification's power budget. The partitions take their own run's power.
+# The grid is fed from the 50 um bump array, alternating VDD and VSS. The
+# points below were written by scripts/bump_sources.py from the routed top.
+[power]
+macro_mw.fakeram7_2048x39 = 2.5
+macro_mw.fakeram_32x46 = 0.5
+sources.VDD = [["M9", 26.680, 19.080], ["M9", 26.680, 25.080], ["M9", 26.680, 31.080], ["M9", 26.680, 119.080], ["M9", 26.680, 125.080], ["M9", 26.680, 131.080], ["M9", 26.680, 219.080], ["M9", 26.680, 225.080], ["M9", 76.680, 69.080], ["M9", 76.680, 75.080], ["M9", 76.680, 81.080], ["M9", 76.680, 169.080], ["M9", 76.680, 175.080], ["M9", 76.680, 181.080], ["M9", 126.680, 19.080], ["M9", 126.680, 25.080], ["M9", 126.680, 31.080], ["M9", 126.680, 119.080], ["M9", 126.680, 125.080], ["M9", 126.680, 131.080], ["M9", 126.680, 219.080], ["M9", 126.680, 225.080], ["M9", 176.680, 69.080], ["M9", 176.680, 75.080], ["M9", 176.680, 81.080], ["M9", 176.680, 169.080], ["M9", 176.680, 175.080], ["M9", 176.680, 181.080], ["M9", 226.680, 19.080], ["M9", 226.680, 25.080], ["M9", 226.680, 31.080], ["M9", 226.680, 119.080], ["M9", 226.680, 125.080], ["M9", 226.680, 131.080], ["M9", 226.680, 219.080], ["M9", 226.680, 225.080], ["M9", 276.680, 69.080], ["M9", 276.680, 75.080], ["M9", 276.680, 81.080], ["M9", 276.680, 169.080], ["M9", 276.680, 175.080], ["M9", 276.680, 181.080], ["M9", 326.680, 19.080], ["M9", 326.680, 25.080], ["M9", 326.680, 31.080], ["M9", 326.680, 119.080], ["M9", 326.680, 125.080], ["M9", 326.680, 131.080], ["M9", 326.680, 219.080], ["M9", 326.680, 225.080], ["M9", 376.680, 69.080], ["M9", 376.680, 75.080], ["M9", 376.680, 81.080], ["M9", 376.680, 169.080], ["M9", 376.680, 175.080], ["M9", 376.680, 181.080], ["M9", 426.680, 19.080], ["M9", 426.680, 25.080], ["M9", 426.680, 31.080], ["M9", 426.680, 119.080], ["M9", 426.680, 125.080], ["M9", 426.680, 131.080], ["M9", 426.680, 219.080], ["M9", 426.680, 225.080]]
+sources.VSS = [["M9", 23.480, 69.080], ["M9", 23.480, 75.080], ["M9", 23.480, 81.080], ["M9", 23.480, 169.080], ["M9", 23.480, 175.080], ["M9", 23.480, 181.080], ["M9", 73.480, 19.080], ["M9", 73.480, 25.080], ["M9", 73.480, 31.080], ["M9", 73.480, 119.080], ["M9", 73.480, 125.080], ["M9", 73.480, 131.080], ["M9", 73.480, 219.080], ["M9", 73.480, 225.080], ["M9", 123.480, 69.080], ["M9", 123.480, 75.080], ["M9", 123.480, 81.080], ["M9", 123.480, 169.080], ["M9", 123.480, 175.080], ["M9", 123.480, 181.080], ["M9", 173.480, 19.080], ["M9", 173.480, 25.080], ["M9", 173.480, 31.080], ["M9", 173.480, 119.080], ["M9", 173.480, 125.080], ["M9", 173.480, 131.080], ["M9", 173.480, 219.080], ["M9", 173.480, 225.080], ["M9", 223.480, 69.080], ["M9", 223.480, 75.080], ["M9", 223.480, 81.080], ["M9", 223.480, 169.080], ["M9", 223.480, 175.080], ["M9", 223.480, 181.080], ["M9", 273.480, 19.080], ["M9", 273.480, 25.080], ["M9", 273.480, 31.080], ["M9", 273.480, 119.080], ["M9", 273.480, 125.080], ["M9", 273.480, 131.080], ["M9", 273.480, 219.080], ["M9", 273.480, 225.080], ["M9", 323.480, 69.080], ["M9", 323.480, 75.080], ["M9", 323.480, 81.080], ["M9", 323.480, 169.080], ["M9", 323.480, 175.080], ["M9", 323.480, 181.080], ["M9", 373.480, 19.080], ["M9", 373.480, 25.080], ["M9", 373.480, 31.080], ["M9", 373.480, 119.080], ["M9", 373.480, 125.080], ["M9", 373.480, 131.080], ["M9", 373.480, 219.080], ["M9", 373.480, 225.080], ["M9", 423.480, 69.080], ["M9", 423.480, 75.080], ["M9", 423.480, 81.080], ["M9", 423.480, 169.080], ["M9", 423.480, 175.080], ["M9", 423.480, 181.080]]
