@@ -43,7 +43,6 @@ foreach inst [$block getInsts] {
 }
 
 # Build the level's tree
-set hold_margin 5
 set gate_leaf_limit 40
 build_clock_tree $block
 

@@ -19,6 +19,22 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Buffer every data port, so that the level's own cells meet the ports and
 # the views see one buffer a pin
 buffer_ports -inputs -outputs
+
+# Keep each port's buffer through the repairs, whose moves would otherwise
+# take some out and leave logic on the port
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 

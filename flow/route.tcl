@@ -17,7 +17,6 @@ source $flow_dir/$level/clock.tcl
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set rules_file $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $rules_file
-set hold_margin 5
 
 # Route globally. The router stops on overflow and leaves its congestion
 # report, which holds nothing on a clean route.

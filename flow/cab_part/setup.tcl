@@ -47,6 +47,9 @@ set grid_pin_layer M6
 set scan_enable_port scan_en
 set scan_exempt_pattern {}
 
+# Hold margin of the repairs
+set hold_margin 5
+
 # Placement
 set place_density 0.60
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}

@@ -49,4 +49,8 @@ set scan_exempt_pattern {*u_clock_ctrl*ring*}
 
 # Placement
 set place_density 0.60
+
+# Hold margin of the repairs. The flow times one constraint set for all
+# modes, and sign-off read the shift and capture clocks up to 10 ps worse.
+set hold_margin 15
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
