@@ -142,6 +142,16 @@ set_input_delay {*}$register_arrival -min 0 $register_inputs
 set_output_delay {*}$register_arrival -max $register_budget $register_outputs
 set_output_delay {*}$register_arrival -min 0 $register_outputs
 
+# The flow has one constraint set for every mode, so it also times the
+# register port at speed on the core clock, as capture and shift do
+if {!$mode_named} {
+  set test_register_budget [expr {round(0.4 * $clk_period)}]
+  set_input_delay {*}$core_arrival -max $test_register_budget -add_delay $register_inputs
+  set_input_delay {*}$core_arrival -min 0 -add_delay $register_inputs
+  set_output_delay {*}$core_arrival -max $test_register_budget -add_delay $register_outputs
+  set_output_delay {*}$core_arrival -min 0 -add_delay $register_outputs
+}
+
 # Test pins
 # The tester drives them on the core pin's clock, with 40% of its period
 # outside. That is 470 ps at speed and 800 ps on the 2 ns test clock.
@@ -160,6 +170,15 @@ if {$mode ne "shift"} {
   set_output_delay {*}$core_arrival -max 100 [get_ports scan_out*]
 }
 
+# Scan outputs from the register-port domain
+# A chain that ends on an rclk flop reaches scan_out through its mask bit,
+# which reset clears and only shift loads. In func that path carries no
+# data, and the tester reads scan_out only in shift.
+if {$mode eq "func" && $mode_named} {
+  # No data crosses from rclk to scan_out in func
+  set_false_path -from [get_clocks rclk] -to [get_ports scan_out*]
+}
+
 # Scan enable in the flow
 # The flow leaves scan_en free, so its paths to every scan mux would be timed
 # as at-speed data. The test procedure changes scan_en only while clk is held
@@ -170,6 +189,18 @@ if {!$mode_named} {
   set_max_delay 10000 -from [get_ports scan_en]
   # Drop its hold check, since clk is stopped when it changes
   set_false_path -hold -from [get_ports scan_en]
+}
+
+# Test mode in the flow
+# test_mode is static in every sign-off mode, which holds it by case
+# analysis. The flow leaves it free, and its paths to the select of
+# u_rclk_mux would be timed as a clock-gating check at speed. The tester
+# sets it while clk is stopped, before any other test pin.
+if {!$mode_named} {
+  # Test mode settles within one group period while clk is stopped
+  set_max_delay 10000 -from [get_ports test_mode]
+  # Drop its hold check, since clk is stopped when it changes
+  set_false_path -hold -from [get_ports test_mode]
 }
 
 # Mask load enable at speed
@@ -219,4 +250,17 @@ if {$mode eq "func"} {
   set_max_delay 1176 -ignore_clock_latency -from $answer_flops -to [get_clocks rclk]
   # Drop the answer crossing's hold check, void across the synchronizer
   set_false_path -hold -from $answer_flops -to [get_clocks rclk]
+
+}
+
+# Scan links across the register bridge
+# The chains link rclk flops with core flops. scan_en is held low in func,
+# so no scan input is selected and these links carry no data. The flow
+# stitches the chains after its first placement, so only sign-off sees them.
+if {$mode eq "func" && $mode_named} {
+  set scan_inputs [get_pins -hierarchical */SI]
+  # No data crosses from rclk to clk at a scan input in func
+  set_false_path -from [get_clocks rclk] -through $scan_inputs -to [get_clocks clk]
+  # No data crosses from clk to rclk at a scan input in func
+  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks rclk]
 }
