@@ -2,6 +2,7 @@
 module cab_scan_compactor (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic scan_mask_en,
   input  logic [15:0] scan_in,
   input  logic [3:0][15:0] part_scan_out,
@@ -12,8 +13,11 @@ module cab_scan_compactor (
   logic [3:0][15:0] observed;
 
   // Shift the masks in from the channels
+  // The reset synchronizer is on a chain, so in test mode its output carries
+  // scan data. The masks take reset only outside test mode, and hold through
+  // every shift and capture until scan_mask_en loads them.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && !test_mode) begin
       mask <= '0;
     end else if (scan_mask_en) begin
       mask <= {mask[2:0], scan_in};

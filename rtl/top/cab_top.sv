@@ -536,6 +536,7 @@ module cab_top (
   cab_scan_compactor u_scan_compactor (
     .clk(core_clk),
     .rst(rst),
+    .test_mode(test_mode),
     .scan_mask_en(scan_mask_en),
     .scan_in(scan_in),
     .part_scan_out(part_scan_out),

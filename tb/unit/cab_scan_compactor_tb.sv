@@ -11,6 +11,7 @@ module cab_scan_compactor_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b0;
+  logic test_mode = 1'b0;
   logic scan_mask_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [3:0][15:0] part_scan_out = '0;
@@ -26,6 +27,7 @@ module cab_scan_compactor_tb;
   cab_scan_compactor dut (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .scan_mask_en(scan_mask_en),
     .scan_in(scan_in),
     .part_scan_out(part_scan_out),
@@ -103,7 +105,7 @@ module cab_scan_compactor_tb;
     scan_in = channels;
 
     @(posedge clk);
-    if (reset) begin
+    if (reset && !test_mode) begin
       mask_model = '0;
     end
     else if (mask_enable) begin
@@ -284,6 +286,34 @@ module cab_scan_compactor_tb;
       $display("partition %0d alone: each chain k on channel (k - %0d) mod 16, %0d errors", q, q,
                errors - errors_before);
     end
+
+    // Hold the masks through reset in test mode
+    // The reset synchronizer shifts scan data in test mode, so its output
+    // must not clear the masks. Outside test mode it clears them as usual.
+    errors_before = errors;
+    masks[0] = 16'($urandom());
+    masks[1] = 16'($urandom());
+    masks[2] = 16'($urandom());
+    masks[3] = 16'($urandom());
+    masks[1][5] = 1'b1;
+    @(negedge clk);
+    test_mode = 1'b1;
+    load_masks(masks);
+    for (int i = 0; i < 20; i++) begin
+      clock_cycle(1'($urandom()), 1'b0, 16'($urandom()));
+    end
+    clock_cycle(1'b1, 1'b0, 16'($urandom()));
+    read_masks("test mode, reset toggling");
+    if (mask_model !== masks) begin
+      fail($sformatf("bench mask copy %h changed in test mode, loaded %h", mask_model, masks));
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+    clock_cycle(1'b1, 1'b0, 16'($urandom()));
+    clock_cycle(1'b0, 1'b0, 16'($urandom()));
+    read_masks("reset after test mode");
+    $display("test mode: masks %h held through 21 reset cycles, cleared by reset outside it, %0d errors",
+             masks, errors - errors_before);
 
     // Verdict
     $display("checks: %0d", checks);

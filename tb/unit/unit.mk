@@ -7,11 +7,18 @@ UNIT_TIMEOUT = 120
 
 # Design files, broken copies and seeds by bench
 UNIT_DESIGN_cab_clock_ctrl = rtl/wrappers/cab_clock_gate.sv rtl/top/cab_clock_ctrl.sv
-UNIT_FAULT_cab_clock_ctrl = rtl/wrappers/cab_clock_gate.sv tests/cases/cab_clock_ctrl_no_hold.sv
 UNIT_SEEDS_cab_clock_ctrl = 1 2 3 4 5 6 7 8
 UNIT_DESIGN_cab_scan_compactor = rtl/top/cab_scan_compactor.sv
-UNIT_FAULT_cab_scan_compactor = tests/cases/cab_scan_compactor_plain_xor.sv
 UNIT_SEEDS_cab_scan_compactor = 1 2 3
+
+# Broken copies, each with the bench that must catch it
+UNIT_FAULTS = cab_clock_ctrl_no_hold cab_scan_compactor_plain_xor cab_scan_compactor_test_reset
+UNIT_FAULT_BENCH_cab_clock_ctrl_no_hold = cab_clock_ctrl
+UNIT_FAULT_FILES_cab_clock_ctrl_no_hold = rtl/wrappers/cab_clock_gate.sv tests/cases/cab_clock_ctrl_no_hold.sv
+UNIT_FAULT_BENCH_cab_scan_compactor_plain_xor = cab_scan_compactor
+UNIT_FAULT_FILES_cab_scan_compactor_plain_xor = tests/cases/cab_scan_compactor_plain_xor.sv
+UNIT_FAULT_BENCH_cab_scan_compactor_test_reset = cab_scan_compactor
+UNIT_FAULT_FILES_cab_scan_compactor_test_reset = tests/cases/cab_scan_compactor_test_reset.sv
 
 .PHONY: unit unit-faults
 
@@ -45,7 +52,7 @@ define unit_run
 
 endef
 
-# Run one bench on its broken copy for each seed
+# Run one bench on a broken copy for each seed
 # A run counts only when it ends in BENCH FAIL, since a crash or time-out
 # shows nothing about the bench's checks.
 # Arguments: bench, build folder
@@ -61,7 +68,7 @@ define unit_fault_run
 	  fi; \
 	  echo "unit: $1_tb seed $$seed failed as it must, $$(grep '^errors:' $$log), first: $$(grep -m 1 '^ERROR' $$log)"; \
 	done
-	@echo "unit: $1_tb caught its broken copy"
+	@echo "unit: $1_tb caught the broken copy in $2"
 
 endef
 
@@ -71,6 +78,6 @@ unit:
 	@echo "unit: every bench passed"
 
 unit-faults:
-	$(foreach bench,$(UNIT_BENCHES),$(call unit_build,$(bench),$(UNIT_FAULT_$(bench)),$(UNIT_DIR)/$(bench)_fault))
-	$(foreach bench,$(UNIT_BENCHES),$(call unit_fault_run,$(bench),$(UNIT_DIR)/$(bench)_fault))
+	$(foreach fault,$(UNIT_FAULTS),$(call unit_build,$(UNIT_FAULT_BENCH_$(fault)),$(UNIT_FAULT_FILES_$(fault)),$(UNIT_DIR)/$(fault)))
+	$(foreach fault,$(UNIT_FAULTS),$(call unit_fault_run,$(UNIT_FAULT_BENCH_$(fault)),$(UNIT_DIR)/$(fault)))
 	@echo "unit: every bench failed on its broken copy"

@@ -2,6 +2,7 @@
 module cab_scan_compactor (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic scan_mask_en,
   input  logic [15:0] scan_in,
   input  logic [3:0][15:0] part_scan_out,
@@ -13,7 +14,7 @@ module cab_scan_compactor (
 
   // Shift the masks in from the channels
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && !test_mode) begin
       mask <= '0;
     end else if (scan_mask_en) begin
       mask <= {mask[2:0], scan_in};

@@ -1,0 +1,39 @@
+// Deliberately broken copy of the scan compactor for its unit bench's own failure check
+module cab_scan_compactor (
+  input  logic clk,
+  input  logic rst,
+  input  logic test_mode,
+  input  logic scan_mask_en,
+  input  logic [15:0] scan_in,
+  input  logic [3:0][15:0] part_scan_out,
+  output logic [15:0] scan_out
+);
+
+  logic [3:0][15:0] mask;
+  logic [3:0][15:0] observed;
+
+  // Shift the masks in from the channels, clearing them on reset in test
+  // mode too
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask <= '0;
+    end else if (scan_mask_en) begin
+      mask <= {mask[2:0], scan_in};
+    end
+  end
+
+  // Mask each chain end
+  assign observed = part_scan_out & mask;
+
+  // Partition p's chain c + p lands on channel c, so that one fault repeated in
+  // all four copies reaches four different channels and cannot cancel.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      scan_out[c] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        scan_out[c] = scan_out[c] ^ observed[p][(c + p) % 16];
+      end
+    end
+  end
+
+endmodule
