@@ -747,8 +747,12 @@ Macro        Power            Count
 ============ ================ ========================
 
 The top's M8 and M9 mesh lies under bumps at a 50 um pitch that cover
-the outline, alternating VDD and VSS. It reaches each partition's top
-straps through via stacks.
+the outline, alternating VDD and VSS, with the first bump 25 um from the
+die's lower left corner. VDD and VSS straps alternate every 4 um on both
+layers at their widest (2 um), so each 16 um pad covers two straps of its
+own net. M9 has 0.4 ohm a square, and a single strap pair under each bump
+row and column drops about 4% at the workload. The top's M7 straps reach
+each partition's M6 straps through via stacks.
 
 
 Sizes

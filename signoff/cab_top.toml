@@ -115,19 +115,14 @@ lib = { slow = "$part_views/cab_part_SS.lib", typical = "$part_views/cab_part_TT
 
 # Resets
 # Both reset pins are asynchronous and each reaches only its two-flop
-# synchronizer. In shift the synchronizer flops are scan cells on a chain,
-# and the tester holds both resets inactive through a load.
+# synchronizer. In shift the synchronizer flops are scan cells that take
+# their scan input, so the pins reach no register, and the tester holds
+# both resets inactive through a load.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rrst_n"]
 modes = ["func", "capture"]
 reason = "asynchronous reset pins, synchronized in u_reset_sync and u_rreset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rrst_n"]
-modes = ["shift"]
-reason = "held inactive by the tester while the chains shift"
 
 # Register bridge
 # Request and acknowledge levels each cross through a two-flop synchronizer.
@@ -163,10 +158,11 @@ reason = "scan chains are stitched to the channel ports during layout"
 # Power
 # The kit's SRAM views carry no power, so each gets the figure of the
 # specification's power budget. The partitions take their own run's power.
-# The grid is fed from the 50 um bump array, alternating VDD and VSS. The
+# The grid is fed from the 50 um bump array, alternating VDD and VSS, at
+# three points along each strap of the bump's net under its 16 um pad. The
 # points below were written by scripts/bump_sources.py from the routed top.
 [power]
 macro_mw.fakeram7_2048x39 = 2.5
 macro_mw.fakeram_32x46 = 0.5
-sources.VDD = [["M9", 26.680, 19.080], ["M9", 26.680, 25.080], ["M9", 26.680, 31.080], ["M9", 26.680, 119.080], ["M9", 26.680, 125.080], ["M9", 26.680, 131.080], ["M9", 26.680, 219.080], ["M9", 26.680, 225.080], ["M9", 76.680, 69.080], ["M9", 76.680, 75.080], ["M9", 76.680, 81.080], ["M9", 76.680, 169.080], ["M9", 76.680, 175.080], ["M9", 76.680, 181.080], ["M9", 126.680, 19.080], ["M9", 126.680, 25.080], ["M9", 126.680, 31.080], ["M9", 126.680, 119.080], ["M9", 126.680, 125.080], ["M9", 126.680, 131.080], ["M9", 126.680, 219.080], ["M9", 126.680, 225.080], ["M9", 176.680, 69.080], ["M9", 176.680, 75.080], ["M9", 176.680, 81.080], ["M9", 176.680, 169.080], ["M9", 176.680, 175.080], ["M9", 176.680, 181.080], ["M9", 226.680, 19.080], ["M9", 226.680, 25.080], ["M9", 226.680, 31.080], ["M9", 226.680, 119.080], ["M9", 226.680, 125.080], ["M9", 226.680, 131.080], ["M9", 226.680, 219.080], ["M9", 226.680, 225.080], ["M9", 276.680, 69.080], ["M9", 276.680, 75.080], ["M9", 276.680, 81.080], ["M9", 276.680, 169.080], ["M9", 276.680, 175.080], ["M9", 276.680, 181.080], ["M9", 326.680, 19.080], ["M9", 326.680, 25.080], ["M9", 326.680, 31.080], ["M9", 326.680, 119.080], ["M9", 326.680, 125.080], ["M9", 326.680, 131.080], ["M9", 326.680, 219.080], ["M9", 326.680, 225.080], ["M9", 376.680, 69.080], ["M9", 376.680, 75.080], ["M9", 376.680, 81.080], ["M9", 376.680, 169.080], ["M9", 376.680, 175.080], ["M9", 376.680, 181.080], ["M9", 426.680, 19.080], ["M9", 426.680, 25.080], ["M9", 426.680, 31.080], ["M9", 426.680, 119.080], ["M9", 426.680, 125.080], ["M9", 426.680, 131.080], ["M9", 426.680, 219.080], ["M9", 426.680, 225.080]]
-sources.VSS = [["M9", 23.480, 69.080], ["M9", 23.480, 75.080], ["M9", 23.480, 81.080], ["M9", 23.480, 169.080], ["M9", 23.480, 175.080], ["M9", 23.480, 181.080], ["M9", 73.480, 19.080], ["M9", 73.480, 25.080], ["M9", 73.480, 31.080], ["M9", 73.480, 119.080], ["M9", 73.480, 125.080], ["M9", 73.480, 131.080], ["M9", 73.480, 219.080], ["M9", 73.480, 225.080], ["M9", 123.480, 69.080], ["M9", 123.480, 75.080], ["M9", 123.480, 81.080], ["M9", 123.480, 169.080], ["M9", 123.480, 175.080], ["M9", 123.480, 181.080], ["M9", 173.480, 19.080], ["M9", 173.480, 25.080], ["M9", 173.480, 31.080], ["M9", 173.480, 119.080], ["M9", 173.480, 125.080], ["M9", 173.480, 131.080], ["M9", 173.480, 219.080], ["M9", 173.480, 225.080], ["M9", 223.480, 69.080], ["M9", 223.480, 75.080], ["M9", 223.480, 81.080], ["M9", 223.480, 169.080], ["M9", 223.480, 175.080], ["M9", 223.480, 181.080], ["M9", 273.480, 19.080], ["M9", 273.480, 25.080], ["M9", 273.480, 31.080], ["M9", 273.480, 119.080], ["M9", 273.480, 125.080], ["M9", 273.480, 131.080], ["M9", 273.480, 219.080], ["M9", 273.480, 225.080], ["M9", 323.480, 69.080], ["M9", 323.480, 75.080], ["M9", 323.480, 81.080], ["M9", 323.480, 169.080], ["M9", 323.480, 175.080], ["M9", 323.480, 181.080], ["M9", 373.480, 19.080], ["M9", 373.480, 25.080], ["M9", 373.480, 31.080], ["M9", 373.480, 119.080], ["M9", 373.480, 125.080], ["M9", 373.480, 131.080], ["M9", 373.480, 219.080], ["M9", 373.480, 225.080], ["M9", 423.480, 69.080], ["M9", 423.480, 75.080], ["M9", 423.480, 81.080], ["M9", 423.480, 169.080], ["M9", 423.480, 175.080], ["M9", 423.480, 181.080]]
+sources.VDD = [["M9", 22.080, 19.000], ["M9", 22.080, 25.000], ["M9", 22.080, 31.000], ["M9", 30.080, 19.000], ["M9", 30.080, 25.000], ["M9", 30.080, 31.000], ["M9", 22.080, 119.000], ["M9", 22.080, 125.000], ["M9", 22.080, 131.000], ["M9", 30.080, 119.000], ["M9", 30.080, 125.000], ["M9", 30.080, 131.000], ["M9", 22.080, 219.000], ["M9", 22.080, 225.000], ["M9", 30.080, 219.000], ["M9", 30.080, 225.000], ["M9", 70.080, 69.000], ["M9", 70.080, 75.000], ["M9", 70.080, 81.000], ["M9", 78.080, 69.000], ["M9", 78.080, 75.000], ["M9", 78.080, 81.000], ["M9", 70.080, 169.000], ["M9", 70.080, 175.000], ["M9", 70.080, 181.000], ["M9", 78.080, 169.000], ["M9", 78.080, 175.000], ["M9", 78.080, 181.000], ["M9", 118.080, 19.000], ["M9", 118.080, 25.000], ["M9", 118.080, 31.000], ["M9", 126.080, 19.000], ["M9", 126.080, 25.000], ["M9", 126.080, 31.000], ["M9", 118.080, 119.000], ["M9", 118.080, 125.000], ["M9", 118.080, 131.000], ["M9", 126.080, 119.000], ["M9", 126.080, 125.000], ["M9", 126.080, 131.000], ["M9", 118.080, 219.000], ["M9", 118.080, 225.000], ["M9", 126.080, 219.000], ["M9", 126.080, 225.000], ["M9", 174.080, 69.000], ["M9", 174.080, 75.000], ["M9", 174.080, 81.000], ["M9", 174.080, 169.000], ["M9", 174.080, 175.000], ["M9", 174.080, 181.000], ["M9", 222.080, 19.000], ["M9", 222.080, 25.000], ["M9", 222.080, 31.000], ["M9", 230.080, 19.000], ["M9", 230.080, 25.000], ["M9", 230.080, 31.000], ["M9", 222.080, 119.000], ["M9", 222.080, 125.000], ["M9", 222.080, 131.000], ["M9", 230.080, 119.000], ["M9", 230.080, 125.000], ["M9", 230.080, 131.000], ["M9", 222.080, 219.000], ["M9", 222.080, 225.000], ["M9", 230.080, 219.000], ["M9", 230.080, 225.000], ["M9", 270.080, 69.000], ["M9", 270.080, 75.000], ["M9", 270.080, 81.000], ["M9", 278.080, 69.000], ["M9", 278.080, 75.000], ["M9", 278.080, 81.000], ["M9", 270.080, 169.000], ["M9", 270.080, 175.000], ["M9", 270.080, 181.000], ["M9", 278.080, 169.000], ["M9", 278.080, 175.000], ["M9", 278.080, 181.000], ["M9", 318.080, 19.000], ["M9", 318.080, 25.000], ["M9", 318.080, 31.000], ["M9", 326.080, 19.000], ["M9", 326.080, 25.000], ["M9", 326.080, 31.000], ["M9", 318.080, 119.000], ["M9", 318.080, 125.000], ["M9", 318.080, 131.000], ["M9", 326.080, 119.000], ["M9", 326.080, 125.000], ["M9", 326.080, 131.000], ["M9", 318.080, 219.000], ["M9", 318.080, 225.000], ["M9", 326.080, 219.000], ["M9", 326.080, 225.000], ["M9", 374.080, 69.000], ["M9", 374.080, 75.000], ["M9", 374.080, 81.000], ["M9", 374.080, 169.000], ["M9", 374.080, 175.000], ["M9", 374.080, 181.000], ["M9", 422.080, 19.000], ["M9", 422.080, 25.000], ["M9", 422.080, 31.000], ["M9", 430.080, 19.000], ["M9", 430.080, 25.000], ["M9", 430.080, 31.000], ["M9", 422.080, 119.000], ["M9", 422.080, 125.000], ["M9", 422.080, 131.000], ["M9", 430.080, 119.000], ["M9", 430.080, 125.000], ["M9", 430.080, 131.000], ["M9", 422.080, 219.000], ["M9", 422.080, 225.000], ["M9", 430.080, 219.000], ["M9", 430.080, 225.000]]
+sources.VSS = [["M9", 18.080, 69.000], ["M9", 18.080, 75.000], ["M9", 18.080, 81.000], ["M9", 26.080, 69.000], ["M9", 26.080, 75.000], ["M9", 26.080, 81.000], ["M9", 18.080, 169.000], ["M9", 18.080, 175.000], ["M9", 18.080, 181.000], ["M9", 26.080, 169.000], ["M9", 26.080, 175.000], ["M9", 26.080, 181.000], ["M9", 74.080, 19.000], ["M9", 74.080, 25.000], ["M9", 74.080, 31.000], ["M9", 74.080, 119.000], ["M9", 74.080, 125.000], ["M9", 74.080, 131.000], ["M9", 74.080, 219.000], ["M9", 74.080, 225.000], ["M9", 122.080, 69.000], ["M9", 122.080, 75.000], ["M9", 122.080, 81.000], ["M9", 130.080, 69.000], ["M9", 130.080, 75.000], ["M9", 130.080, 81.000], ["M9", 122.080, 169.000], ["M9", 122.080, 175.000], ["M9", 122.080, 181.000], ["M9", 130.080, 169.000], ["M9", 130.080, 175.000], ["M9", 130.080, 181.000], ["M9", 170.080, 19.000], ["M9", 170.080, 25.000], ["M9", 170.080, 31.000], ["M9", 178.080, 19.000], ["M9", 178.080, 25.000], ["M9", 178.080, 31.000], ["M9", 170.080, 119.000], ["M9", 170.080, 125.000], ["M9", 170.080, 131.000], ["M9", 178.080, 119.000], ["M9", 178.080, 125.000], ["M9", 178.080, 131.000], ["M9", 170.080, 219.000], ["M9", 170.080, 225.000], ["M9", 178.080, 219.000], ["M9", 178.080, 225.000], ["M9", 218.080, 69.000], ["M9", 218.080, 75.000], ["M9", 218.080, 81.000], ["M9", 226.080, 69.000], ["M9", 226.080, 75.000], ["M9", 226.080, 81.000], ["M9", 218.080, 169.000], ["M9", 218.080, 175.000], ["M9", 218.080, 181.000], ["M9", 226.080, 169.000], ["M9", 226.080, 175.000], ["M9", 226.080, 181.000], ["M9", 274.080, 19.000], ["M9", 274.080, 25.000], ["M9", 274.080, 31.000], ["M9", 274.080, 119.000], ["M9", 274.080, 125.000], ["M9", 274.080, 131.000], ["M9", 274.080, 219.000], ["M9", 274.080, 225.000], ["M9", 322.080, 69.000], ["M9", 322.080, 75.000], ["M9", 322.080, 81.000], ["M9", 330.080, 69.000], ["M9", 330.080, 75.000], ["M9", 330.080, 81.000], ["M9", 322.080, 169.000], ["M9", 322.080, 175.000], ["M9", 322.080, 181.000], ["M9", 330.080, 169.000], ["M9", 330.080, 175.000], ["M9", 330.080, 181.000], ["M9", 370.080, 19.000], ["M9", 370.080, 25.000], ["M9", 370.080, 31.000], ["M9", 378.080, 19.000], ["M9", 378.080, 25.000], ["M9", 378.080, 31.000], ["M9", 370.080, 119.000], ["M9", 370.080, 125.000], ["M9", 370.080, 131.000], ["M9", 378.080, 119.000], ["M9", 378.080, 125.000], ["M9", 378.080, 131.000], ["M9", 370.080, 219.000], ["M9", 370.080, 225.000], ["M9", 378.080, 219.000], ["M9", 378.080, 225.000], ["M9", 418.080, 69.000], ["M9", 418.080, 75.000], ["M9", 418.080, 81.000], ["M9", 426.080, 69.000], ["M9", 426.080, 75.000], ["M9", 426.080, 81.000], ["M9", 418.080, 169.000], ["M9", 418.080, 175.000], ["M9", 418.080, 181.000], ["M9", 426.080, 169.000], ["M9", 426.080, 175.000], ["M9", 426.080, 181.000]]
