@@ -255,12 +255,29 @@ if {$mode eq "func"} {
 
 # Scan links across the register bridge
 # The chains link rclk flops with core flops. scan_en is held low in func,
-# so no scan input is selected and these links carry no data. The flow
-# stitches the chains after its first placement, so only sign-off sees them.
+# so no scan input is selected and these links carry no data. They are
+# bounded like the bridge wires. The flow stitches the chains after its
+# first placement, so only sign-off sees them.
 if {$mode eq "func" && $mode_named} {
-  set scan_inputs [get_pins -hierarchical */SI]
-  # No data crosses from rclk to clk at a scan input in func
-  set_false_path -from [get_clocks rclk] -through $scan_inputs -to [get_clocks clk]
-  # No data crosses from clk to rclk at a scan input in func
-  set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks rclk]
+  set port_scan_inputs [get_pins -of_objects [all_registers -clock [get_clocks rclk]] -filter "name == SI"]
+  set port_names {}
+  foreach pin $port_scan_inputs {
+    dict set port_names [get_full_name $pin] 1
+  }
+  # The core clock's register list also names the rclk registers behind the
+  # clock mux, so those are taken out
+  set core_scan_inputs {}
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "name == SI"] {
+    if {![dict exists $port_names [get_full_name $pin]]} {
+      lappend core_scan_inputs $pin
+    }
+  }
+  # Bound the rclk to core scan links to one core period
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
+  # Drop their hold check, since no scan input is selected in func
+  set_false_path -hold -from [get_clocks rclk] -to $core_scan_inputs
+  # Bound the core to rclk scan links to one core period
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
+  # Drop their hold check, since no scan input is selected in func
+  set_false_path -hold -from [get_clocks clk] -to $port_scan_inputs
 }
