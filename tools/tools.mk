@@ -10,7 +10,7 @@ POPPY ?= poppy
 # Four-state simulation of netlists, with the cells' models as libraries
 # and their timing left out
 # Arguments: bench top, cell model files, design files, plusargs
-POPPY_FLAGS ?= -nospecify --timescale 1ns/1ps
+POPPY_FLAGS ?= -nospecify --timescale 1ns/1ps --threads 2
 four_state_sim = $(POPPY) sim $(POPPY_FLAGS) --top $1 $(addprefix -v ,$2) $3 $4
 EQCHECK ?= eqcheck
 VERILATOR ?= verilator
