@@ -980,6 +980,34 @@ module cab_tb;
     end
     wait_quiet();
 
+    // Results of three partitions in one cycle
+    // Taken back to back from an idle block, this order (-1 is a reject)
+    // issues the last events of three partitions at one edge, through the
+    // dispatch credits and the partitions' 3-cycle issue slots, so their
+    // results enter the queue together. Random bursts reach it rarely.
+    $display("cycle %0d: three results at once", cycle);
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      int order[$];
+      order = '{0, -1, 0, 0, 0, 0, 1, 0, 1, 2};
+      foreach (order[k]) begin
+        if (order[k] < 0) begin
+          push_event(make_event(OP_RESERVED, 1700 + k, 1, 1'b1, 1000, 5));
+        end
+        else begin
+          queue_add(1700 + k, (order[k] + rotation) % 4 + 4 * (k % 4), k % 2, 20 * k, 5 + k);
+        end
+      end
+      wait_sent();
+      wait_quiet();
+      foreach (order[k]) begin
+        if (order[k] >= 0) begin
+          queue_cancel(1700 + k);
+        end
+      end
+      wait_sent();
+      wait_quiet();
+    end
+
     // Publish store: the third result must see the second one's write
     $display("cycle %0d: one publish row", cycle);
     queue_add(400, 3, 1'b0, 100, 5);
