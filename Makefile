@@ -34,7 +34,8 @@ LEVELS = cab_part cab_top
 help:
 	@echo "Targets: synth-<level> floorplan-<level> place-<level> views-cab_part cts-<level> route-<level> finish-<level>"
 	@echo "         equivalence-<level> equivalence-layout-<level> check-floorplan-<level> check-scan-<level>"
-	@echo "         bench unit unit-faults scan-doc ci (levels: cab_part cab_top)"
+	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault scan-doc ci"
+	@echo "         (levels: cab_part cab_top)"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
 
 # Content stamps
@@ -121,6 +122,7 @@ bench:
 # Unit benches of the scan control
 include tb/unit/unit.mk
 include tb/xsim/xsim.mk
+include tb/shift/shift.mk
 
 # Continuous integration
 # Sign-off's function checks at both levels, the unit benches and their

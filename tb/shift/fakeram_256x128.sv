@@ -1,0 +1,16 @@
+// Unknown-content fakeram_256x128 for scan simulation
+module fakeram_256x128 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [7:0] addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  // Return unknown read data on every edge, because a scan pattern never knows the contents
+  always_ff @(posedge clk) begin
+    rd_out <= 'x;
+  end
+
+endmodule
