@@ -34,7 +34,8 @@ LEVELS = cab_part cab_top
 help:
 	@echo "Targets: synth-<level> floorplan-<level> place-<level> views-cab_part cts-<level> route-<level> finish-<level>"
 	@echo "         equivalence-<level> equivalence-layout-<level> check-floorplan-<level> check-scan-<level>"
-	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault scan-doc ci"
+	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault"
+	@echo "         flat-timing flat-timing-fault scan-doc ci"
 	@echo "         (levels: cab_part cab_top)"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
 
@@ -123,6 +124,7 @@ bench:
 include tb/unit/unit.mk
 include tb/xsim/xsim.mk
 include tb/shift/shift.mk
+include scripts/flat_timing.mk
 
 # Continuous integration
 # Sign-off's function checks at both levels, the unit benches and their
