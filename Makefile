@@ -129,8 +129,9 @@ include scripts/flat_timing.mk
 # Continuous integration
 # Sign-off's function checks at both levels, the unit benches and their
 # failure checks, the partition through placement with its floorplan and
-# chain checks, equivalence of its stitched netlist, and sign-off's early
-# checks of both levels' constraints.
+# chain checks, equivalence of its stitched netlist, the top through
+# placement, the four-state reset check of both placed netlists with its
+# failure runs, and sign-off's early checks of both levels' constraints.
 CI_OUT = $(BUILD)/ci
 SIGNOFF ?= signoff
 
@@ -141,7 +142,8 @@ ci:
 	$(MAKE) unit unit-faults
 	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
 	$(MAKE) equivalence-layout-cab_part
-	$(MAKE) synth-cab_top
+	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_top
+	$(MAKE) xsim xsim-faults
 	$(SIGNOFF) run signoff/cab_part.toml --early $(BUILD)/cab_part/place.def --out $(CI_OUT)/cab_part-early
 	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/synth.v --out $(CI_OUT)/cab_top-early
 	@echo "ci: every check passed"
