@@ -173,8 +173,10 @@ if {$mode ne "shift"} {
 # Scan outputs from the register-port domain
 # A chain that ends on an rclk flop reaches scan_out through its mask bit,
 # which reset clears and only shift loads. In func that path carries no
-# data, and the tester reads scan_out only in shift.
-if {$mode eq "func" && $mode_named} {
+# data, and the tester reads scan_out only in shift. A netlist before
+# scan stitching has no such chain end.
+set stitched [expr {[llength [get_pins -quiet -hierarchical */SI]] > 0}]
+if {$mode eq "func" && $mode_named && $stitched} {
   # No data crosses from rclk to scan_out in func
   set_false_path -from [get_clocks rclk] -to [get_ports scan_out*]
 }
@@ -272,12 +274,15 @@ if {$mode eq "func" && $mode_named} {
       lappend core_scan_inputs $pin
     }
   }
-  # Bound the rclk to core scan links to one core period
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
-  # Drop their hold check, since no scan input is selected in func
-  set_false_path -hold -from [get_clocks rclk] -to $core_scan_inputs
-  # Bound the core to rclk scan links to one core period
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
-  # Drop their hold check, since no scan input is selected in func
-  set_false_path -hold -from [get_clocks clk] -to $port_scan_inputs
+  # A netlist before scan stitching has no links to bound
+  if {$stitched} {
+    # Bound the rclk to core scan links to one core period
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
+    # Drop their hold check, since no scan input is selected in func
+    set_false_path -hold -from [get_clocks rclk] -to $core_scan_inputs
+    # Bound the core to rclk scan links to one core period
+    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
+    # Drop their hold check, since no scan input is selected in func
+    set_false_path -hold -from [get_clocks clk] -to $port_scan_inputs
+  }
 }
