@@ -29,13 +29,14 @@ EQUIVALENCE_CONSTANTS_cab_top = scan_en 0
 
 LEVELS = cab_part cab_top
 
-.PHONY: help synth-cab_part synth-cab_top equivalence-cab_part equivalence-cab_top equivalence-layout-cab_part equivalence-layout-cab_top bench ci FORCE
+.PHONY: signoff help synth-cab_part synth-cab_top equivalence-cab_part equivalence-cab_top equivalence-layout-cab_part equivalence-layout-cab_top bench ci FORCE
 
 help:
 	@echo "Targets: synth-<level> floorplan-<level> place-<level> views-cab_part cts-<level> route-<level> finish-<level>"
 	@echo "         equivalence-<level> equivalence-layout-<level> check-floorplan-<level> check-scan-<level>"
 	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault"
-	@echo "         flat-timing flat-timing-fault scan-doc ci"
+	@echo "         flat-timing flat-timing-fault ir-drop ir-drop-fault check-targets check-targets-fault"
+	@echo "         scan-doc signoff ci"
 	@echo "         (levels: cab_part cab_top)"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
 
@@ -125,6 +126,31 @@ include tb/unit/unit.mk
 include tb/xsim/xsim.mk
 include tb/shift/shift.mk
 include scripts/flat_timing.mk
+include scripts/ir_drop.mk
+include scripts/check_targets.mk
+
+# Sign-off of the whole design
+# Builds both levels to GDS with the partition's views, runs sign-off on the
+# partition and then on the top, whose run needs the partition's, and runs
+# the project's own checks on the routed netlists. Every step runs, and the
+# target fails at the end if any step failed.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_OWN_CHECKS = xsim xsim-faults shift-sim shift-sim-fault flat-timing flat-timing-fault \
+  ir-drop ir-drop-fault check-targets check-targets-fault
+SIGNOFF_NETLISTS = XSIM_NETLIST_cab_part=$(BUILD)/cab_part/final.v XSIM_NETLIST_cab_top=$(BUILD)/cab_top/final.v
+
+signoff:
+	$(MAKE) finish-cab_part views-cab_part finish-cab_top
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/failed
+	@$(SIGNOFF) run signoff/cab_part.toml --out $(SIGNOFF_OUT)/cab_part || echo "signoff cab_part" >> $(SIGNOFF_OUT)/failed
+	@$(SIGNOFF) run signoff/cab_top.toml --out $(SIGNOFF_OUT)/cab_top || echo "signoff cab_top" >> $(SIGNOFF_OUT)/failed
+	@for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) $(SIGNOFF_NETLISTS) $$check || echo "$$check" >> $(SIGNOFF_OUT)/failed; \
+	done
+	@if [ -f $(SIGNOFF_OUT)/failed ]; then echo "signoff: FAILED: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
+	@echo "signoff: both levels and every own check passed"
 
 # Continuous integration
 # Sign-off's function checks at both levels, the unit benches and their
