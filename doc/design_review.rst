@@ -1,17 +1,19 @@
 Luino-CAB design review
 =======================
 
-Before any design work, the plan was reviewed by engineers who had no part
-in it and had only the requirements and the plan. They worked concrete
-cases through it step by step: ordinary operation, limits, errors and mode
-changes, and the budgets across boundaries and corners. Each row below
+Before any design work, the plan was checked against the requirements by
+working concrete cases through it step by step: ordinary operation,
+limits, errors and mode changes, and the budgets across boundaries and
+corners. Each row below
 is a fault that was shown with a failing case, the fix now in the
 `Specification <spec.rst>`_, and the test or run that covers it. The
 testbench runs are named as the testbench names them (``make bench``).
 The unit benches in ``tb/unit`` check the clock control and the scan
 compactor (``make unit``), and ``make unit-faults`` shows that each of
-them fails on a broken copy of its unit. A check marked "not run yet"
-has no result at this stage, so its row stays open.
+them fails on a broken copy of its unit. The scan shift simulation
+(``make shift-sim``) and flat timing across the hierarchy
+(``make flat-timing``) run on the routed netlists, and their results are
+in ``runs/first-signoff.rst`` and ``runs/flat-timing.rst``.
 
 Findings on the plan
 --------------------
@@ -84,8 +86,9 @@ Findings on the plan
      - serious
      - The ring is held at the state that pulses group 0 first while
        ``scan_en`` is low, and it returns to one-hot from any state.
-     - clock-control unit bench, shift entered after capture pulses.
-       Final-netlist shift simulation through every chain (not run yet)
+     - clock-control unit bench, and the shift simulation of the routed
+       netlists, which enters shift after one and after two capture
+       pulses and finds every chain whole
    * - 8
      - Broadcast puts the SRAM unknowns at the same chain places in all
        four copies. The 768 read-data flops per partition make chain c's
@@ -95,10 +98,10 @@ Findings on the plan
      - Flops that capture SRAM outputs are stitched into 3 X chains per
        partition and behind them in the top segments, and only those are
        masked in patterns that read the SRAMs.
-     - scan description of the first placement
-       (``runs/first-placement.rst``), which lists the X chains.
-       Final-netlist shift simulation with unknown SRAM contents (not run
-       yet)
+     - shift simulation with unknown SRAM contents: after one capture
+       pulse unknowns reach only the X chains. After two pulses they
+       reach 1,613 plain-chain bits through one more register stage,
+       which stays open (``signoff/pending``)
    * - 9
      - The cell ceilings are twice the estimates (48,000 and 28,000), so
        72,000 and 42,000 synthesized cells would not be caught at the
@@ -121,14 +124,15 @@ Findings on the plan
        590 to 620 ps of insertion with RVT buffers, against 600 ps.
      - minor
      - LVT clock buffers on a trunk on M6 and M7.
-     - the top's clock tree and flat timing (not run yet)
+     - flat timing: 474 ps of insertion at SS through the hierarchy
    * - 12
      - The margin of a shift crossing was overstated. ``u_part3`` launches
        8 ns after group 0 and the top captures at 10 ns, which leaves
        2 ns of setup, not 8.
      - minor
      - Wording corrected. The margin is positive at both corners.
-     - flat timing in shift at SS and FF (not run yet)
+     - flat timing in shift: setup slack 418 ps at SS and hold slack
+       2.6 ps at FF, with group edges 1,933 to 2,082 ps apart
 
 Further cases
 -------------
@@ -151,7 +155,8 @@ A second reading of the plan found four more faults.
      - serious
      - Fixed with a rotated compactor, in which channel c takes chain
        (c+p) mod 16 of partition p.
-     - compactor unit bench
+     - compactor unit bench, and the shift simulation, which observes one
+       partition at a time and each chain alone through the compactor
    * - 14
      - The rule "stop while free entries are fewer than events in flight"
        lets dispatch go on with as many free entries as events in flight,
@@ -170,7 +175,9 @@ A second reading of the plan found four more faults.
      - Handled by counting the port budgets from the block's mean clock
        arrival, with the rule in the integration notes that the
        neighbours receive their clock at that arrival per corner.
-     - timing after the top's clock tree (not run yet)
+     - flat timing after the top's tree: the message register launches
+       at 440 ps against a mean arrival of 409 ps, with 243 ps of setup
+       slack at SS
    * - 16
      - The scan ports are on divided clocks whose phase is not visible at
        the boundary, so the tester cannot tell when ``scan_in`` may change
@@ -182,9 +189,23 @@ A second reading of the plan found four more faults.
      - clock-control unit bench, and the testbench's ``scan_phase`` check
 
 
-Checks not run yet
-------------------
+A case found by the shift simulation
+------------------------------------
 
-The final-netlist shift simulation, flat timing across the hierarchy,
-the top's clock tree and the IR-drop runs have not run yet. The rows
-that name them stay open until they pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - The core reset synchronizer is a scan cell on a chain, so in test
+       mode its output carries scan data. Each 1 shifted through it
+       cleared the 64 compactor masks, and every unload through the
+       compactor failed.
+     - serious
+     - Fixed. The masks take reset only while ``test_mode`` is low.
+     - compactor unit bench, and the shift simulation's mask-hold check

@@ -66,7 +66,8 @@ Test port
 ---------
 
 Hold ``test_mode`` high for the whole test and ``scan_mask_en`` low
-except while the masks load. In shift, the block passes every fifth test
+except while the masks load. Load the masks after raising ``test_mode``,
+since they take no reset in test mode. In shift, the block passes every fifth test
 clock pulse to each of its five shift groups in turn, so one shift cycle
 is five ``clk`` cycles. ``scan_phase`` is high in the ``clk`` cycle before
 the edge that clocks group 0, and it is high whenever ``scan_en`` is low.

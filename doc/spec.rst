@@ -537,8 +537,10 @@ end of each partition into each channel, each through a mask bit:
 
 ``scan_out[c] = XOR over p of (chain (c+p) mod 16 of partition p) & mask[p][(c+p) mod 16]``
 
-A mask bit of 1 observes the chain. The 64 mask bits are 0 after the core
-reset. While ``scan_mask_en`` is high they shift in from the channels at
+A mask bit of 1 observes the chain. The 64 mask bits are 0 after a core
+reset with ``test_mode`` low, and ignore the core reset while
+``test_mode`` is high, because the reset synchronizer is on a chain and
+its output then carries scan data. While ``scan_mask_en`` is high they shift in from the channels at
 each group 0 edge (``mask[0][c]`` takes ``scan_in[c]`` and ``mask[p][c]``
 takes ``mask[p-1][c]``), and they hold otherwise. After 4 such edges,
 the bit driven first on ``scan_in[c]`` sits in ``mask[3][c]`` and the bit
@@ -562,8 +564,14 @@ register of each bank, 864 flops, which fill chains 13, 14 and 15. The
 top's flops of this kind, which capture the order-table and publish read
 data, go into the top segments behind the partitions' X chains. Only the
 X chains are masked in patterns that read the SRAMs, and the other 52
-chains are observed in every pattern (Test Compression, section
-X-Blocking or Masking Techniques). An unknown that reaches the compactor
+chains are observed in every pattern with one capture pulse (Test
+Compression, section X-Blocking or Masking Techniques). With two capture
+pulses, an unknown captured at the first pulse reaches plain-chain flops
+one register stage further at the second. The shift simulation of the
+routed netlists counted 1,613 such bits, in the top's order-table
+registers and the partitions' descent and bank registers, so patterns
+with two capture pulses must also mask every chain that the scan
+description does not guarantee free of unknowns. An unknown that reaches the compactor
 corrupts every bit compacted with it (Multi-modal response compaction
 adaptive to x-density variation, introduction), which is why the masks
 act per chain and per partition.
