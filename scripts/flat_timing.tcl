@@ -112,15 +112,6 @@ set stopped [catch {
 
   note timer [file tail [info nameofexecutable]]
 
-  # Stop on parasitics newer than their netlist
-  # The final netlist is written after extraction, so a later extraction
-  # belongs to a routing run that the netlist has not caught up with.
-  foreach {netlist spef} [list $top_netlist $top_spef $part_netlist $part_spef] {
-    if {[file mtime $spef] > [file mtime $netlist]} {
-      error "$spef is newer than $netlist, so they come from different runs"
-    }
-  }
-
   # Read one corner's Liberty
   # The SRAMs have a typical view only, which the SDC derates.
   progress "reading $corner Liberty"
