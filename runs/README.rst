@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at the slow corner
+Each row is a run that decided something. Setup slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 35 ps of setup uncertainty, in
-picoseconds. Before the clock tree, clocks are ideal and wires are estimated
+picoseconds. From routing on, the figures are sign-off's over all three
+modes, with hold at the fast corner (FF), and DRC counts the router's
+violations. Before the clock tree, clocks are ideal and wires are estimated
 from the placement, so placed figures are estimates of the final layout.
 Overflow and DRC are blank until global and detailed routing have run.
 
@@ -16,6 +18,10 @@ first-placement         (note 1)    cab_part  placement              +26     0  
 first-placement         (note 1)    cab_top   placement              -456    -38,800  +5                        104,351
 placement-after-fixes   6e9be91     cab_part  placement              0       0        -4 (2)                    17,313
 placement-after-fixes   6e9be91     cab_top   placement              -1      -1       +11                       103,366
+first-signoff           6bf428e     cab_part  GDS, sign-off PASS     +34.7   0        +8.1       0         0    17,313
+first-signoff           4408c6e     cab_top   GDS, sign-off FAIL     +126    0        +1.9       0         0    103,366
+first-signoff           685a69c     cab_top   GDS, sign-off (3)      +65     0        +3.9       0         0    103,366
+flat-timing             b1fe607     cab_top   GDS, sign-off PASS     +107.8  0        +2.7       0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -25,6 +31,8 @@ Notes
    landed in commits 9d0d951 and 5741642, and their fixes in aec0137.
 2. A scan input to a scan flop's SI pin, with ideal clocks. Hold is repaired
    after the clock tree.
+3. Every check passed but ``levels``, because the partition's run predated
+   the last RTL change of the top.
 
 Records
 -------
@@ -34,3 +42,10 @@ Records
 - `first-placement.rst`: the top's long wires, their RTL fixes and the
   placed timing of both levels.
 - `mutants.rst`: the surviving mutants and what answered each.
+- `first-signoff.rst`: routing, the first sign-off runs of both levels,
+  the fixes to the top's constraints, power grid and clock tree, and the
+  scan shift simulation.
+- `flat-timing.rst`: flat timing across the hierarchy, the clock targets
+  and the SRAM clock change.
+- `own-checks.rst`: the IR-drop cases, the layout and scan targets and the
+  four-state reset check on the routed layout.

@@ -86,6 +86,24 @@ Static IR drop        1.56% on VDD, 1.41% on VSS (limit 1.6%)
 Utilization           79.4% (die 457.92 x 228.96 um)
 ====================  ==============================
 
+Hierarchy-wide flat timing then read 135 ps of clock skew, from the
+publish macros' early clock (``flat-timing.rst``). With the top's SRAM
+clocks one tree level later (commit b1fe607) the top's third whole run,
+after a new run of the partition, passed every check, ``levels``
+included. ``make signoff`` at commit f828c94 rebuilt both levels from the
+committed files into the same layout and gave SIGNOFF PASS for both:
+
+====================  ==============================
+Figure (top)          Value
+====================  ==============================
+Setup slack           +107.8 ps (SS)
+Hold slack            +2.7 ps (FF)
+Static IR drop        1.56% on VDD, 1.41% on VSS (limit 1.6%)
+Power at the workload 99.4 mW (TT)
+Lines, branches       99.8%, 99.6%
+Mutants               100%, control 100%
+====================  ==============================
+
 Scan shift simulation
 ---------------------
 
@@ -97,7 +115,8 @@ low (commit 7aa14b7). After the fix every check passes except one: after
 two capture pulses, unknown SRAM data captured at the first pulse reaches
 1,613 bits of plain chains through one more register stage. The X chains
 hold every flop that captures an SRAM output, which covers patterns with
-one capture pulse only. This stays listed in ``signoff/pending``.
+one capture pulse only. This stays listed in ``signoff/pending``. ``make shift-sim-fault`` shows
+the bench failing on a netlist with two chain links swapped.
 
 Not checked
 -----------

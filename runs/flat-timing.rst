@@ -30,7 +30,8 @@ Result
 ------
 
 The run on the layout of commit b1fe607, which sign-off passed, met every
-target. Figures are in picoseconds.
+target, and the run at commit 1c9640d on the same layout rebuilt by
+``make signoff`` gave the same figures. Figures are in picoseconds.
 
 =========  ======  =====  =========  =====  ===============  ==============  ==============
 Mode       Corner  Setup  Hold       Inser-  Skew (registers  Message setup   Shift group
