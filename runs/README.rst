@@ -20,7 +20,7 @@ placement-after-fixes   6e9be91     cab_part  placement              0       0  
 placement-after-fixes   6e9be91     cab_top   placement              -1      -1       +11                       103,366
 first-signoff           6bf428e     cab_part  GDS, sign-off PASS     +34.7   0        +8.1       0         0    17,313
 first-signoff           4408c6e     cab_top   GDS, sign-off FAIL     +126    0        +1.9       0         0    103,366
-first-signoff           685a69c     cab_top   GDS, sign-off (3)      +65     0        +3.9       0         0    103,366
+first-signoff           5821b2b     cab_top   GDS, sign-off (3)      +65     0        +3.9       0         0    103,366
 first-signoff           b1fe607     cab_top   GDS, sign-off PASS     +107.8  0        +2.7       0         0    103,366
 make-signoff            f828c94     cab_part  GDS, sign-off PASS     +34.7   0        +8.1       0         0    17,313
 make-signoff            f828c94     cab_top   GDS, sign-off PASS     +107.8  0        +2.7       0         0    103,366

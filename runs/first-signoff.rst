@@ -72,7 +72,7 @@ take their scan inputs, so the shift entry was removed. The scan links
 now take a one-period maximum delay from the launching clock to the other
 domain's scan inputs, as the bridge wires do.
 
-The second whole run (commit 685a69c) passed every check but ``levels``,
+The second whole run (commit 5821b2b) passed every check but ``levels``,
 which failed because the partition's run had read the top RTL before the
 compactor fix below:
 
