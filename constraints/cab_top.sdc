@@ -125,9 +125,13 @@ set_output_delay {*}$core_arrival -min 0 $message_outputs
 set_input_delay {*}$core_arrival -max 640 [get_ports msg_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports msg_ready]
 
+# Tester budget
+# The tester drives its pins on the core pin's clock, with 40% of its period
+# outside. That is 470 ps at speed and 800 ps on the 2 ns test clock.
+set test_budget [expr {round(0.4 * $clk_period)}]
+
 # Register port
-# In test modes the port runs on the core clock, with 40% of its period
-# left outside as for the other test-mode pins.
+# In test modes the port runs on the core clock with the tester's budget.
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 if {$mode eq "func"} {
@@ -135,7 +139,7 @@ if {$mode eq "func"} {
   set register_budget 4000
 } else {
   set register_arrival $core_arrival
-  set register_budget [expr {round(0.4 * $clk_period)}]
+  set register_budget $test_budget
 }
 set_input_delay {*}$register_arrival -max $register_budget $register_inputs
 set_input_delay {*}$register_arrival -min 0 $register_inputs
@@ -145,17 +149,13 @@ set_output_delay {*}$register_arrival -min 0 $register_outputs
 # The flow has one constraint set for every mode, so it also times the
 # register port at speed on the core clock, as capture and shift do
 if {!$mode_named} {
-  set test_register_budget [expr {round(0.4 * $clk_period)}]
-  set_input_delay {*}$core_arrival -max $test_register_budget -add_delay $register_inputs
+  set_input_delay {*}$core_arrival -max $test_budget -add_delay $register_inputs
   set_input_delay {*}$core_arrival -min 0 -add_delay $register_inputs
-  set_output_delay {*}$core_arrival -max $test_register_budget -add_delay $register_outputs
+  set_output_delay {*}$core_arrival -max $test_budget -add_delay $register_outputs
   set_output_delay {*}$core_arrival -min 0 -add_delay $register_outputs
 }
 
 # Test pins
-# The tester drives them on the core pin's clock, with 40% of its period
-# outside. That is 470 ps at speed and 800 ps on the 2 ns test clock.
-set test_budget [expr {round(0.4 * $clk_period)}]
 set test_inputs [get_ports {test_mode scan_en scan_mask_en scan_in*}]
 set test_outputs [get_ports {scan_out* scan_phase}]
 set_input_delay {*}$core_arrival -max $test_budget $test_inputs
@@ -252,15 +252,15 @@ if {$mode eq "func"} {
   set_max_delay 1176 -ignore_clock_latency -from $answer_flops -to [get_clocks rclk]
   # Drop the answer crossing's hold check, void across the synchronizer
   set_false_path -hold -from $answer_flops -to [get_clocks rclk]
-
 }
 
 # Scan links across the register bridge
 # The chains link rclk flops with core flops. scan_en is held low in func,
 # so no scan input is selected and these links carry no data. They are
 # bounded like the bridge wires. The flow stitches the chains after its
-# first placement, so only sign-off sees them.
-if {$mode eq "func" && $mode_named} {
+# first placement, so only sign-off sees them, and a netlist before
+# stitching has no links to bound.
+if {$mode eq "func" && $mode_named && $stitched} {
   set port_scan_inputs [get_pins -of_objects [all_registers -clock [get_clocks rclk]] -filter "name == SI"]
   set port_names {}
   foreach pin $port_scan_inputs {
@@ -274,15 +274,12 @@ if {$mode eq "func" && $mode_named} {
       lappend core_scan_inputs $pin
     }
   }
-  # A netlist before scan stitching has no links to bound
-  if {$stitched} {
-    # Bound the rclk to core scan links to one core period
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
-    # Drop their hold check, since no scan input is selected in func
-    set_false_path -hold -from [get_clocks rclk] -to $core_scan_inputs
-    # Bound the core to rclk scan links to one core period
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
-    # Drop their hold check, since no scan input is selected in func
-    set_false_path -hold -from [get_clocks clk] -to $port_scan_inputs
-  }
+  # Bound the rclk to core scan links to one core period
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
+  # Drop their hold check, since no scan input is selected in func
+  set_false_path -hold -from [get_clocks rclk] -to $core_scan_inputs
+  # Bound the core to rclk scan links to one core period
+  set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
+  # Drop their hold check, since no scan input is selected in func
+  set_false_path -hold -from [get_clocks clk] -to $port_scan_inputs
 }
