@@ -99,8 +99,8 @@ Findings on the plan
        partition and behind them in the top segments, and only those are
        masked in patterns that read the SRAMs.
      - shift simulation with unknown SRAM contents: after one capture
-       pulse unknowns reach only the X chains. After two pulses they
-       reach 1,613 plain-chain bits through one more register stage,
+       pulse unknowns reach only the X chains. After two pulses 135 flops
+       on 12 plain chains hold unknowns, one register stage further,
        which stays open (``signoff/pending``)
    * - 9
      - The cell ceilings are twice the estimates (48,000 and 28,000), so
