@@ -99,9 +99,9 @@ Findings on the plan
        partition and behind them in the top segments, and only those are
        masked in patterns that read the SRAMs.
      - shift simulation with unknown SRAM contents: after one capture
-       pulse unknowns reach only the X chains. After two pulses 135 flops
-       on 12 plain chains hold unknowns, one register stage further,
-       which stays open (``signoff/pending``)
+       pulse unknowns reach only the X chains. After two pulses 12 plain
+       chains hold unknowns, one register stage further, which stays
+       open (``signoff/pending``)
    * - 9
      - The cell ceilings are twice the estimates (48,000 and 28,000), so
        72,000 and 42,000 synthesized cells would not be caught at the

@@ -568,7 +568,7 @@ chains are observed in every pattern with one capture pulse (Test
 Compression, section X-Blocking or Masking Techniques). With two capture
 pulses, an unknown captured at the first pulse reaches plain-chain flops
 one register stage further at the second. The shift simulation of the
-routed netlists found 135 such flops on 12 plain chains, in the top's
+routed netlists found them on 12 plain chains, in the top's
 order-table registers and the partitions' descent and bank registers,
 so patterns
 with two capture pulses must also mask every chain that the scan

@@ -113,9 +113,9 @@ synchronizer is on a scan chain, and in test mode each 1 shifted through
 it cleared the masks. The masks now take reset only while ``test_mode`` is
 low (commit 7aa14b7). After the fix every check passes except one: after
 two capture pulses, unknown SRAM data captured at the first pulse reaches
-135 flops on 12 plain chains through one more register stage, and the
-check counts 1,613 unknown values there over its held states and
-unloads. The X chains
+12 plain chains through one more register stage. Over the four
+two-pulse captures of the run, plain-chain flops held 135 unknown states,
+and the check counts 1,613 unknown values with the unloads. The X chains
 hold every flop that captures an SRAM output, which covers patterns with
 one capture pulse only. This stays listed in ``signoff/pending``. ``make shift-sim-fault`` shows
 the bench failing on a netlist with two chain links swapped.
