@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 24,000 cells
-cells = 48000
+# Ceiling: twice the planned 16,000 cells. The requirements estimated
+# 24,000; INSTR_PER_PART at its maximum of 4 synthesizes to 15,781, so the
+# plan was corrected to that size.
+cells = 32000
 
 [limits]
 # 3% per rail through the hierarchy, at 1.25 times the sustained workload,
@@ -28,3 +30,10 @@ period_ns = 1.176
 name = "clk"
 modes = ["shift"]
 period_ns = 10.0
+
+# Outline, frozen with the RTL: 53% utilization of the frozen netlist's
+# 9,210 um2 of cells, taps and macros gives a 17,378 um2 core, and with the
+# 1.08 um margins a die of 175.0 x 102.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 17975

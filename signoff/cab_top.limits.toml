@@ -73,3 +73,9 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 32
+
+# Outline, frozen with the RTL: the 2:1 rectangle around four partitions at
+# their 53% outline, the spine and the west and east columns, 459.0 x 229.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 105400
