@@ -562,20 +562,45 @@ therefore stitched into an X chain. In the partition these are the
 read-data registers of the three banks and the 32-bit changed-field
 register of each bank, 864 flops, which fill chains 13, 14 and 15. The
 top's flops of this kind, which capture the order-table and publish read
-data, go into the top segments behind the partitions' X chains. Only the
-X chains are masked in patterns that read the SRAMs, and the other 52
-chains are observed in every pattern with one capture pulse (Test
-Compression, section X-Blocking or Masking Techniques). With two capture
-pulses, an unknown captured at the first pulse reaches plain-chain flops
-one register stage further at the second. The shift simulation of the
-routed netlists found them on 12 plain chains, in the top's
-order-table registers and the partitions' descent and bank registers,
-so patterns
-with two capture pulses must also mask every chain that the scan
-description does not guarantee free of unknowns. An unknown that reaches the compactor
-corrupts every bit compacted with it (Multi-modal response compaction
-adaptive to x-density variation, introduction), which is why the masks
-act per chain and per partition.
+data, go into the top segments behind the partitions' X chains.
+
+These registers hold in a capture that follows a shift. A flag
+``read_hold`` in each partition, in the order table and in the egress
+sets in every shift cycle (``test_mode`` and ``scan_en`` high), clears
+only at a reset, and stays off the chains. While it is set, the clock
+gates of the registers above are closed outside the shift, so they keep
+their scan load through any number of capture pulses and no unknown SRAM
+data enters the logic. A pattern must therefore load the reset
+synchronizers and the partitions' reset registers inactive. In
+functional mode, and in capture mode entered through a reset without a
+shift, the flag is clear and the book runs as normal.
+
+=================================== =========================================
+Pattern                             Unknowns at the chains
+=================================== =========================================
+Shift, one capture pulse, shift     none, every mask may stay open
+Shift, two capture pulses, shift    none, every mask may stay open
+=================================== =========================================
+
+The hold was chosen over two other ways of keeping the unknowns out. A
+test-mode path that gives each SRAM's read data a known, scan-controlled
+value would add a gate to the read paths, which set the clock and had 33
+ps of setup slack at SS through the hierarchy. X chains widened to the
+register stage behind the read registers would leave two-pulse patterns
+blind to that stage, which holds the banks' modify adders and the
+descent. The cost of the hold is that the SRAM read paths themselves (the
+macros' read data, the lane-pair adders ahead of the read registers and
+the changed-field select) are observed by no logic pattern. With the
+SRAM contents unknown they were unobservable anyway. Everything behind
+the read registers is launched from their scan load, so two-pulse
+at-speed patterns test the modify step and the descent.
+
+The masks are no longer needed against unknowns. They select which
+chains of which partition reach a channel, so a failing bit can be traced
+to one chain of one copy. An unknown that reaches the compactor corrupts
+every bit compacted with it (Multi-modal response compaction adaptive to
+x-density variation, introduction), which is why the masks act per chain
+and per partition.
 
 Two groups of top flops are left off the chains. The 5 flops of the ring
 counter make the shift clocks, so shifting them would change the clocks
@@ -769,21 +794,36 @@ Sizes
 
 The first synthesis (run record ``runs/first-synthesis.rst``) set
 ``INSTR_PER_PART`` by the partition's cell count, taking the value that
-comes nearest to the planned 24,000 cells. The instruments
-(``4 x INSTR_PER_PART``), the tree rows, the root flops and the outlines
-follow from it, and the rates and the latency do not depend on it.
+comes nearest to the requirements' estimate of 24,000 cells. The
+instruments (``4 x INSTR_PER_PART``), the tree rows, the root flops and
+the outlines follow from it, and the rates and the latency do not depend
+on it.
 
-=============== =============== ==================================== ===========
-Level           Planned cells   First synthesis                      Choice
-=============== =============== ==================================== ===========
-``cab_part``    24,000          15,781 cells (4,402 flops, 63 clock  4
-                                gates) at 4 instruments, 15.0k at 3,
-                                14.5k at 2
-``cab_top``     14,000          15,139 cells                         \-
-=============== =============== ==================================== ===========
+=============== ========= =========================================== ======= ==========
+Level           Estimate  Synthesis                                   Planned Ceiling
+=============== ========= =========================================== ======= ==========
+``cab_part``    24,000    15,781 cells at 4 instruments (first          16,000  32,000
+                          synthesis), 15.0k at 3, 14.5k at 2;
+                          15,847 with the read hold
+``cab_top``     14,000    15,139 cells (first synthesis); 15,197 with   14,000  28,000
+                          the read hold
+=============== ========= =========================================== ======= ==========
 
-``INSTR_PER_PART`` stays 4, the largest value that the tree macros allow
-and the one nearest the plan. Cell counts, flop counts, chain lengths,
-outlines and insertion delays that come from synthesis or placement are
-estimates of the final layout until routing, and the SRAM figures rest
-on the macros' abstracts.
+``INSTR_PER_PART`` stays 4, the largest value that the tree macros allow.
+Even at that value the partition synthesizes to about two thirds of the
+requirements' estimate, so the planned partition size is corrected from
+24,000 to about 16,000 cells, and the cell ceiling of sign-off is twice
+that. The whole block is then about 80,000 synthesized and 100,000 placed
+cells. The read hold (see `Scan`_) adds a flag and its gate terms at
+each place.
+
+The outlines were frozen with the RTL. The partition's is the outline at
+which the frozen netlist, with its taps and macros, fills 53% of the core
+(9,210 um\ :sup:`2` of cells, taps and macros, a 17,378 um\ :sup:`2` core and
+with the 1.08 um margins a die of 175.0 x 102.7 um, at most 17,975
+um\ :sup:`2`). The top's is the 2:1 rectangle around four partitions at that
+outline, the spine and the west and east columns, 459.0 x 229.5 um, at
+most 105,400 um\ :sup:`2`. Sign-off holds both die areas to these goals.
+Cell counts, flop counts, chain lengths and insertion delays that come
+from synthesis or placement are estimates of the final layout until
+routing, and the SRAM figures rest on the macros' abstracts.

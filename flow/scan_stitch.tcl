@@ -8,11 +8,13 @@ set chain_count 16
 set x_chains {13 14 15}
 set shift_limit 800
 
-# The ring counter makes the shift clocks and the compactor's masks must
-# hold through the shift, so neither joins a chain.
+# The ring counter makes the shift clocks, the compactor's masks must
+# hold through the shift, and the read hold flags must be set by it, so
+# none of them joins a chain.
 set unchained_reasons [list \
   {*u_clock_ctrl*ring*} "ring counter, makes the shift clocks" \
-  {*u_scan_compactor*mask*} "compactor mask, holds through the shift"]
+  {*u_scan_compactor*mask*} "compactor mask, holds through the shift" \
+  {*read_hold*} "read hold flag, set by the shift"]
 
 # Columns of the serpentine over the placement
 set column_width [expr {round(4.32 * $dbu)}]

@@ -24,8 +24,9 @@ set shift_limit 800
 set failures 0
 set report_lines {}
 
-# The ring counter and the compactor's masks stay off the chains
-set unchained_patterns [list {*u_clock_ctrl*ring*} {*u_scan_compactor*mask*}]
+# The ring counter, the compactor's masks and the read hold flags stay off
+# the chains
+set unchained_patterns [list {*u_clock_ctrl*ring*} {*u_scan_compactor*mask*} {*read_hold*}]
 
 # Report one failure
 proc fail {message} {

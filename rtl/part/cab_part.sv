@@ -23,6 +23,7 @@ module cab_part (
 );
 
   logic local_reset;
+  logic read_hold;
   logic in_valid;
   logic [1:0] in_instr;
   logic [7:0] in_offset;
@@ -83,6 +84,17 @@ module cab_part (
   // three flops. The top holds rst long enough to cover the extra cycle.
   always_ff @(posedge clk) begin
     local_reset <= rst;
+  end
+
+  // Hold the SRAM read registers in a capture after a shift
+  // The flag stays off the chains, sets in every shift cycle and clears
+  // only at a reset, so patterns must load the reset flops inactive.
+  always_ff @(posedge clk) begin
+    if (test_mode & scan_en) begin
+      read_hold <= 1'b1;
+    end else if (local_reset) begin
+      read_hold <= 1'b0;
+    end
   end
 
   // Input register
@@ -163,6 +175,7 @@ module cab_part (
     .clk(clk),
     .rst(local_reset),
     .scan_en(scan_en),
+    .read_hold(read_hold),
     .upd_valid(issue_valid),
     .upd_instr(issue_instr),
     .upd_offset(issue_offset),
@@ -203,6 +216,7 @@ module cab_part (
     .clk(clk),
     .rst(local_reset),
     .scan_en(scan_en),
+    .read_hold(read_hold),
     .upd_valid(level2_upd_valid),
     .upd_instr(level2_upd_instr),
     .upd_offset(level2_upd_offset),
@@ -243,6 +257,7 @@ module cab_part (
     .clk(clk),
     .rst(local_reset),
     .scan_en(scan_en),
+    .read_hold(read_hold),
     .upd_valid(level3_upd_valid),
     .upd_instr(level3_upd_instr),
     .upd_offset(level3_upd_offset),

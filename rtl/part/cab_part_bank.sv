@@ -7,6 +7,7 @@ module cab_part_bank #(
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
+  input  logic read_hold,
   input  logic upd_valid,
   input  logic [1:0] upd_instr,
   input  logic [7:0] upd_offset,
@@ -93,9 +94,12 @@ module cab_part_bank #(
   assign next_valid = upd_stage[3];
 
   // Read data register
+  // The hold closes this gate and the changed-field gate in a capture
+  // after a shift, so that both registers keep their scan load and
+  // unknown SRAM data never enters the logic.
   cab_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_last),
+    .enable(read_last & !read_hold),
     .test_enable(scan_en),
     .gclk(read_clock)
   );
@@ -139,7 +143,7 @@ module cab_part_bank #(
 
   cab_clock_gate u_base_gate (
     .clk(clk),
-    .enable(upd_stage[1]),
+    .enable(upd_stage[1] & !read_hold),
     .test_enable(scan_en),
     .gclk(base_clock)
   );

@@ -2,6 +2,7 @@
 module cab_egress (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   input  logic scan_en,
   input  logic head_valid,
   input  logic [3:0] head_instr,
@@ -72,6 +73,8 @@ module cab_egress (
   result_t read_result;
   logic compare_valid;
   logic compare_clock;
+  logic read_hold;
+  logic stored_clock;
   logic [3:0] compare_instr;
   value_t compare_value;
   record_t stored;
@@ -210,6 +213,27 @@ module cab_egress (
     compare_value.tick <= read_base + 14'(read_result.offset);
     compare_value.volume <= read_result.volume;
     compare_value.imbalance <= read_result.imbalance;
+  end
+
+  // Hold the stored record in a capture after a shift
+  // As in the order table, the flag stays off the chains and clears only
+  // at a reset, and the gate keeps the record's scan load through capture.
+  always_ff @(posedge clk) begin
+    if (test_mode & scan_en) begin
+      read_hold <= 1'b1;
+    end else if (rst) begin
+      read_hold <= 1'b0;
+    end
+  end
+
+  cab_clock_gate u_stored_gate (
+    .clk(clk),
+    .enable(read_valid & !read_hold),
+    .test_enable(scan_en),
+    .gclk(stored_clock)
+  );
+
+  always_ff @(posedge stored_clock) begin
     stored <= forward ? write_record : read_record;
   end
 

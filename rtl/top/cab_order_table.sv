@@ -2,6 +2,8 @@
 module cab_order_table (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
+  input  logic scan_en,
   input  logic event_valid,
   input  logic [1:0] event_op,
   input  logic [11:0] event_id,
@@ -65,6 +67,8 @@ module cab_order_table (
   logic [11:0] decide_id;
   logic [19:0] decide_quantity;
   logic [19:0] stored_quantity;
+  logic read_hold;
+  logic entry_clock;
   logic used;
   logic [NUM_REJECT-1:0] reason;
   logic [NUM_REJECT-1:0] reject_first;
@@ -163,6 +167,28 @@ module cab_order_table (
     decide_op <= lookup_event.op;
     decide_id <= lookup_event.id;
     decide_quantity <= lookup_event.quantity;
+  end
+
+  // Hold the registers that take read data in a capture after a shift
+  // The flag stays off the chains, sets in every shift cycle and clears
+  // only at a reset. Its gate then keeps their scan load through capture,
+  // so unknown SRAM data never enters the logic.
+  always_ff @(posedge clk) begin
+    if (test_mode & scan_en) begin
+      read_hold <= 1'b1;
+    end else if (rst) begin
+      read_hold <= 1'b0;
+    end
+  end
+
+  cab_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(!read_hold),
+    .test_enable(scan_en),
+    .gclk(entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     stored_quantity <= entry.quantity;
     decide_instr <= target_instr;
     decide_side <= lookup_add ? lookup_event.side : entry.side;

@@ -259,6 +259,8 @@ module cab_top (
   cab_order_table u_order_table (
     .clk(core_clk),
     .rst(rst),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .event_valid(event_valid),
     .event_op(event_op),
     .event_id(event_id),
@@ -488,6 +490,7 @@ module cab_top (
   cab_egress u_egress (
     .clk(core_clk),
     .rst(rst),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .head_valid(head_valid),
     .head_instr(head_instr),
