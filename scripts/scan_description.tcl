@@ -37,9 +37,12 @@ set group_step_ns 2
 set part_file $scan_build_dir/cab_part/scan_chains.tsv
 if {[file exists $part_file]} {
   set chains {}
+  set part_left_out {}
   foreach record [read_chains $part_file] {
     if {[lindex $record 0] eq "chain"} {
       lappend chains $record
+    } elseif {[lindex $record 0] eq "left_out"} {
+      lappend part_left_out $record
     }
   }
   set channel [open $scan_doc_dir/cab_part_chains.txt w]
@@ -57,8 +60,15 @@ if {[file exists $part_file]} {
   puts $channel "bit inverted at scan_out\[c\]."
   puts $channel ""
   puts $channel "Chains marked X hold every flop whose D input an SRAM read output reaches through"
-  puts $channel "logic alone. They capture unknowns in every pattern that reads an SRAM, and the"
-  puts $channel "other chains hold none of these flops."
+  puts $channel "logic alone, and the other chains hold none of these flops. In a capture after a"
+  puts $channel "shift, the read hold flag keeps the X-chain flops at their scan load, so they"
+  puts $channel "capture no unknown SRAM data and observe nothing of the SRAM read paths."
+  puts $channel ""
+  puts $channel "Flops on no chain:"
+  puts $channel ""
+  foreach record $part_left_out {
+    puts $channel "- [dict get $record left_out]: [dict get $record reason]"
+  }
   puts $channel ""
   set widths {8 10 10 6}
   puts $channel [row $widths Chain Length Parity X]
@@ -160,6 +170,18 @@ if {[file exists $top_file]} {
   puts $channel ""
   puts $channel "A load takes $shift_cycles shift cycles, the longest partition chain with its top segment."
   puts $channel "Loading the masks takes four more."
+  puts $channel ""
+  puts $channel "Capture"
+  puts $channel "-------"
+  puts $channel ""
+  puts $channel "Hold test_mode high throughout. Shift with scan_en high, then give one or two"
+  puts $channel "capture pulses at 850 MHz with scan_en low, and shift the response out while the"
+  puts $channel "next load shifts in. Each read_hold flag (one in every partition, one in"
+  puts $channel "u_order_table and one in u_egress) sets in every shift cycle and clears only at a"
+  puts $channel "reset. While it is set, every flop that captures SRAM read data keeps its scan load"
+  puts $channel "through capture, so no unknown reaches any chain after one or two capture pulses,"
+  puts $channel "and every mask may stay open. Load the reset synchronizers and the partitions'"
+  puts $channel "reset registers inactive, or the flags clear in the capture."
   puts $channel ""
   puts $channel "Flops on no chain"
   puts $channel "-----------------"
