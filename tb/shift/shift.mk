@@ -14,17 +14,24 @@ SHIFT_SEGMENTS = $(SHIFT_DESCRIPTION)/cab_top_segments.txt
 SHIFT_CHAINS = $(SHIFT_DESCRIPTION)/cab_part_chains.txt
 
 # Bench and SRAM models with unknown read data
-SHIFT_BENCH = tb/shift/shift_tb.sv $(sort $(wildcard tb/shift/fakeram*.sv))
+SHIFT_MODELS = $(sort $(wildcard tb/shift/fakeram*.sv))
+SHIFT_BENCH = tb/shift/shift_tb.sv $(SHIFT_MODELS)
 
-# Broken input for the failure run
+# Broken inputs for the failure runs
 SHIFT_FAULT_CASE = tests/cases/shift_swapped_links.txt
+SHIFT_HOLD_FAULT_CASE = tests/cases/shift_read_hold_stuck.txt
+
+# Cell functions
+# The tables follow the hold flags' resets through the netlists with the
+# regular threshold cells' functions, which the other flavours share.
+SHIFT_CELL_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*))
 
 # Cell models
 # The platform models only the regular threshold cells, so renamed copies
 # stand in for the low and super-low threshold ones, whose function is the same.
 SHIFT_CELL_FILES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
-.PHONY: shift-sim shift-sim-fault
+.PHONY: shift-sim shift-sim-fault shift-sim-hold-fault
 
 $(SHIFT_DIR)/cells.v: $(SHIFT_CELL_FILES)
 	@test -n "$(SHIFT_CELL_FILES)" || { echo "FAIL shift: no cell models under $(FLOW_HOME)/platforms/asap7"; exit 1; }
@@ -34,19 +41,23 @@ $(SHIFT_DIR)/cells.v: $(SHIFT_CELL_FILES)
 	done > $@.new
 	@mv $@.new $@
 
-# Write the chain table and the flop probes of one run
+# Write the chain table, the reset loads and the probes of one run
+# The tables always come from the intact netlists, so that a failure run
+# gets the same patterns as the good one.
 # Arguments: run name
 define shift_tables
 	@mkdir -p $(SHIFT_DIR)/$1
-	@python3 tb/shift/scan_tables.py $(SHIFT_SEGMENTS) $(SHIFT_CHAINS) $(SHIFT_DIR)/$1 || \
-	  { echo "FAIL shift: cannot read the scan description in $(SHIFT_DESCRIPTION)"; exit 1; }
+	@test -n "$(SHIFT_CELL_LIBRARIES)" || { echo "FAIL shift: no Liberty files under $(FLOW_HOME)/platforms/asap7"; exit 1; }
+	@python3 tb/shift/scan_tables.py $(SHIFT_SEGMENTS) $(SHIFT_CHAINS) $(SHIFT_DIR)/$1 \
+	  --top $(SHIFT_TOP_NETLIST) --part $(SHIFT_PART_NETLIST) --library $(SHIFT_CELL_LIBRARIES) --models $(SHIFT_MODELS) || \
+	  { echo "FAIL shift: cannot build the tables from $(SHIFT_DESCRIPTION) and the netlists"; exit 1; }
 
 endef
 
 # Sources and tables of one run
 # Arguments: run name, top netlist, partition netlist
 shift_sources = $(SHIFT_DIR)/$1/shift_probes.sv $(SHIFT_BENCH) $2 $3
-shift_tables_args = +chains=$(SHIFT_DIR)/$1/chains.txt +places=$(SHIFT_DIR)/$1/places.txt
+shift_tables_args = $(foreach table,chains places holds resets macros,+$(table)=$(SHIFT_DIR)/$1/$(table).txt)
 
 # Run the bench in four states
 # The run is one shell line, so that its caller can judge the log.
@@ -88,4 +99,23 @@ shift-sim-fault: $(SHIFT_DIR)/cells.v
 	    echo "PASS shift fault: the bench failed on the swapped links of chain $$chain"; \
 	  else \
 	    echo "FAIL shift fault: the bench did not find the swapped links of chain $$chain (log $(SHIFT_DIR)/fault/run.log)"; exit 1; \
+	  fi
+
+# Show that a hold flag that never sets fails
+# The case ties the partition's hold flag to its cleared state. The run
+# counts only when the bench fails with unknowns on plain chains of all four
+# partitions after two capture pulses.
+shift-sim-hold-fault: $(SHIFT_DIR)/cells.v
+	$(call shift_tables,hold_fault)
+	@python3 tb/shift/tie_hold.py $(SHIFT_PART_NETLIST) $(SHIFT_HOLD_FAULT_CASE) $(SHIFT_DIR)/hold_fault/cab_part.v \
+	  --library $(SHIFT_CELL_LIBRARIES)
+	@$(call shift_four_state,hold_fault,$(SHIFT_TOP_NETLIST),$(SHIFT_DIR)/hold_fault/cab_part.v,+xcheck=1 +alone=0); \
+	  counts=$$(sed -n 's/^unknowns after two capture pulses: plain chain flops in u_part0 \([0-9]*\), u_part1 \([0-9]*\), u_part2 \([0-9]*\), u_part3 \([0-9]*\),.*/\1 \2 \3 \4/p' $(SHIFT_DIR)/hold_fault/run.log); \
+	  echo "shift: plain chain flops holding X after two capture pulses, u_part0 to u_part3: $$counts"; \
+	  tail -1 $(SHIFT_DIR)/hold_fault/run.log; \
+	  if [ $$status -eq 0 ] && tail -1 $(SHIFT_DIR)/hold_fault/run.log | grep -q '^FAIL scan shift: .*X after two capture pulses' && \
+	     echo "$$counts" | awk 'NF == 4 && $$1 > 0 && $$2 > 0 && $$3 > 0 && $$4 > 0 { found = 1 } END { exit !found }'; then \
+	    echo "PASS shift hold fault: the bench failed with unknowns on plain chains of all four partitions"; \
+	  else \
+	    echo "FAIL shift hold fault: the bench did not find the stuck hold flag in every partition (log $(SHIFT_DIR)/hold_fault/run.log)"; exit 1; \
 	  fi

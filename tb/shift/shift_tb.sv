@@ -18,10 +18,10 @@ module shift_tb;
   localparam int ALONE = 3;
   localparam int KINDS = 4;
 
-  // Unloads checked channel by channel
+  // Unloads checked channel by channel, all masks open
   localparam int COMPACTOR = 0;
-  localparam int MASKED1 = 1;
-  localparam int MASKED2 = 2;
+  localparam int OPEN1 = 1;
+  localparam int OPEN2 = 2;
   localparam int CHANNEL_KINDS = 3;
 
   // Checks that judge the run
@@ -33,7 +33,10 @@ module shift_tb;
   localparam int COMPACTION = 5;
   localparam int X_ONE_PULSE = 6;
   localparam int X_TWO_PULSES = 7;
-  localparam int CHECKS = 8;
+  localparam int X_CHAINS_HELD = 8;
+  localparam int SRAM_UNKNOWN = 9;
+  localparam int HOLD_FLAGS = 10;
+  localparam int CHECKS = 11;
 
   logic clk = 1'b0;
   logic rclk = 1'b0;
@@ -62,12 +65,18 @@ module shift_tb;
 
   // Read every chain flop and mask flop
   import shift_probe_pkg::PROBE_COUNT;
+  import shift_probe_pkg::X_CHAIN_COUNT;
+  import shift_probe_pkg::MACRO_COUNT;
   wire [PROBE_COUNT-1:0] chain_qn;
+  wire [X_CHAIN_COUNT-1:0] x_chain_d;
   wire [PARTS*CHAINS-1:0] mask_qn;
+  wire [MACRO_COUNT-1:0] macro_unknown;
 
   shift_probes probes (
     .chain_qn(chain_qn),
-    .mask_qn(mask_qn)
+    .x_chain_d(x_chain_d),
+    .mask_qn(mask_qn),
+    .macro_unknown(macro_unknown)
   );
 
   // Run the 500 MHz test clock
@@ -88,17 +97,38 @@ module shift_tb;
   int longest;
   int flush_cycles;
 
+  // Hold flags, reset flops and SRAM macros found in the netlists
+  // A part of -1 is the top.
+  int hold_part [$];
+  string hold_name [$];
+  int reset_chain [$];
+  int reset_place [$];
+  bit reset_qn [$];
+  string reset_name [$];
+  string macro_name [MACRO_COUNT];
+
   // Results by chain
   bit checked [PARTS][CHAINS][KINDS];
   int seen_length [PARTS][CHAINS][KINDS];
   int mismatches [PARTS][CHAINS][KINDS];
   int unknowns [PARTS][CHAINS][KINDS];
-  int captured_unknowns [PARTS][CHAINS][KINDS];
   int misplaced [PARTS][CHAINS];
   int slipped [PARTS][CHAINS];
   int held_unknowns [PARTS][CHAINS][KINDS];
   int held_shown [KINDS];
+  int changed [PARTS][CHAINS];
   int stray_bits [PARTS][CHAINS];
+
+  // Unknowns after capture by where the flop sits
+  // Index PARTS counts the top segments.
+  int plain_unknowns [PARTS+1][KINDS];
+  int x_chain_unknowns [KINDS];
+
+  // SRAM read data at the capture pulses
+  int source_pulses = 0;
+  int known_macros = 0;
+  int data_unknown_least = -1;
+  int data_unknown_most = 0;
 
   // Results by channel
   bit channel_checked [CHANNEL_KINDS];
@@ -114,6 +144,7 @@ module shift_tb;
   int shift_cycles = 0;
   int capture_pulses = 0;
   bit [CHAINS-1:0] masks [PARTS];
+  logic [PROBE_COUNT-1:0] loaded_qn;
   logic [PROBE_COUNT-1:0] captured_qn;
   bit captured = 1'b0;
   bit pattern [CHAINS][];
@@ -137,6 +168,9 @@ module shift_tb;
   task automatic read_tables();
     string chains_name;
     string places_name;
+    string holds_name;
+    string resets_name;
+    string macros_name;
     int file;
     int p;
     int k;
@@ -149,8 +183,12 @@ module shift_tb;
     int place;
     string name;
     int count;
-    if (!$value$plusargs("chains=%s", chains_name) || !$value$plusargs("places=%s", places_name)) begin
-      $display("FAIL scan shift: no chain table or place table given (+chains=FILE +places=FILE)");
+    int state;
+    int width;
+    if (!$value$plusargs("chains=%s", chains_name) || !$value$plusargs("places=%s", places_name) ||
+        !$value$plusargs("holds=%s", holds_name) || !$value$plusargs("resets=%s", resets_name) ||
+        !$value$plusargs("macros=%s", macros_name)) begin
+      $display("FAIL scan shift: not every table given (+chains +places +holds +resets +macros)");
       $finish;
     end
 
@@ -198,6 +236,48 @@ module shift_tb;
       $finish;
     end
 
+    // Read the hold flags and the reset flops that patterns load inactive
+    file = $fopen(holds_name, "r");
+    if (file == 0) begin
+      $display("FAIL scan shift: cannot open %s", holds_name);
+      $finish;
+    end
+    while ($fscanf(file, "%d %d %s", p, state, name) == 3) begin
+      hold_part.push_back(p);
+      hold_name.push_back(name);
+    end
+    $fclose(file);
+
+    file = $fopen(resets_name, "r");
+    if (file == 0) begin
+      $display("FAIL scan shift: cannot open %s", resets_name);
+      $finish;
+    end
+    while ($fscanf(file, "%d %d %d %s", k, place, state, name) == 4) begin
+      reset_chain.push_back(k);
+      reset_place.push_back(place);
+      reset_qn.push_back(state[0]);
+      reset_name.push_back(name);
+    end
+    $fclose(file);
+
+    // Read the SRAM macros that the probes watch
+    file = $fopen(macros_name, "r");
+    if (file == 0) begin
+      $display("FAIL scan shift: cannot open %s", macros_name);
+      $finish;
+    end
+    count = 0;
+    while (count < MACRO_COUNT && $fscanf(file, "%d %d %s", p, width, name) == 3) begin
+      macro_name[count] = name;
+      count++;
+    end
+    $fclose(file);
+    if (count != MACRO_COUNT) begin
+      $display("FAIL scan shift: %s holds %0d macros, the probes read %0d", macros_name, count, MACRO_COUNT);
+      $finish;
+    end
+
     longest = 0;
     foreach (length[p, k]) begin
       if (length[p][k] > longest) begin
@@ -216,6 +296,36 @@ module shift_tb;
                        p, k, channel[p][k], (k - p + CHAINS) % CHAINS));
       end
     end
+  endtask
+
+  // Check that every partition and the top hold their read registers
+  // The top needs a flag only if X chains run through its segments.
+  task automatic check_holds();
+    int flags [PARTS+1];
+    bit top_x_chain;
+    string names;
+    top_x_chain = 1'b0;
+    foreach (unknown_chain[p, k]) begin
+      if (unknown_chain[p][k] && segment_length[p][k] > 0) begin
+        top_x_chain = 1'b1;
+      end
+    end
+    foreach (hold_part[h]) begin
+      flags[(hold_part[h] < 0) ? PARTS : hold_part[h]]++;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      if (flags[p] == 0) begin
+        fail(HOLD_FLAGS, $sformatf("u_part%0d has no read hold flag", p));
+      end
+    end
+    if (top_x_chain && flags[PARTS] == 0) begin
+      fail(HOLD_FLAGS, "the top has X chain flops but no read hold flag");
+    end
+    names = "";
+    foreach (reset_name[r]) begin
+      names = {names, " ", reset_name[r]};
+    end
+    $display("shift: %0d read hold flags, %0d reset flops loaded inactive:%s", hold_name.size(), reset_name.size(), names);
   endtask
 
   // Wait for the falling edge before a group 0 edge
@@ -251,16 +361,68 @@ module shift_tb;
 
   // Give capture pulses and enter shift again
   // Every group gate is open while scan_en is low, so each clk edge is one
-  // pulse on every group.
-  task automatic capture(input int pulses);
+  // pulse on every group. The SRAM read data is sampled 0.5 ns before
+  // each pulse, once scan_en has settled low.
+  task automatic capture(input int pulses, input int kind, input string when);
+    loaded_qn = chain_qn;
     scan_en = 1'b0;
-    repeat (pulses) begin
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (pulse > 0) begin
+        @(negedge clk);
+      end
+      #0.5;
+      check_sources(capture_pulses + pulse + 1);
       @(posedge clk);
     end
     capture_pulses += pulses;
     enter_shift();
     captured_qn = chain_qn;
     captured = 1'b1;
+    check_held(kind, when);
+    check_x_chains(when);
+  endtask
+
+  // Check that unknown SRAM data waits at the read registers
+  // Every macro output must be unknown at a pulse, or the capture would not
+  // show that the hold keeps unknowns out.
+  task automatic check_sources(input int pulse);
+    int data_unknown;
+    source_pulses++;
+    for (int m = 0; m < MACRO_COUNT; m++) begin
+      if (macro_unknown[m] !== 1'b1) begin
+        known_macros++;
+        show($sformatf("SRAM read data of %s is not all unknown at capture pulse %0d", macro_name[m], pulse));
+      end
+    end
+    data_unknown = 0;
+    for (int i = 0; i < X_CHAIN_COUNT; i++) begin
+      if ($isunknown(x_chain_d[i])) begin
+        data_unknown++;
+      end
+    end
+    if (data_unknown_least < 0 || data_unknown < data_unknown_least) begin
+      data_unknown_least = data_unknown;
+    end
+    if (data_unknown > data_unknown_most) begin
+      data_unknown_most = data_unknown;
+    end
+  endtask
+
+  // Check that every X-chain flop kept its load through capture
+  task automatic check_x_chains(input string when);
+    int p;
+    int k;
+    for (int i = 0; i < PROBE_COUNT; i++) begin
+      p = place_part[i];
+      k = place_chain[i];
+      if (unknown_chain[p][k] && chain_qn[i] !== loaded_qn[i]) begin
+        changed[p][k]++;
+        if (changed[p][k] == 1) begin
+          show($sformatf("chain %0d.%0d flop at place %0d (%s) shows %b %s, it was loaded with %b",
+                         p, k, place_number[i], place_name[i], chain_qn[i], when, loaded_qn[i]));
+        end
+      end
+    end
   endtask
 
   // Load the masks through scan_in
@@ -303,6 +465,16 @@ module shift_tb;
       for (int c = 0; c < CHAINS; c++) begin
         state = state * 1103515245 + 12345;
         pattern[c][t] = state[16];
+      end
+    end
+
+    // Load every reset flop inactive, so that no capture clears a hold flag
+    foreach (reset_chain[r]) begin
+      pattern[reset_chain[r]][flush_cycles - reset_place[r]] = reset_qn[r] ^ reset_place[r][0];
+    end
+
+    for (int t = 0; t < flush_cycles; t++) begin
+      for (int c = 0; c < CHAINS; c++) begin
         data[c] = pattern[c][t];
       end
       shift_cycle(data, 1'b0, observed[t]);
@@ -348,7 +520,16 @@ module shift_tb;
         p = place_part[i];
         k = place_chain[i];
         held_unknowns[p][k][kind]++;
-        if (x_check != 0 && !unknown_chain[p][k] && held_shown[kind] < 3) begin
+        if (unknown_chain[p][k]) begin
+          x_chain_unknowns[kind]++;
+        end
+        else if (place_number[i] <= part_length[p][k]) begin
+          plain_unknowns[p][kind]++;
+        end
+        else begin
+          plain_unknowns[PARTS][kind]++;
+        end
+        if (x_check != 0 && held_shown[kind] < 3) begin
           held_shown[kind]++;
           $display("unknown: %s, chain %0d.%0d place %0d (%s)", when, p, k, place_number[i], place_name[i]);
         end
@@ -380,8 +561,8 @@ module shift_tb;
   endtask
 
   // Compare one channel with one chain
-  // Bits before the chain length carry what the chain held; the rest must
-  // be the pattern, with the chain's parity.
+  // Bits before the chain length carry what the chain held and must be
+  // known; the rest must be the pattern, with the chain's parity.
   task automatic check_chain(input int p, input int k, input int kind);
     int lane;
     int total;
@@ -408,15 +589,10 @@ module shift_tb;
 
     for (int t = FIRST_SAMPLE; t < flush_cycles; t++) begin
       value = observed[t][lane];
-      if (t < total) begin
-        if ($isunknown(value)) begin
-          captured_unknowns[p][k][kind]++;
-        end
-      end
-      else if ($isunknown(value)) begin
+      if ($isunknown(value)) begin
         unknowns[p][k][kind]++;
       end
-      else if (value !== (pattern[k][t - total] ^ parity[p][k])) begin
+      else if (t >= total && value !== (pattern[k][t - total] ^ parity[p][k])) begin
         mismatches[p][k][kind]++;
       end
     end
@@ -488,8 +664,7 @@ module shift_tb;
     end
     progress($sformatf("partition %0d observed, loaded", part));
 
-    capture(1);
-    check_held(CAPTURE1, "after one capture pulse");
+    capture(1, CAPTURE1, "after one capture pulse");
     check_masks("in capture");
     flush(part * 3 + 2);
     for (int k = 0; k < CHAINS; k++) begin
@@ -497,8 +672,7 @@ module shift_tb;
     end
     progress($sformatf("partition %0d after one capture pulse", part));
 
-    capture(2);
-    check_held(CAPTURE2, "after two capture pulses");
+    capture(2, CAPTURE2, "after two capture pulses");
     check_masks("in capture");
     flush(part * 3 + 3);
     for (int k = 0; k < CHAINS; k++) begin
@@ -508,6 +682,7 @@ module shift_tb;
   endtask
 
   // Observe every chain at once through the compactor
+  // All 64 masks stay open through both captures, X chains included.
   task automatic run_compactor();
     bit [CHAINS-1:0] wanted [PARTS];
     foreach (wanted[p]) begin
@@ -517,28 +692,18 @@ module shift_tb;
     flush(101);
     check_compactor(COMPACTOR);
     progress("all 64 chains observed through the compactor");
-  endtask
 
-  // Mask the X chains, capture and observe the rest
-  task automatic run_masked();
-    bit [CHAINS-1:0] wanted [PARTS];
-    foreach (wanted[p]) begin
-      for (int k = 0; k < CHAINS; k++) begin
-        wanted[p][k] = !unknown_chain[p][k];
-      end
-    end
-    load_masks(wanted);
-    flush(102);
-    capture(1);
+    capture(1, CAPTURE1, "after one capture pulse, all masks open");
     check_masks("in capture");
     flush(103);
-    check_compactor(MASKED1);
-    progress("X chains masked, after one capture pulse");
-    capture(2);
+    check_compactor(OPEN1);
+    progress("all masks open, after one capture pulse");
+
+    capture(2, CAPTURE2, "after two capture pulses, all masks open");
     check_masks("in capture");
     flush(104);
-    check_compactor(MASKED2);
-    progress("X chains masked, after two capture pulses");
+    check_compactor(OPEN2);
+    progress("all masks open, after two capture pulses");
   endtask
 
   // Observe one chain alone
@@ -557,80 +722,104 @@ module shift_tb;
   // Print one line per chain and judge it
   task automatic summarize();
     string names [KINDS] = '{"load", "capture1", "capture2", "alone"};
-    string channel_names [CHANNEL_KINDS] = '{"compactor", "masked1", "masked2"};
+    string channel_names [CHANNEL_KINDS] = '{"compactor", "open1", "open2"};
     int x_checks [CHANNEL_KINDS] = '{COMPACTION, X_ONE_PULSE, X_TWO_PULSES};
+    int unload_checks [KINDS] = '{CHAIN_UNLOADS, X_ONE_PULSE, X_TWO_PULSES, CHAIN_UNLOADS};
     string line;
-    int unload_errors;
-    int plain_unknowns [2];
-    int x_reached;
+    int chain_errors;
+    int flop_errors;
     int channel_mismatches_seen;
-    int channel_unknowns_seen;
-    $display("summary: chain, channel, length, parity, X; per unload: length seen/mismatches/unknowns; flops holding X after 1 and 2 capture pulses; misplaced flops; flops off by a place after capture; stray bits");
-    x_reached = 0;
+    int channel_unknowns_seen [CHANNEL_KINDS];
+    $display("summary: chain, channel, length, parity, X; per unload: length seen/mismatches/unknowns; flops holding X after 1 and 2 capture pulses; X-chain flops that lost their load in capture; misplaced flops; flops off by a place after capture; stray bits");
     for (int p = 0; p < PARTS; p++) begin
       for (int k = 0; k < CHAINS; k++) begin
-        unload_errors = stray_bits[p][k];
+        chain_errors = stray_bits[p][k] + misplaced[p][k] + slipped[p][k];
+        errors[CHAIN_UNLOADS] += stray_bits[p][k];
+        errors[FLOP_PLACES] += misplaced[p][k];
+        errors[FIRST_SHIFT] += slipped[p][k];
         line = "";
         for (int kind = 0; kind < KINDS; kind++) begin
           if (kind == ALONE && alone == 0) begin
             continue;
           end
           if (!checked[p][k][kind] || seen_length[p][k][kind] != length[p][k]) begin
-            unload_errors++;
+            errors[CHAIN_UNLOADS]++;
+            chain_errors++;
           end
-          unload_errors += mismatches[p][k][kind] + unknowns[p][k][kind];
+          errors[CHAIN_UNLOADS] += mismatches[p][k][kind];
+          errors[unload_checks[kind]] += unknowns[p][k][kind];
+          chain_errors += mismatches[p][k][kind] + unknowns[p][k][kind];
           line = {line, $sformatf(" %s %0d/%0d/%0d", names[kind], seen_length[p][k][kind],
                                   mismatches[p][k][kind], unknowns[p][k][kind])};
         end
-        plain_unknowns = '{0, 0};
-        if (unknown_chain[p][k]) begin
-          x_reached += held_unknowns[p][k][CAPTURE1] + captured_unknowns[p][k][CAPTURE1];
+        if (x_check != 0) begin
+          flop_errors = held_unknowns[p][k][CAPTURE1] + held_unknowns[p][k][CAPTURE2] + changed[p][k];
+          errors[X_ONE_PULSE] += held_unknowns[p][k][CAPTURE1];
+          errors[X_TWO_PULSES] += held_unknowns[p][k][CAPTURE2];
+          errors[X_CHAINS_HELD] += changed[p][k];
+          chain_errors += flop_errors;
         end
-        else if (x_check != 0) begin
-          plain_unknowns[0] = held_unknowns[p][k][CAPTURE1] + captured_unknowns[p][k][CAPTURE1];
-          plain_unknowns[1] = held_unknowns[p][k][CAPTURE2] + captured_unknowns[p][k][CAPTURE2];
-        end
-        errors[CHAIN_UNLOADS] += unload_errors;
-        errors[FLOP_PLACES] += misplaced[p][k];
-        errors[FIRST_SHIFT] += slipped[p][k];
-        errors[X_ONE_PULSE] += plain_unknowns[0];
-        errors[X_TWO_PULSES] += plain_unknowns[1];
-        $display("chain %0d.%0d channel %0d length %0d (%0d + %0d) parity %0d %s |%s | held X %0d %0d | misplaced %0d | slipped %0d | stray %0d | %s",
+        $display("chain %0d.%0d channel %0d length %0d (%0d + %0d) parity %0d %s |%s | held X %0d %0d | changed %0d | misplaced %0d | slipped %0d | stray %0d | %s",
                  p, k, channel[p][k], length[p][k], part_length[p][k], segment_length[p][k], parity[p][k],
                  unknown_chain[p][k] ? "X" : "-", line, held_unknowns[p][k][CAPTURE1],
-                 held_unknowns[p][k][CAPTURE2], misplaced[p][k], slipped[p][k], stray_bits[p][k],
-                 (unload_errors + misplaced[p][k] + slipped[p][k] + plain_unknowns[0] + plain_unknowns[1] == 0) ? "ok" : "FAIL");
+                 held_unknowns[p][k][CAPTURE2], changed[p][k], misplaced[p][k], slipped[p][k], stray_bits[p][k],
+                 (chain_errors == 0) ? "ok" : "FAIL");
       end
     end
 
     for (int kind = 0; kind < CHANNEL_KINDS; kind++) begin
       line = "";
       channel_mismatches_seen = channel_checked[kind] ? 0 : 1;
-      channel_unknowns_seen = 0;
+      channel_unknowns_seen[kind] = 0;
       for (int c = 0; c < CHAINS; c++) begin
         line = {line, $sformatf(" %0d/%0d", channel_mismatches[kind][c], channel_unknowns[kind][c])};
         channel_mismatches_seen += channel_mismatches[kind][c];
-        channel_unknowns_seen += channel_unknowns[kind][c];
+        channel_unknowns_seen[kind] += channel_unknowns[kind][c];
       end
       errors[COMPACTION] += channel_mismatches_seen;
-      errors[x_checks[kind]] += channel_unknowns_seen;
+      errors[x_checks[kind]] += channel_unknowns_seen[kind];
       $display("channels %s mismatches/unknowns by channel:%s | %s", channel_names[kind], line,
-               (channel_mismatches_seen + channel_unknowns_seen == 0) ? "ok" : "FAIL");
+               (channel_mismatches_seen + channel_unknowns_seen[kind] == 0) ? "ok" : "FAIL");
     end
 
-    // An X check that saw no X proves nothing
+    // Count the unknowns that capture left, by partition and in the top
+    for (int kind = CAPTURE1; kind <= CAPTURE2; kind++) begin
+      $display("unknowns after %s: plain chain flops in u_part0 %0d, u_part1 %0d, u_part2 %0d, u_part3 %0d, top %0d; X chain flops %0d",
+               (kind == CAPTURE1) ? "one capture pulse" : "two capture pulses", plain_unknowns[0][kind],
+               plain_unknowns[1][kind], plain_unknowns[2][kind], plain_unknowns[3][kind], plain_unknowns[PARTS][kind],
+               x_chain_unknowns[kind]);
+    end
+
+    // Show that the unknowns were there to be kept out
+    // A capture without unknown SRAM data would pass for any hold.
     if (x_check != 0) begin
-      $display("unknowns: %0d X chain bits after one capture pulse", x_reached);
-      if (x_reached == 0) begin
-        fail(X_ONE_PULSE, "no unknown SRAM data reached the X chains, so the X check proved nothing");
+      $display("unknowns at capture: SRAM read data of %0d macros sampled at %0d pulses, %0d times not all unknown; X-chain flops with unknown data %0d to %0d of %0d",
+               MACRO_COUNT, source_pulses, known_macros, data_unknown_least, data_unknown_most, X_CHAIN_COUNT);
+      errors[SRAM_UNKNOWN] += known_macros;
+      if (source_pulses == 0 || MACRO_COUNT == 0) begin
+        fail(SRAM_UNKNOWN, "no SRAM read data was sampled in capture, so the X checks proved nothing");
+      end
+      if (data_unknown_least <= 0) begin
+        fail(SRAM_UNKNOWN, "at some capture pulse no X-chain flop had unknown data, so that capture proved nothing");
       end
     end
+
+    // Name the pattern types that run without masks
+    line = "";
+    for (int kind = OPEN1; kind <= OPEN2; kind++) begin
+      line = {line, (kind == OPEN1) ? "one-pulse capture " : ", two-pulse capture ",
+              (channel_checked[kind] && channel_unknowns_seen[kind] == 0) ? "needs no mask" : "needs masks",
+              $sformatf(" (%0d unknown bits at scan_out with all 64 masks open)", channel_unknowns_seen[kind])};
+    end
+    $display("masks: after a shift with SRAM data unknown, %s; the masks serve to observe one partition alone (%0d runs) or one chain alone (%0d runs)",
+             line, PARTS, (alone != 0) ? PARTS * CHAINS : 0);
   endtask
 
   // Print the verdict of every check
   task automatic judge();
     string check_names [CHECKS] = '{"channel map", "mask hold", "chain unloads", "flop places", "first shift after capture",
-                                    "compaction", "X after one capture pulse", "X after two capture pulses"};
+                                    "compaction", "X after one capture pulse", "X after two capture pulses",
+                                    "X chains held through capture", "unknown SRAM data at capture", "hold flags"};
     string failed;
     failed = "";
     for (int check = 0; check < CHECKS; check++) begin
@@ -661,6 +850,7 @@ module shift_tb;
     $timeformat(-9, 0, " ns", 0);
     read_tables();
     check_channels();
+    check_holds();
     progress($sformatf("%0d chains, longest %0d, %0d flops read at their places, %0d shift cycles per load, X check %0d",
                        PARTS * CHAINS, longest, PROBE_COUNT, flush_cycles, x_check));
 
@@ -686,6 +876,10 @@ module shift_tb;
     check_masks("after entering test mode");
     enter_shift();
 
+    // Fill every chain once, so that no unload shows the power-up unknowns
+    flush(0);
+    progress("every chain filled after power-up");
+
     // Observe one partition at a time
     for (int p = 0; p < PARTS; p++) begin
       run_partition(p);
@@ -693,7 +887,6 @@ module shift_tb;
 
     // Observe through the compactor
     run_compactor();
-    run_masked();
 
     // Observe each chain alone
     if (alone != 0) begin
