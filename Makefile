@@ -34,7 +34,8 @@ LEVELS = cab_part cab_top
 help:
 	@echo "Targets: synth-<level> floorplan-<level> place-<level> views-cab_part cts-<level> route-<level> finish-<level>"
 	@echo "         equivalence-<level> equivalence-layout-<level> check-floorplan-<level> check-scan-<level>"
-	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault"
+	@echo "         check-floorplan-fault check-scan-fault"
+	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault"
 	@echo "         flat-timing flat-timing-fault ir-drop ir-drop-fault check-targets check-targets-fault"
 	@echo "         scan-doc signoff ci"
 	@echo "         (levels: cab_part cab_top)"
@@ -135,7 +136,7 @@ include scripts/check_targets.mk
 # the project's own checks on the routed netlists. Every step runs, and the
 # target fails at the end if any step failed.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_OWN_CHECKS = xsim xsim-faults shift-sim shift-sim-fault flat-timing flat-timing-fault \
+SIGNOFF_OWN_CHECKS = xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault flat-timing flat-timing-fault \
   ir-drop ir-drop-fault check-targets check-targets-fault
 SIGNOFF_NETLISTS = XSIM_NETLIST_cab_part=$(BUILD)/cab_part/final.v XSIM_NETLIST_cab_top=$(BUILD)/cab_top/final.v
 
@@ -156,22 +157,27 @@ signoff:
 # Sign-off's function checks at both levels, the unit benches and their
 # failure checks, the partition through placement with its floorplan and
 # chain checks, equivalence of its stitched netlist, the top through
-# placement, the four-state reset check of both placed netlists with its
-# failure runs, and sign-off's early checks of both levels' constraints.
+# placement with the same checks and their failure runs, the four-state
+# reset check of both placed netlists with its failure runs, and sign-off's
+# early checks of both placed levels. The top is placed and judged with the
+# partition's views from its placement.
 CI_OUT = $(BUILD)/ci
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF ?= signoff
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/cab_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/cab_top-function
-	$(SIGNOFF) run signoff/cab_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/cab_part-function
+	$(SIGNOFF) run signoff/cab_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top-function
+	$(SIGNOFF) run signoff/cab_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part-function
 	$(MAKE) unit unit-faults
 	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
 	$(MAKE) equivalence-layout-cab_part
-	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_top
+	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_top check-floorplan-cab_top check-scan-cab_top \
+	  check-floorplan-fault check-scan-fault
 	$(MAKE) xsim xsim-faults
 	$(SIGNOFF) run signoff/cab_part.toml --early $(BUILD)/cab_part/place.def --out $(CI_OUT)/cab_part-early
-	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/synth.v --out $(CI_OUT)/cab_top-early
+	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/place.def -D part_views=$(BUILD)/cab_part/views \
+	  --out $(CI_OUT)/cab_top-early
 	@echo "ci: every check passed"
 
 FORCE:

@@ -146,6 +146,42 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
 # The top's chain check reads the partition's
 check-scan-cab_top: check-scan-cab_part
 
+# Failure runs of the floorplan and chain checks
+# Each case in tests/cases edits the placed top in memory so that it breaks
+# one rule, and the check must fail on that rule.
+LAYOUT_FAULT_DIR = $(BUILD)/cab_top/faults
+FLOORPLAN_FAULTS = turned_partition wide_channel
+FLOORPLAN_FAULT_EXPECT_turned_partition = FAIL macro_orientation: u_part2
+FLOORPLAN_FAULT_EXPECT_wide_channel = FAIL channel: channel between u_part0 and u_part1
+SCAN_FAULTS = crossed_channels
+SCAN_FAULT_EXPECT_crossed_channels = FAIL segment 0,0 reaches scan_out\[1\] through
+
+# Run one check on the top with one case, which must fail for its reason
+# Arguments: check (floorplan or scan), case, expected line
+define layout_fault_run
+	@mkdir -p $(LAYOUT_FAULT_DIR)
+	@echo "check_$1: the top with tests/cases/check_$1_$2.tcl"
+	@if LEVEL=cab_top BUILD_DIR=$(BUILD)/cab_top STAGE=place PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_EDIT=tests/cases/check_$1_$2.tcl SCAN_REPORT=$(LAYOUT_FAULT_DIR)/check_scan_$2.rpt \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit scripts/check_$1.tcl > $(LAYOUT_FAULT_DIR)/$1_$2.log 2>&1; then \
+	  echo "check_$1: the check passed tests/cases/check_$1_$2.tcl"; exit 1; \
+	fi
+	@grep -q "^check_$1: $3" $(LAYOUT_FAULT_DIR)/$1_$2.log || \
+	  { tail -5 $(LAYOUT_FAULT_DIR)/$1_$2.log; echo "check_$1: the check did not fail on $2"; exit 1; }
+	@echo "check_$1: failed on $2 as it must: $$(grep -m 1 '^check_$1: $3' $(LAYOUT_FAULT_DIR)/$1_$2.log)"
+
+endef
+
+check-floorplan-fault: $(BUILD)/cab_top/place.odb
+	$(foreach case,$(FLOORPLAN_FAULTS),$(call layout_fault_run,floorplan,$(case),$(FLOORPLAN_FAULT_EXPECT_$(case))))
+	@echo "check_floorplan: the check failed on every case"
+
+check-scan-fault: $(BUILD)/cab_top/place.odb check-scan-cab_part
+	$(foreach case,$(SCAN_FAULTS),$(call layout_fault_run,scan,$(case),$(SCAN_FAULT_EXPECT_$(case))))
+	@echo "check_scan: the check failed on every case"
+
+.PHONY: check-floorplan-fault check-scan-fault
+
 # Copy the generated scan description into the documents
 # The top writes both files, the partition's chains with its own segments.
 scan-doc: $(BUILD)/cab_part/place.odb $(BUILD)/cab_top/place.odb

@@ -12,12 +12,19 @@ if {[info exists ::env(DEF_FILE)]} {
 }
 read_def $def_file
 
+# Apply a test case's edit, which the check's failure runs give
+if {[info exists ::env(LAYOUT_EDIT)]} {
+  puts "check_floorplan: edit the layout with $::env(LAYOUT_EDIT)"
+  source $::env(LAYOUT_EDIT)
+}
+
 # Targets of the plan and the requirements, by level
 set targets [dict create \
   cab_part [dict create utilization 53.0 utilization_tolerance 1.5 outer_edge top \
     clock_tolerance 1.0 keepout_pin_min 2.0 keepout_min 1.0 grid_layer M6] \
-  cab_top [dict create aspect 2.0 aspect_tolerance 0.01 channel_max 12.0 clock_corner 10.0 \
-    front_depth 10.0 keepout_pin_min 2.0 keepout_min 1.0 grid_layer M9]]
+  cab_top [dict create aspect 2.0 aspect_tolerance 0.01 channel_max 12.0 channel_count 2 clock_corner 10.0 \
+    front_depth 10.0 keepout_pin_min 2.0 keepout_min 1.0 grid_layer M9 \
+    north_orient R0 south_orient MX table_master fakeram7_2048x39 publish_master fakeram_32x46]]
 set target [dict get $targets $level]
 
 # Take the top routing layer from the locked limits
@@ -78,12 +85,34 @@ set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 
 # Utilization of the partition, now and after the expected growth
+# The growth counts from the scan netlist, whose area the floorplan stage
+# reports, since the placed area already holds the placement's repairs.
 if {[dict exists $target utilization]} {
-  set expected [expr {100 * ($cell_area * $layout_growth + $macro_area) / $core_area}]
+  set area_report $build_dir/reports/floorplan_area.rpt
+  if {![file exists $area_report]} {
+    puts "check_floorplan: FAIL utilization: no floorplan area report $area_report"
+    exit 1
+  }
+  set channel [open $area_report]
+  set netlist_area [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      dict set netlist_area {*}$line
+    }
+  }
+  close $channel
+  foreach key {netlist_cell_area_um2 scan_swap_area_um2} {
+    if {![dict exists $netlist_area $key]} {
+      puts "check_floorplan: FAIL utilization: $key missing from $area_report"
+      exit 1
+    }
+  }
+  set scan_area [expr {[dict get $netlist_area netlist_cell_area_um2] + [dict get $netlist_area scan_swap_area_um2]}]
+  set expected [expr {100 * ($scan_area * $layout_growth + $macro_area) / $core_area}]
   set goal [dict get $target utilization]
   set tolerance [dict get $target utilization_tolerance]
   result utilization [expr {abs($expected - $goal) <= $tolerance && $utilization <= $goal + $tolerance}] \
-    [format "placed %.1f%%, %.1f%% after the expected growth of %.2f, target %.1f%% within %.1f" \
+    [format "placed %.1f%%, %.1f%% after the expected growth of %.2f on the scan netlist, target %.1f%% within %.1f" \
       $utilization $expected $layout_growth $goal $tolerance]
   result utilization_setting [expr {abs(100 * $utilization_target - $goal) < 0.05}] \
     [format "flow aims at %.1f%%" [expr {100 * $utilization_target}]]
@@ -135,23 +164,60 @@ if {[dict exists $target outer_edge]} {
   }
 }
 
-# Top: partitions with their ports facing the spine, each SRAM with open
-# core in front of its pins, and a plain channel between the pairs
+# Top: northern partitions upright and southern ones mirrored, so that
+# their ports face the spine with inputs west, the order-table macros
+# upright and facing each other across the ingress, the publish macros
+# facing east, each SRAM with open core in front of its pins, and plain
+# channels between the pairs
 if {[dict exists $target channel_max]} {
+
+  # Find the ingress between the order-table macros
+  set table_centres {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq [dict get $target table_master]} {
+      set box [$inst getBBox]
+      lappend table_centres [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+  }
+  set ingress_x 0.0
+  if {[llength $table_centres] > 0} {
+    set ingress_x [expr {[tcl::mathop::+ {*}$table_centres] / [llength $table_centres]}]
+  }
+
   set partitions {}
   foreach inst $macros {
     set box [$inst getBBox]
     set edge [pin_edge $inst]
-    if {[[$inst getMaster] getName] eq "cab_part"} {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {$master_name eq "cab_part"} {
       lappend partitions $inst
       if {([$box yMin] + [$box yMax]) / 2.0 > $centre_y} {
-        set facing [expr {$edge eq "bottom"}]
+        set plan_edge bottom
+        set plan_orient [dict get $target north_orient]
       } else {
-        set facing [expr {$edge eq "top"}]
+        set plan_edge top
+        set plan_orient [dict get $target south_orient]
       }
-      result macro_orientation $facing "[$inst getName] [$inst getOrient] has its ports on its $edge edge"
+      result macro_orientation [expr {$edge eq $plan_edge && [$inst getOrient] eq $plan_orient}] \
+        "[$inst getName] [$inst getOrient] has its ports on its $edge edge, plan $plan_orient with ports on its $plan_edge edge"
       continue
     }
+
+    # Check the side that each kind of SRAM faces
+    if {$master_name eq [dict get $target table_master]} {
+      set plan_edge [expr {([$box xMin] + [$box xMax]) / 2.0 < $ingress_x ? "right" : "left"}]
+      set upright [expr {[$box getDY] == [$master getHeight]}]
+      result macro_orientation [expr {$edge eq $plan_edge && $upright && [llength $table_centres] == 2}] \
+        "[$inst getName] [$inst getOrient] stands [expr {$upright ? {upright} : {on its side}}] with its pins on its $edge edge, plan $plan_edge toward the ingress"
+    } elseif {$master_name eq [dict get $target publish_master]} {
+      result macro_orientation [expr {$edge eq "right"}] \
+        "[$inst getName] [$inst getOrient] has its pins on its $edge edge, plan right toward the message ports"
+    } else {
+      result macro_orientation 0 "[$inst getName] is a $master_name, which the plan does not place in the top"
+    }
+
+    # Look for open core in front of the pins
     set depth [expr {int([dict get $target front_depth] * $dbu)}]
     lassign [corners $box] x1 y1 x2 y2
     switch $edge {
@@ -169,18 +235,43 @@ if {[dict exists $target channel_max]} {
     }
     result macro_orientation $open "[$inst getName] [$inst getOrient] has open core in front of its $edge edge"
   }
-  set widest 0
+
+  # Measure each channel between side-by-side partitions and count the
+  # standard cells in it
+  set channels 0
   foreach inst $partitions {
+    set a [$inst getBBox]
+    set nearest {}
     foreach other $partitions {
-      set a [$inst getBBox]
       set b [$other getBBox]
-      if {[$a xMax] <= [$b xMin] && [$a yMin] == [$b yMin]} {
-        set widest [expr {max($widest, [$b xMin] - [$a xMax])}]
+      if {[$a xMax] <= [$b xMin] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] \
+          && ($nearest eq {} || [$b xMin] < [[$nearest getBBox] xMin])} {
+        set nearest $other
       }
     }
+    if {$nearest eq {}} {
+      continue
+    }
+    incr channels
+    set b [$nearest getBBox]
+    set channel [list [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+    set width [expr {([$b xMin] - [$a xMax]) / double($dbu)}]
+    set pair "[$inst getName] and [$nearest getName]"
+    result channel [expr {$width <= [dict get $target channel_max]}] \
+      [format "channel between %s %.2f um, at most %.1f" $pair $width [dict get $target channel_max]]
+    set inside 0
+    foreach cell $cells {
+      if {[overlaps $channel [corners [$cell getBBox]]]} {
+        incr inside
+        if {$inside <= 5} {
+          puts "check_floorplan: [$cell getName] lies in the channel between $pair"
+        }
+      }
+    }
+    result channel_plain [expr {$inside == 0}] "$inside standard cells in the channel between $pair"
   }
-  result channel [expr {$widest > 0 && $widest <= [dict get $target channel_max] * $dbu}] \
-    [format "channel between the partition pairs %.2f um, at most %.1f" [expr {$widest / double($dbu)}] [dict get $target channel_max]]
+  result channel_count [expr {$channels == [dict get $target channel_count]}] \
+    "$channels channels between partitions side by side, plan [dict get $target channel_count]"
 }
 
 # Keep-outs: no standard cell within the halo of a macro

@@ -17,6 +17,12 @@ if {[file extension $layout_file] eq ".odb"} {
 }
 puts "check_scan: $level from $layout_file"
 
+# Apply a test case's edit, which the check's failure runs give
+if {[info exists ::env(LAYOUT_EDIT)]} {
+  puts "check_scan: edit the layout with $::env(LAYOUT_EDIT)"
+  source $::env(LAYOUT_EDIT)
+}
+
 set block [ord::get_db_block]
 set chain_count 16
 set x_chains {13 14 15}
@@ -125,6 +131,37 @@ proc trace {net chained limit} {
       return [list $flops {} {} "stops at [$flop getName], whose QN is open"]
     }
   }
+}
+
+# Find the output ports that a net reaches through logic alone
+proc cone_ports {net} {
+  set ports {}
+  set visited [dict create]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || [is_sequential [[$sink getInst] getMaster]]} {
+        continue
+      }
+      foreach output [[$sink getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $ports]
 }
 
 # Walk a clock pin back through buffers and clock gates to a group gate,
@@ -293,6 +330,19 @@ proc take_chain {name flops x_chain} {
   }
 }
 
+# Count the scan channels
+foreach bus {scan_in scan_out} {
+  set bits 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(\w+)\[\d+\]$} [$bterm getName] -> bus_name] && $bus_name eq $bus} {
+      incr bits
+    }
+  }
+  if {$bits != $chain_count} {
+    fail "$bits $bus ports, not $chain_count"
+  }
+}
+
 # Partition: scan_in[c] to scan_out[c]
 if {$level eq "cab_part"} {
   for {set c 0} {$c < $chain_count} {incr c} {
@@ -391,14 +441,29 @@ if {$level eq "cab_top"} {
           dict set mask [[$load getInst] getName] 1
         }
       }
-      set met 0
+      set gate {}
       foreach load $loads {
         if {[dict exists $mask [[$load getInst] getName]]} {
-          set met 1
+          set gate [$load getInst]
         }
       }
-      if {!$met} {
+      if {$gate eq {}} {
         fail "segment $name does not end at the compactor gate of mask\[$p\]\[$c\]"
+      }
+
+      # Hold the gate to the one channel that the rotation gives, c - p
+      if {$gate ne {}} {
+        set expected_port "scan_out\[[expr {($c - $p) % $chain_count}]\]"
+        set reached {}
+        foreach output [$gate getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend reached {*}[cone_ports [$output getNet]]
+          }
+        }
+        if {$reached ne [list $expected_port]} {
+          set reached_ports [expr {[llength $reached] > 0 ? [join $reached " and "] : "no port"}]
+          fail "segment $name reaches $reached_ports through the compactor, not $expected_port alone"
+        }
       }
       set total [expr {[llength $flops] + [dict get $part_length $c]}]
       if {$total > $shift_limit} {
@@ -459,7 +524,11 @@ dict for {name inst} $chained {
 
 # Report
 set shift_cycles [tcl::mathfunc::max 0 {*}[dict values $lengths]]
-set channel [open $report_dir/check_scan.rpt w]
+set report_file $report_dir/check_scan.rpt
+if {[info exists ::env(SCAN_REPORT)]} {
+  set report_file $::env(SCAN_REPORT)
+}
+set channel [open $report_file w]
 foreach line $report_lines {
   puts $channel $line
 }

@@ -1,7 +1,6 @@
 # Layout and scan targets of the final layouts
 
 TARGETS_DIR = $(BUILD)/targets
-TARGETS_CPUS ?= 6-8
 TARGETS_THREADS ?= 3
 
 .PHONY: check-targets check-targets-fault
@@ -10,7 +9,7 @@ TARGETS_THREADS ?= 3
 # Arguments: level, output folder, further environment
 targets_step = ( set -o pipefail; \
   LEVEL=$1 BUILD_DIR=$(BUILD)/$1 PLATFORM_DIR=$(PLATFORM_DIR) TARGETS_DIR=$2 $3 \
-  taskset -c $(TARGETS_CPUS) $(OPENROAD) -no_init -threads $(TARGETS_THREADS) -exit scripts/check_targets.tcl 2>&1 | \
+  $(OPENROAD) -no_init -threads $(TARGETS_THREADS) -exit scripts/check_targets.tcl 2>&1 | \
   tee $2/$1.log | { grep --line-buffered "^check_targets:" || true; } )
 
 check-targets: $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb

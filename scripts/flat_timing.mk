@@ -3,7 +3,6 @@
 FLAT_TIMING_DIR = $(BUILD)/flattiming
 FLAT_TIMING_MODES = func shift capture
 FLAT_TIMING_CORNERS = SS FF
-FLAT_TIMING_CPUS ?= 9-12
 FLAT_TIMING_THREADS = 4
 FLAT_TIMING_TIMEOUT = 1800
 FLAT_TIMING_INPUTS = FLAT_TIMING_TOP_NETLIST=$(BUILD)/cab_top/final.v FLAT_TIMING_PART_NETLIST=$(BUILD)/cab_part/final.v \
@@ -41,8 +40,7 @@ mkdir -p $1; \
 rm -f $1/$2_$3.summary; \
 echo "flat-timing: $2 at $3, log $1/$2_$3.log"; \
 $(FLAT_TIMING_INPUTS) $4 FLAT_TIMING_MODE=$2 FLAT_TIMING_CORNER=$3 FLAT_TIMING_OUT=$1 PLATFORM_DIR=$(PLATFORM_DIR) \
-  timeout $(FLAT_TIMING_TIMEOUT) taskset -c $(FLAT_TIMING_CPUS) \
-  $(STA) -no_init -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl 2>&1 | \
+  timeout $(FLAT_TIMING_TIMEOUT) $(STA) -no_init -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl 2>&1 | \
   tee $1/$2_$3.log | grep --line-buffered "^flat timing"; \
 status=$${PIPESTATUS[0]}; \
 test $$status -eq 0 && test "$$(tail -1 $1/$2_$3.summary 2>/dev/null)" = "RESULT PASS"

@@ -68,13 +68,19 @@ The test command is:
 
     make ci
 
-It runs sign-off's function checks (lock, design, testbench and mutants)
-at both levels, the unit benches of the scan clock control and compactor
-with their failure checks, the partition through placement with its
-floorplan and scan-chain checks, the equivalence of its stitched netlist
-with the RTL, the top through placement, the four-state reset check of
-both placed netlists with its failure runs, and sign-off's early checks of
-both levels' constraints. It takes about ten minutes on 15 cores.
+It runs sign-off's function checks (lock, design, testbench, coverage and
+mutants) at both levels and the unit benches of the scan clock control and
+compactor with their failure checks. It then places the partition, writes
+its views from that placement and places the top with them. Both placed
+levels are held to their floorplan and scan-chain checks (outline,
+utilization, pin sides and clock pins, channel width, macro orientation,
+keep-outs, routing layers and chains). On the top, each of these checks
+must also fail on a test case in `tests/cases` that breaks one rule. The
+equivalence checker proves the partition's stitched netlist equal to its
+RTL, the four-state reset check runs on both placed netlists with its
+failure runs, and sign-off's early checks run on both placed layouts, the
+top's with the partition's views from the same placement. It takes about
+ten minutes on 15 cores, of which the function checks take six.
 
     make signoff
 
