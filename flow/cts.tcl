@@ -78,20 +78,25 @@ proc tree_net_above {net levels} {
 }
 set db [ord::get_db]
 set macro_index 0
+set hung_macros {}
 foreach entry $detached_macros {
   lassign $entry inst registers
   set clock_pin [$inst findITerm clk]
   lassign [pin_centre $clock_pin] macro_x macro_y
-  set nearest {}
+  set by_distance {}
   foreach register $registers {
     lassign [pin_centre [$register findITerm CLK]] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$nearest eq {} || $distance < $best} {
-      set nearest $register
-      set best $distance
-    }
+    lappend by_distance [list [expr {abs($x - $macro_x) + abs($y - $macro_y)}] $register]
   }
-  set tree_net [tree_net_above [[$nearest findITerm CLK] getNet] $macro_clock_levels_up]
+  set by_distance [lsort -integer -index 0 $by_distance]
+  lassign [lindex $by_distance 0] best nearest
+  set stride [expr {max(1, [llength $registers] / 200)}]
+  set sample {}
+  for {set i 0} {$i < [llength $registers]} {incr i $stride} {
+    lappend sample [lindex $registers $i]
+  }
+  set levels [lindex $macro_clock_levels_up 0]
+  set tree_net [tree_net_above [[$nearest findITerm CLK] getNet] $levels]
 
   # Add the SRAM's own clock buffer
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_buffer_$macro_index]
@@ -103,8 +108,9 @@ foreach entry $detached_macros {
   $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
   incr macro_index
+  lappend hung_macros [list $inst $buffer $nearest $sample]
   puts [format "Clock of %s hung on %s, %d levels above the leaf of a register %.1f um away" [$inst getName] \
-    [$tree_net getName] $macro_clock_levels_up [expr {$best / double([$block getDbUnitsPerMicron])}]]
+    [$tree_net getName] $levels [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 detailed_placement
@@ -140,6 +146,53 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Retime the SRAM taps where the level gives several heights
+# Leaves lie at different depths of the tree, so one height can clock an
+# SRAM after every register and its twin well before them. Each SRAM takes
+# the height whose slow arrival comes nearest the mean arrival of the
+# registers that shared its clock, sampled up to 200, which keeps it
+# within the registers' spread.
+proc slow_rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "No slow clock arrival at $pin"
+  }
+  return $late
+}
+if {[llength $macro_clock_levels_up] > 1} {
+  set tap_report [open $report_dir/cts_macro_taps.rpt w]
+  foreach entry $hung_macros {
+    lassign $entry inst buffer nearest sample
+    set macro_pin "[$inst getName]/clk"
+    set total 0.0
+    foreach register $sample {
+      set total [expr {$total + [slow_rise_arrival "[$register getName]/CLK"]}]
+    }
+    set target [expr {$total / [llength $sample]}]
+    set chosen {}
+    foreach levels $macro_clock_levels_up {
+      set tree_net [tree_net_above [[$nearest findITerm CLK] getNet] $levels]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tree_net
+      estimate_parasitics -placement
+      set arrival [slow_rise_arrival $macro_pin]
+      puts $tap_report [format "%s levels %d net %s arrival %.1f target %.1f" [$inst getName] $levels [$tree_net getName] $arrival $target]
+      if {$chosen eq {} || abs($arrival - $target) < $best_gap} {
+        set chosen $tree_net
+        set chosen_levels $levels
+        set best_gap [expr {abs($arrival - $target)}]
+      }
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    puts $tap_report [format "%s chosen levels %d net %s" [$inst getName] $chosen_levels [$chosen getName]]
+    puts [format "Clock of %s retimed to %d levels above the leaf, %.1f ps from the registers' mean arrival" \
+      [$inst getName] $chosen_levels $best_gap]
+  }
+  close $tap_report
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold at both corners
 report_corners cts_before_repair

@@ -9,11 +9,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # pins keep the signal layers.
 set clock_layer_min M6
 
-# SRAM clocks hang this many levels above the registers' leaves. Two
-# levels put the publish macros' clock 135 ps before the latest top flop,
-# over the 100 ps skew limit across the hierarchy; one level keeps their
-# read paths early enough.
-set macro_clock_levels_up 1
+# SRAM clocks hang one of these heights above the registers' leaves,
+# chosen by arrival. One fixed height put a publish macro after every
+# register on a deep leaf and its twin 100 ps earlier on a shallow one,
+# over the 100 ps skew limit across the hierarchy.
+set macro_clock_levels_up {1 0 2 3}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Find the spine's centre: the middle of the plain channel between the
