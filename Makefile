@@ -37,7 +37,7 @@ help:
 	@echo "         check-floorplan-fault check-scan-fault"
 	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault"
 	@echo "         flat-timing flat-timing-fault ir-drop ir-drop-fault check-targets check-targets-fault"
-	@echo "         scan-doc signoff ci"
+	@echo "         scan-doc signoff handoff ci"
 	@echo "         (levels: cab_part cab_top)"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
 
@@ -129,6 +129,7 @@ include tb/shift/shift.mk
 include scripts/flat_timing.mk
 include scripts/ir_drop.mk
 include scripts/check_targets.mk
+include flow/handoff.mk
 
 # Sign-off of the whole design
 # Builds both levels to GDS with the partition's views, runs sign-off on the
