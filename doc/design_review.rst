@@ -189,8 +189,8 @@ A second reading of the plan found four more faults.
      - clock-control unit bench, and the testbench's ``scan_phase`` check
 
 
-A case found by the shift simulation
-------------------------------------
+Cases found by the shift simulation
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,15 @@ A case found by the shift simulation
      - serious
      - Fixed. The masks take reset only while ``test_mode`` is low.
      - compactor unit bench, and the shift simulation's mask-hold check
+   * - 18
+     - After two capture pulses with unknown SRAM data, the unknowns
+       captured by the X-chain flops at the first pulse reach 12 plain
+       chains of every partition at the second, so two-pulse (at-speed)
+       patterns must mask nearly every chain.
+     - serious
+     - Fixed. A read hold flag, set by every shift cycle and cleared only
+       by a reset, closes the clock gates of every register that captures
+       SRAM read data in a capture after a shift. The SRAM read paths are
+       then observed by no logic pattern, as the specification states.
+     - shift simulation with one and two capture pulses and unknown SRAM
+       data, and its failure run with the partition's flag stuck clear
