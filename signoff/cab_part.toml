@@ -67,14 +67,6 @@ model = ["sim/macros/fakeram7_2048x39.sv"]
 name = "fakeram_32x46"
 model = ["sim/macros/fakeram_32x46.sv"]
 
-# Test mode
-# The partition has no test-mode logic of its own: its clock gates take
-# scan_en, and the top's clock control makes its shift clock.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "kept for the top's partition pin plan; no logic of the partition depends on test mode"
-
 # Scan, stitched by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
