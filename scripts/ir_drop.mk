@@ -3,7 +3,6 @@
 IR_DIR = $(BUILD)/irdrop
 IR_ACTIVITY_DIR = $(IR_DIR)/activity
 IR_FAULT_DIR = $(IR_DIR)/fault
-IR_CPUS ?= 6-8
 IR_THREADS ?= 3
 IR_LAYOUTS = $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
 
@@ -14,7 +13,7 @@ IR_LAYOUTS = $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
 # Arguments: level, step, output folder, further environment
 ir_drop_step = ( set -o pipefail; \
   LEVEL=$1 BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(SDC_$1) PLATFORM_DIR=$(PLATFORM_DIR) IR_STEP=$2 IR_DIR=$3 \
-  ACTIVITY_DIR=$(IR_ACTIVITY_DIR) $4 taskset -c $(IR_CPUS) $(OPENROAD) -no_init -threads $(IR_THREADS) -exit \
+  ACTIVITY_DIR=$(IR_ACTIVITY_DIR) QT_QPA_PLATFORM=offscreen $4 $(OPENROAD) -no_init -threads $(IR_THREADS) -exit \
   scripts/ir_drop.tcl 2>&1 | tee $3/$1_$2.log | { grep --line-buffered "^ir_drop:" || true; } )
 
 # Workload activity: the bench's spread run, with toggles and time at one
@@ -22,7 +21,7 @@ ir_drop_step = ( set -o pipefail; \
 $(IR_ACTIVITY_DIR)/run.log: $(BENCH_SOURCES) tb/activity/cab_activity_tb.sv
 	@mkdir -p $(IR_ACTIVITY_DIR)
 	@echo "ir_drop: build the spread run with SAIF output"
-	taskset -c $(IR_CPUS) $(VERILATOR) --binary --timing -j $(IR_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j $(IR_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --trace-saif --top-module cab_activity_tb --Mdir $(IR_ACTIVITY_DIR)/obj $(BENCH_INCLUDES) \
 	  $(BENCH_SOURCES) tb/activity/cab_activity_tb.sv -v $(BENCH_CELL_MODELS) \
 	  -o activity > $(IR_ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(IR_ACTIVITY_DIR)/build.log; exit 1; }
@@ -40,12 +39,16 @@ $(IR_ACTIVITY_DIR)/summary.tsv: $(IR_ACTIVITY_DIR)/run.log $(IR_LAYOUTS) scripts
 	  --level cab_top $(BUILD)/cab_top/final.def . \
 	  --out-dir $(IR_ACTIVITY_DIR)
 
-# The partition's own grid from its joins, then the top's from the bumps
-# with each partition's power at its joins; the top's step gives the verdict
+# The partition's own grid from its joins, then the top's from the bump
+# feed points of its sign-off configuration, with each partition's power
+# over its pins. The top's step gives the verdict, the table of results
+# (ir_drop.csv) and the drop maps.
 ir-drop: $(IR_ACTIVITY_DIR)/summary.tsv $(IR_LAYOUTS)
-	@mkdir -p $(IR_DIR)
-	@rm -f $(IR_DIR)/summary.txt
+	@mkdir -p $(IR_DIR)/cab_top
+	@rm -f $(IR_DIR)/summary.txt $(IR_DIR)/ir_drop.csv $(IR_DIR)/drop_map_*
 	@$(call ir_drop_step,cab_top,joins,$(IR_DIR))
+	python3 scripts/bump_sources.py $(BUILD)/cab_top/final.def --points $(IR_DIR)/cab_top/bump_points.tsv \
+	  --config signoff/cab_top.toml
 	@status=0; \
 	$(call ir_drop_step,cab_part,drop,$(IR_DIR)) || status=1; \
 	$(call ir_drop_step,cab_top,drop,$(IR_DIR)) || status=1; \

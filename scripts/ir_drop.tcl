@@ -25,24 +25,36 @@ if {[info exists ::env(JOINS_FILE)]} {
 set supply 0.7
 set limit_pct [dict create cab_top 2.0 cab_part 1.0 sum 3.0]
 
-# Functional case at 1.25 times the sustained workload; the SRAMs draw the
-# stated figures instead of their views' power
+# Functional case at 1.25 times the sustained workload. Each SRAM draws its
+# view's power with the specification's figure added, as sign-off counts it.
 set workload_scale 1.25
 set sram_mw [dict create fakeram7_64x256 2.0 fakeram_256x128 2.0 fakeram7_2048x39 2.5 fakeram_32x46 0.5]
+
+# Sign-off's recorded workload power per level, which the functional case
+# must reach before its scale
+set signoff_record runs/signoff.csv
 
 # Shift: the active group's clock at the 2 ns test clock, half its flops
 # toggling each cycle
 set shift_period 2000
 set shift_activity 0.5
 
-# Bumps: 50 um pitch from half a pitch inside the die's southwest corner,
-# VDD and VSS alternating in both directions with VDD there, each a 16 um
-# pad that feeds the M9 straps of its net below it
-set bump_pitch 50.0
-set bump_pad 16.0
+# Bumps: the feed points of the top's sign-off configuration, three along
+# each M9 strap under a pad, each a 2 um square
+set bump_points $ir_dir/cab_top/bump_points.tsv
+if {[info exists ::env(BUMP_POINTS)]} {
+  set bump_points $::env(BUMP_POINTS)
+}
+set bump_source_size 2.0
 
 # Partition: fed at each join of the top's M7 straps on its M6 pins
 set join_size 0.5
+
+# Drop maps: the partition's cell rails in 2 um squares, and the top's M7
+# straps, which also reach down onto the partitions' pins, in squares a
+# little wider than their pitch
+set map_layer [dict get {cab_part M1 cab_top M7} $level]
+set map_square [dict get {cab_part 2 cab_top 12} $level]
 
 proc note {text} {
   puts "ir_drop: $text"
@@ -147,55 +159,27 @@ proc write_joins {} {
   }
 }
 
-# Place the bumps over the outline, and check that each pad lands on M9
-# straps of its own net
+# Write the vsrc files of the bump feed points
 proc write_bumps {} {
-  global ir_dir bump_pitch bump_pad supply
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set left [expr {[$die xMin] / double($dbu)}]
-  set bottom [expr {[$die yMin] / double($dbu)}]
-  set width [expr {[$die dx] / double($dbu)}]
-  set height [expr {[$die dy] / double($dbu)}]
-  set straps [dict create VDD {} VSS {}]
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-          dict lappend straps $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
-        }
-      }
-    }
-  }
+  global ir_dir bump_points bump_source_size supply
   set files [dict create VDD [open $ir_dir/cab_top/bumps_VDD.vsrc w] VSS [open $ir_dir/cab_top/bumps_VSS.vsrc w]]
   set counts [dict create VDD 0 VSS 0]
-  set half [expr {$bump_pad / 2 * $dbu}]
-  for {set i 0} {$bump_pitch / 2 + $i * $bump_pitch < $width} {incr i} {
-    for {set j 0} {$bump_pitch / 2 + $j * $bump_pitch < $height} {incr j} {
-      set x [expr {$left + $bump_pitch / 2 + $i * $bump_pitch}]
-      set y [expr {$bottom + $bump_pitch / 2 + $j * $bump_pitch}]
-      set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-      set landed 0
-      foreach box [dict get $straps $net_name] {
-        lassign $box x1 y1 x2 y2
-        if {$x1 < $x * $dbu + $half && $x2 > $x * $dbu - $half && $y1 < $y * $dbu + $half && $y2 > $y * $dbu - $half} {
-          set landed 1
-          break
-        }
-      }
-      if {!$landed} {
-        error "the $net_name bump at ($x, $y) um lands on no M9 strap of its net"
-      }
-      set volts [expr {$net_name eq "VDD" ? $supply : 0.0}]
-      puts [dict get $files $net_name] [format "%.3f,%.3f,%.1f,%.3f" $x $y $bump_pad $volts]
-      dict incr counts $net_name
+  foreach row [read_table $bump_points net] {
+    lassign $row net_name x y
+    if {![dict exists $files $net_name]} {
+      error "$bump_points: unknown net $net_name"
     }
+    set volts [expr {$net_name eq "VDD" ? $supply : 0.0}]
+    puts [dict get $files $net_name] [format "%.3f,%.3f,%.1f,%.3f" $x $y $bump_source_size $volts]
+    dict incr counts $net_name
   }
   dict for {net_name channel} $files {
     close $channel
+    if {[dict get $counts $net_name] == 0} {
+      error "$bump_points holds no $net_name point"
+    }
   }
-  note "bumps: $i columns and $j rows at $bump_pitch um, [dict get $counts VDD] VDD and [dict get $counts VSS] VSS"
+  note "bumps: [dict get $counts VDD] VDD and [dict get $counts VSS] VSS feed points from $bump_points"
 }
 
 # List the cells that draw power: everything but fill
@@ -311,140 +295,74 @@ proc annotate_shift {cells active open_group} {
   }
 }
 
-# Give every cell its power for the solver, scaled, with the SRAMs at the
-# stated figures or idle. A partition's own instance draws nothing: its
-# power enters at its joins. Keeps each cell's power and leakage in
-# ::cell_power and ::cell_leakage, and returns the power by kind, in watts.
-proc set_powers {cells scale sram_mode} {
+# Give every cell its power for the solver. In the active modes each cell
+# draws its power scaled, and each SRAM its view's power with the stated
+# figure added, scaled, or only its leakage while its group stands still
+# (sram_idle). In idle every cell draws its leakage. Each partition
+# instance draws the power that its own step found for it, over its supply
+# pins as the solver spreads it. Returns the power by kind, in watts.
+proc set_powers {cells scale mode {partition_powers {}}} {
   global sram_mw
   set scene [sta::cmd_scene]
   set totals [dict create cells 0.0 srams 0.0 partitions 0.0 leakage 0.0]
-  array unset ::cell_power
-  array unset ::cell_leakage
   foreach entry $cells {
     lassign $entry cell name master
     if {$master eq "cab_part"} {
-      set_pdnsim_inst_power -inst $name -power 0
+      if {![dict exists $partition_powers $name]} {
+        error "no power of partition $name"
+      }
+      set power [dict get $partition_powers $name]
+      set_pdnsim_inst_power -inst $name -power $power
+      dict set totals partitions [expr {[dict get $totals partitions] + $power}]
       continue
     }
     lassign [sta::instance_power $cell $scene] internal switching leakage total
     dict set totals leakage [expr {[dict get $totals leakage] + $leakage}]
-    if {[dict exists $sram_mw $master]} {
-      if {$sram_mode eq "stated"} {
-        set power [expr {$scale * [dict get $sram_mw $master] * 1e-3}]
-      } else {
-        set power $leakage
-      }
-      dict set totals srams [expr {[dict get $totals srams] + $power}]
+    set sram [dict exists $sram_mw $master]
+    if {$mode eq "idle" || ($sram && $mode eq "sram_idle")} {
+      set power $leakage
+    } elseif {$sram} {
+      set power [expr {$scale * ($total + [dict get $sram_mw $master] * 1e-3)}]
     } else {
       set power [expr {$scale * $total}]
-      dict set totals cells [expr {[dict get $totals cells] + $power}]
     }
+    set kind [expr {$sram ? "srams" : "cells"}]
+    dict set totals $kind [expr {[dict get $totals $kind] + $power}]
     set_pdnsim_inst_power -inst $name -power $power
-    set ::cell_power($name) $power
-    set ::cell_leakage($name) $leakage
   }
   return $totals
 }
 
-# Share a partition's power out to its joins on one net: each cell's power
-# goes to the join nearest to it, and a macro's over the joins above it
-proc join_shares {cells joins instance net_name powers_name} {
-  upvar 1 $powers_name powers
-  set points {}
-  set columns {}
-  set rows {}
-  foreach row $joins {
-    lassign $row name net x y top_x top_y
-    if {$name eq $instance && $net eq $net_name} {
-      lappend points [list $x $y $top_x $top_y]
-      lappend columns $x
-      lappend rows $y
-    }
-  }
-  set columns [lsort -real -unique $columns]
-  set rows [lsort -real -unique $rows]
-  set index [dict create]
-  set shares {}
-  set position 0
-  foreach point $points {
-    dict set index "[lindex $point 0],[lindex $point 1]" $position
-    lappend shares 0.0
-    incr position
-  }
-  foreach entry $cells {
-    lassign $entry cell name master x1 y1 x2 y2
-    if {![info exists powers($name)]} {
-      continue
-    }
-    set power $powers($name)
-    set targets {}
-    if {$x2 - $x1 > 5.0 || $y2 - $y1 > 5.0} {
-      set position 0
-      foreach point $points {
-        lassign $point x y
-        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-          lappend targets $position
-        }
-        incr position
-      }
-    }
-    if {$targets eq {}} {
-      set x [nearest $columns [expr {($x1 + $x2) / 2}]]
-      set y [nearest $rows [expr {($y1 + $y2) / 2}]]
-      if {[dict exists $index "$x,$y"]} {
-        set targets [list [dict get $index "$x,$y"]]
-      } else {
-        set targets [list [nearest_point $points [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]]
-      }
-    }
-    set part [expr {$power / [llength $targets]}]
-    foreach target $targets {
-      lset shares $target [expr {[lindex $shares $target] + $part}]
-    }
-  }
-  set result {}
-  foreach point $points share $shares {
-    lappend result [list [lindex $point 2] [lindex $point 3] $share]
-  }
-  return $result
+proc total_power {totals} {
+  return [expr {[dict get $totals cells] + [dict get $totals srams] + [dict get $totals partitions]}]
 }
 
-proc nearest {values value} {
-  set position [lsearch -sorted -real -bisect $values $value]
-  set best [lindex $values [expr {max($position, 0)}]]
-  set next [lindex $values [expr {$position + 1}]]
-  if {$next ne {} && ($position < 0 || abs($next - $value) < abs($best - $value))} {
-    set best $next
+# Draw the drop of the solved rail over the level's outline, when it is the
+# worst so far of this step
+proc draw_worst {net_name drop label} {
+  global ir_dir level map_layer map_square
+  if {[info exists ::drawn_drop] && $drop <= $::drawn_drop} {
+    return
   }
-  return $best
-}
-
-proc nearest_point {points x y} {
-  set best 0
-  set distance {}
-  set position 0
-  foreach point $points {
-    set here [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-    if {$distance eq {} || $here < $distance} {
-      set distance $here
-      set best $position
-    }
-    incr position
+  set ::drawn_drop $drop
+  set path $ir_dir/drop_map_$level.png
+  file delete $path
+  gui::set_heatmap IRDrop Net $net_name
+  gui::set_heatmap IRDrop Layer $map_layer
+  gui::set_heatmap IRDrop GridX $map_square
+  gui::set_heatmap IRDrop GridY $map_square
+  gui::set_heatmap IRDrop ShowLegend 1
+  gui::set_heatmap IRDrop rebuild
+  save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Nets/* false} \
+    -display_option {Instances/StdCells/* false} -display_option {Instances/Physical/* false} \
+    -display_option {{Heat Maps/IR Drop} true} $path
+  if {![file exists $path]} {
+    error "no drop map written for $label"
   }
-  return $best
-}
-
-# Write one partition case's join loads
-proc write_loads {channel cells joins instance case powers_name} {
-  upvar 1 $powers_name powers
-  foreach net_name {VDD VSS} {
-    foreach share [join_shares $cells $joins $instance $net_name powers] {
-      lassign $share top_x top_y power
-      puts $channel [format "%s\t%s\t%s\t%s\t%s\t%.6e" $instance $case $net_name $top_x $top_y $power]
-    }
-  }
-  flush $channel
+  set channel [open $ir_dir/drop_map_$level.txt w]
+  puts $channel "drop_map_$level.png: $label, $map_layer nodes"
+  close $channel
+  note "drop map of $label in $path"
 }
 
 # Solve one rail from its sources, list its worst instances and return
@@ -510,7 +428,7 @@ proc join_sources {joins instance net_name path} {
 proc record {channel level instance case net_name totals worst} {
   global supply
   lassign $worst drop where x y
-  set power [expr {1e3 * ([dict get $totals cells] + [dict get $totals srams] + [dict get $totals partitions])}]
+  set power [expr {1e3 * [total_power $totals]}]
   set pct [expr {100.0 * $drop / $supply}]
   puts $channel [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s\t%s\t%s" $level $instance $case $net_name \
     $power [expr {1e3 * $drop}] $pct $where $x $y]
@@ -546,8 +464,16 @@ proc wanted {case} {
   return [expr {$case in $::env(IR_CASES)}]
 }
 
-# Partition: each copy fed at its own joins, in the functional case and in
-# its own shift group. Its power by join goes to the top's run.
+# Solve one case on one rail, record it and draw it if it is the worst
+proc run_case {results level instance case net_name totals sources worst_file} {
+  set worst [solve $net_name $sources $worst_file]
+  record $results $level $instance $case $net_name $totals $worst
+  draw_worst $net_name [lindex $worst 0] [string trim "[expr {$instance eq "." ? "" : $instance}] $case $net_name"]
+}
+
+# Partition: each copy fed at its own joins, in the functional case, in its
+# own shift group, and idle while group 0 shifts. The power of each copy in
+# each case goes to the top's run.
 proc partition_drop {} {
   global ir_dir activity_dir joins_file workload_scale shift_period
   file mkdir $ir_dir/cab_part
@@ -558,15 +484,19 @@ proc partition_drop {} {
   }
   read_layout
   read_sdc $::env(SDC_FILE)
+
+  # Estimate wires for the cells' power. The solver takes the layers'
+  # resistances from this estimate too: without it the top's grid read
+  # tens of times its drop.
   estimate_parasitics -placement
   set cells [powered_cells]
   set names [cells_by_name $cells]
   note "[llength $cells] powered cells"
 
   set results [open_results $ir_dir/cab_part/results.tsv]
-  set loads [open $ir_dir/cab_part/loads.tsv w]
-  puts $loads "# partition power by join, in the top's coordinates (um)"
-  puts $loads "instance\tcase\tnet\ttop_x\ttop_y\tpower_w"
+  set powers [open $ir_dir/cab_part/powers.tsv w]
+  puts $powers "# power of each partition copy by case"
+  puts $powers "instance\tcase\tpower_w"
   set sources [dict create]
   foreach instance $instances {
     foreach net_name {VDD VSS} {
@@ -582,12 +512,11 @@ proc partition_drop {} {
     foreach instance $instances {
       set counts [annotate_workload $activity_dir/cab_part.$instance.tsv $names]
       note "$instance functional activity: [dict get $counts flop] flops, [dict get $counts gate] clock gates, [dict get $counts port] ports"
-      set totals [set_powers $cells $workload_scale stated]
-      write_loads $loads $cells $joins $instance func ::cell_power
-      write_loads $loads $cells $joins $instance idle ::cell_leakage
+      set totals [set_powers $cells $workload_scale active]
+      puts $powers [format "%s\tfunc\t%.6e" $instance [total_power $totals]]
       foreach net_name {VDD VSS} {
-        record $results cab_part $instance func $net_name $totals \
-          [solve $net_name [dict get $sources $instance $net_name] $ir_dir/cab_part/worst_${instance}_func_$net_name.tsv]
+        run_case $results cab_part $instance func $net_name $totals [dict get $sources $instance $net_name] \
+          $ir_dir/cab_part/worst_${instance}_func_$net_name.tsv
       }
     }
   }
@@ -602,85 +531,72 @@ proc partition_drop {} {
     if {$shift_totals eq {}} {
       create_clock -name clk -period $shift_period [get_ports clk]
       annotate_shift $cells 1 -1
-      set shift_totals [set_powers $cells 1.0 stated]
+      set shift_totals [set_powers $cells 1.0 active]
     }
-    write_loads $loads $cells $joins $instance shift ::cell_power
+    puts $powers [format "%s\tshift\t%.6e" $instance [total_power $shift_totals]]
     foreach net_name {VDD VSS} {
-      record $results cab_part $instance $case $net_name $shift_totals \
-        [solve $net_name [dict get $sources $instance $net_name] $ir_dir/cab_part/worst_${instance}_${case}_$net_name.tsv]
+      run_case $results cab_part $instance $case $net_name $shift_totals [dict get $sources $instance $net_name] \
+        $ir_dir/cab_part/worst_${instance}_${case}_$net_name.tsv
+    }
+  }
+
+  # Every copy idle, its clock stopped, while group 0 shifts
+  if {[wanted shift_g0]} {
+    set idle_totals [set_powers $cells 1.0 idle]
+    foreach instance $instances {
+      puts $powers [format "%s\tidle\t%.6e" $instance [total_power $idle_totals]]
+      foreach net_name {VDD VSS} {
+        run_case $results cab_part $instance shift_g0 $net_name $idle_totals [dict get $sources $instance $net_name] \
+          $ir_dir/cab_part/worst_${instance}_shift_g0_$net_name.tsv
+      }
     }
   }
   close $results
-  close $loads
+  close $powers
 }
 
-# Stand a small load on each join of the partitions, so that a partition's
-# current enters the top's grid where the top feeds it. The solver would
-# otherwise draw a block's whole current from the middle of its pins.
-proc place_loads {} {
+# Read the partitions' power by case
+proc partition_powers {} {
   global ir_dir
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set size 0.2
-  set channel [open $ir_dir/cab_top/loads.lef w]
-  puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
-  foreach net_name {VDD VSS} use {POWER GROUND} {
-    puts $channel "MACRO partition_load_$net_name\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $size BY $size ;"
-    puts $channel "  PIN $net_name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;\n        RECT 0 0 $size $size ;"
-    puts $channel "    END\n  END $net_name\nEND partition_load_$net_name"
+  set powers [dict create]
+  foreach row [read_table $ir_dir/cab_part/powers.tsv instance] {
+    lassign $row instance case power
+    dict set powers $case $instance $power
   }
-  puts $channel "END LIBRARY"
-  close $channel
-  read_lef -library $ir_dir/cab_top/loads.lef
-  set loads [dict create]
-  set half [expr {int(round($size * $dbu / 2))}]
-  foreach row [read_table $ir_dir/cab_part/loads.tsv instance] {
-    lassign $row instance case net_name top_x top_y power
-    set key "$instance,$net_name,$top_x,$top_y"
-    if {![dict exists $loads $key]} {
-      set name "partition_load_[dict size $loads]"
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster partition_load_$net_name] $name]
-      $inst setLocation [expr {int(round($top_x * $dbu)) - $half}] [expr {int(round($top_y * $dbu)) - $half}]
-      $inst setPlacementStatus FIRM
-      [$inst findITerm $net_name] connect [$block findNet $net_name]
-      dict set loads $key [dict create name $name instance $instance]
-    }
-    dict set loads $key $case $power
-  }
-  note "[dict size $loads] partition loads on the joins"
-  return $loads
+  return $powers
 }
 
-# Give the partition loads one case's power, each partition its own case
-proc set_loads {loads cases} {
-  set total 0.0
-  dict for {key load} $loads {
-    set case [dict get $cases [dict get $load instance]]
-    if {![dict exists $load $case]} {
-      error "no $case power of [dict get $load instance] in the partition's loads"
+# Pick each partition's power for one case of the top: the named copy in
+# its own case, the others in theirs
+proc case_powers {powers partitions active active_case other_case} {
+  set result [dict create]
+  foreach instance $partitions {
+    set case [expr {$instance in $active ? $active_case : $other_case}]
+    if {![dict exists $powers $case $instance]} {
+      error "no $case power of $instance from the partition's step"
     }
-    set power [dict get $load $case]
-    set_pdnsim_inst_power -inst [dict get $load name] -power $power
-    set total [expr {$total + $power}]
+    dict set result $instance [dict get $powers $case $instance]
   }
-  # Each load stands on one net, so a partition's power counts twice
-  return [expr {$total / 2}]
+  return $result
 }
 
 # Top: fed at its bumps, with each partition drawing its own case's power
-# at its joins
 proc top_drop {} {
   global ir_dir activity_dir workload_scale shift_period
   file mkdir $ir_dir/cab_top
   read_layout
   write_bumps
   read_sdc $::env(SDC_FILE)
+
+  # Estimate wires for the cells' power. The solver takes the layers'
+  # resistances from this estimate too: without it the top's grid read
+  # tens of times its drop.
   estimate_parasitics -placement
   set cells [powered_cells]
   set names [cells_by_name $cells]
   set partitions [lsort [lmap entry [lsearch -all -inline -index 2 $cells cab_part] {lindex $entry 1}]]
   note "[llength $cells] powered cells, partitions $partitions"
-  set loads [place_loads]
+  set powers [partition_powers]
   set sources [dict create VDD $ir_dir/cab_top/bumps_VDD.vsrc VSS $ir_dir/cab_top/bumps_VSS.vsrc]
   set results [open_results $ir_dir/cab_top/results.tsv]
 
@@ -688,11 +604,10 @@ proc top_drop {} {
   if {[wanted func]} {
     set counts [annotate_workload $activity_dir/cab_top.tsv $names]
     note "top functional activity: [dict get $counts flop] flops, [dict get $counts gate] clock gates, [dict get $counts port] ports"
-    set totals [set_powers $cells $workload_scale stated]
-    dict set totals partitions [set_loads $loads [dict create {*}[concat {*}[lmap instance $partitions {list $instance func}]]]]
+    set totals [set_powers $cells $workload_scale active [case_powers $powers $partitions $partitions func func]]
     foreach net_name {VDD VSS} {
-      record $results cab_top . func $net_name $totals \
-        [solve $net_name [dict get $sources $net_name] $ir_dir/cab_top/worst_func_$net_name.tsv]
+      run_case $results cab_top . func $net_name $totals [dict get $sources $net_name] \
+        $ir_dir/cab_top/worst_func_$net_name.tsv
     }
   }
 
@@ -709,23 +624,71 @@ proc top_drop {} {
       create_clock -name clk -period $shift_period [get_ports clk]
       set shift_clock 1
     }
-    set cases [dict create]
-    foreach instance $partitions {
-      dict set cases $instance [expr {$instance eq "u_part[expr {$group - 1}]" ? "shift" : "idle"}]
-    }
     annotate_shift $cells [expr {$group == 0}] $group
-    set totals [set_powers $cells 1.0 [expr {$group == 0 ? "stated" : "idle"}]]
-    dict set totals partitions [set_loads $loads $cases]
+    set totals [set_powers $cells 1.0 [expr {$group == 0 ? "active" : "sram_idle"}] \
+      [case_powers $powers $partitions [list u_part[expr {$group - 1}]] shift idle]]
     foreach net_name {VDD VSS} {
-      record $results cab_top . $case $net_name $totals \
-        [solve $net_name [dict get $sources $net_name] $ir_dir/cab_top/worst_${case}_$net_name.tsv]
+      run_case $results cab_top . $case $net_name $totals [dict get $sources $net_name] \
+        $ir_dir/cab_top/worst_${case}_$net_name.tsv
     }
   }
   close $results
 }
 
+# Read sign-off's recorded workload power of one level, in mW
+proc signoff_power {level} {
+  global signoff_record
+  if {![file readable $signoff_record]} {
+    error "cannot read $signoff_record"
+  }
+  set channel [open $signoff_record]
+  set power {}
+  foreach line [split [read $channel] "\n"] {
+    lassign [split $line ","] name figure value
+    if {$name eq $level && $figure eq "power_mw"} {
+      set power $value
+    }
+  }
+  close $channel
+  if {![string is double -strict $power]} {
+    error "$signoff_record holds no power_mw of $level"
+  }
+  return $power
+}
+
+# Hold each level's functional power, before its scale, to sign-off's
+# recorded figure, so that the check draws at least sign-off's current
+proc power_floor {} {
+  global ir_dir workload_scale
+  set lines {}
+  set failures 0
+  foreach level {cab_part cab_top} {
+    set record [signoff_power $level]
+    set seen {}
+    foreach row [read_table $ir_dir/$level/results.tsv level] {
+      lassign $row - instance case net_name power
+      if {$case ne "func" || $instance in $seen} {
+        continue
+      }
+      lappend seen $instance
+      set unscaled [expr {$power / $workload_scale}]
+      set passed [expr {$unscaled >= $record}]
+      if {!$passed} {
+        incr failures
+      }
+      lappend lines [format "power %s %s: %.2f mW at 1.0 times the workload, sign-off's record %.2f mW, %s" \
+        $level $instance $unscaled $record [expr {$passed ? "pass" : "FAIL"}]]
+    }
+    if {$seen eq {}} {
+      error "no functional result of $level"
+    }
+  }
+  return [list $failures $lines]
+}
+
 # Verdict through the hierarchy: each level within its share, and the
-# worst top drop with the worst partition drop within the whole limit
+# worst top drop with the worst partition drop within the whole limit.
+# Writes the summary and a table of every case, rail and level.
 proc verdict {} {
   global ir_dir limit_pct
   set worst [dict create]
@@ -742,54 +705,74 @@ proc verdict {} {
   set failures 0
   set lines {}
   set places {}
+  set table [open $ir_dir/ir_drop.csv w]
+  puts $table "case,rail,level,drop_pct,drop_mv,limit_pct,instance,worst,x,y,verdict"
   lappend lines [format "%-9s %-4s %-26s %-34s %-16s %s" case rail "top grid (<= 2%)" "partition grid (<= 1%)" "sum (<= 3%)" verdict]
   foreach case $cases {
     if {![wanted $case]} {
       continue
     }
     foreach net_name {VDD VSS} {
-      set top_key [list cab_top $case $net_name]
-      if {![dict exists $worst $top_key]} {
-        error "no top result for $case on $net_name"
+      set judged {}
+      foreach level {cab_top cab_part} {
+        set key [list $level $case $net_name]
+        if {![dict exists $worst $key]} {
+          error "no $level result for $case on $net_name"
+        }
+        lassign [dict get $worst $key] pct mv instance where x y
+        set passed [expr {$pct <= [dict get $limit_pct $level]}]
+        dict set judged $level [list $pct $mv $instance $passed]
+        puts $table [format "%s,%s,%s,%.3f,%.3f,%.1f,%s,%s,%s,%s,%s" $case $net_name $level $pct $mv \
+          [dict get $limit_pct $level] $instance $where $x $y [expr {$passed ? "pass" : "FAIL"}]]
+        if {$level eq "cab_top"} {
+          lappend places [format "%-9s %-4s %s (%s, %s)" $case $net_name $where $x $y]
+        }
       }
-      lassign [dict get $worst $top_key] top_pct top_mv - where x y
-      lappend places [format "%-9s %-4s %s (%s, %s)" $case $net_name $where $x $y]
-      set part_key [list cab_part $case $net_name]
-      if {[dict exists $worst $part_key]} {
-        lassign [dict get $worst $part_key] part_pct part_mv instance
-        set part_text [format "%.3f%% %.2f mV %-8s %s" $part_pct $part_mv $instance \
-          [expr {$part_pct <= [dict get $limit_pct cab_part] ? "pass" : "FAIL"}]]
-      } elseif {$case eq "shift_g0"} {
-        # Group 0 shifts the top alone, and the partitions hold still
-        set part_pct 0.0
-        set part_text "idle"
-      } else {
-        error "no partition result for $case on $net_name"
-      }
+      lassign [dict get $judged cab_top] top_pct top_mv - top_passed
+      lassign [dict get $judged cab_part] part_pct part_mv part_instance part_passed
       set sum [expr {$top_pct + $part_pct}]
-      set passed [expr {$top_pct <= [dict get $limit_pct cab_top] && $part_pct <= [dict get $limit_pct cab_part] \
-        && $sum <= [dict get $limit_pct sum]}]
+      set sum_passed [expr {$sum <= [dict get $limit_pct sum]}]
+      puts $table [format "%s,%s,sum,%.3f,%.3f,%.1f,,,,,%s" $case $net_name $sum [expr {$top_mv + $part_mv}] \
+        [dict get $limit_pct sum] [expr {$sum_passed ? "pass" : "FAIL"}]]
+      set passed [expr {$top_passed && $part_passed && $sum_passed}]
       if {!$passed} {
         incr failures
       }
       lappend lines [format "%-9s %-4s %-26s %-34s %-16s %s" $case $net_name \
-        [format "%.3f%% %.2f mV %s" $top_pct $top_mv [expr {$top_pct <= [dict get $limit_pct cab_top] ? "pass" : "FAIL"}]] \
-        $part_text [format "%.3f%% %s" $sum [expr {$sum <= [dict get $limit_pct sum] ? "pass" : "FAIL"}]] \
+        [format "%.3f%% %.2f mV %s" $top_pct $top_mv [expr {$top_passed ? "pass" : "FAIL"}]] \
+        [format "%.3f%% %.2f mV %-8s %s" $part_pct $part_mv $part_instance [expr {$part_passed ? "pass" : "FAIL"}]] \
+        [format "%.3f%% %s" $sum [expr {$sum_passed ? "pass" : "FAIL"}]] \
         [expr {$passed ? "PASS" : "FAIL"}]]
     }
+  }
+  close $table
+  set power_lines {}
+  if {[wanted func]} {
+    lassign [power_floor] power_failures power_lines
+    incr failures $power_failures
   }
   set channel [open $ir_dir/summary.txt w]
   foreach level {cab_part cab_top} {
     puts $channel "$level: [results_layout $ir_dir/$level/results.tsv]"
   }
   puts $channel ""
-  foreach line $lines {
+  foreach line [concat $lines [list ""] $power_lines] {
     puts $channel $line
     note $line
   }
   puts $channel "\nWorst place of the top grid"
   foreach place $places {
     puts $channel $place
+  }
+  puts $channel "\nDrop maps"
+  foreach level {cab_part cab_top} {
+    set path $ir_dir/drop_map_$level.txt
+    if {![file readable $path]} {
+      error "no drop map of $level"
+    }
+    set map [open $path]
+    puts $channel [string trim [read $map]]
+    close $map
   }
   puts $channel "\n[expr {$failures == 0 ? "IR drop PASSED" : "IR drop FAILED on $failures lines"}]"
   close $channel
