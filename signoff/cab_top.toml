@@ -156,7 +156,7 @@ stage = "layout"
 reason = "scan chains are stitched to the channel ports during layout"
 
 # Power
-# The kit's SRAM views carry no power, so each gets the figure of the
+# The kit's SRAM views carry only clock power, so each adds the figure of the
 # specification's power budget. The partitions take their own run's power.
 # The grid is fed from the 50 um bump array, alternating VDD and VSS, at
 # three points along each strap of the bump's net under its 16 um pad. The
@@ -164,5 +164,5 @@ reason = "scan chains are stitched to the channel ports during layout"
 [power]
 macro_mw.fakeram7_2048x39 = 2.5
 macro_mw.fakeram_32x46 = 0.5
-sources.VDD = [["M9", 22.080, 19.000], ["M9", 22.080, 25.000], ["M9", 22.080, 31.000], ["M9", 30.080, 19.000], ["M9", 30.080, 25.000], ["M9", 30.080, 31.000], ["M9", 22.080, 119.000], ["M9", 22.080, 125.000], ["M9", 22.080, 131.000], ["M9", 30.080, 119.000], ["M9", 30.080, 125.000], ["M9", 30.080, 131.000], ["M9", 22.080, 219.000], ["M9", 22.080, 225.000], ["M9", 30.080, 219.000], ["M9", 30.080, 225.000], ["M9", 70.080, 69.000], ["M9", 70.080, 75.000], ["M9", 70.080, 81.000], ["M9", 78.080, 69.000], ["M9", 78.080, 75.000], ["M9", 78.080, 81.000], ["M9", 70.080, 169.000], ["M9", 70.080, 175.000], ["M9", 70.080, 181.000], ["M9", 78.080, 169.000], ["M9", 78.080, 175.000], ["M9", 78.080, 181.000], ["M9", 118.080, 19.000], ["M9", 118.080, 25.000], ["M9", 118.080, 31.000], ["M9", 126.080, 19.000], ["M9", 126.080, 25.000], ["M9", 126.080, 31.000], ["M9", 118.080, 119.000], ["M9", 118.080, 125.000], ["M9", 118.080, 131.000], ["M9", 126.080, 119.000], ["M9", 126.080, 125.000], ["M9", 126.080, 131.000], ["M9", 118.080, 219.000], ["M9", 118.080, 225.000], ["M9", 126.080, 219.000], ["M9", 126.080, 225.000], ["M9", 174.080, 69.000], ["M9", 174.080, 75.000], ["M9", 174.080, 81.000], ["M9", 174.080, 169.000], ["M9", 174.080, 175.000], ["M9", 174.080, 181.000], ["M9", 222.080, 19.000], ["M9", 222.080, 25.000], ["M9", 222.080, 31.000], ["M9", 230.080, 19.000], ["M9", 230.080, 25.000], ["M9", 230.080, 31.000], ["M9", 222.080, 119.000], ["M9", 222.080, 125.000], ["M9", 222.080, 131.000], ["M9", 230.080, 119.000], ["M9", 230.080, 125.000], ["M9", 230.080, 131.000], ["M9", 222.080, 219.000], ["M9", 222.080, 225.000], ["M9", 230.080, 219.000], ["M9", 230.080, 225.000], ["M9", 270.080, 69.000], ["M9", 270.080, 75.000], ["M9", 270.080, 81.000], ["M9", 278.080, 69.000], ["M9", 278.080, 75.000], ["M9", 278.080, 81.000], ["M9", 270.080, 169.000], ["M9", 270.080, 175.000], ["M9", 270.080, 181.000], ["M9", 278.080, 169.000], ["M9", 278.080, 175.000], ["M9", 278.080, 181.000], ["M9", 318.080, 19.000], ["M9", 318.080, 25.000], ["M9", 318.080, 31.000], ["M9", 326.080, 19.000], ["M9", 326.080, 25.000], ["M9", 326.080, 31.000], ["M9", 318.080, 119.000], ["M9", 318.080, 125.000], ["M9", 318.080, 131.000], ["M9", 326.080, 119.000], ["M9", 326.080, 125.000], ["M9", 326.080, 131.000], ["M9", 318.080, 219.000], ["M9", 318.080, 225.000], ["M9", 326.080, 219.000], ["M9", 326.080, 225.000], ["M9", 374.080, 69.000], ["M9", 374.080, 75.000], ["M9", 374.080, 81.000], ["M9", 374.080, 169.000], ["M9", 374.080, 175.000], ["M9", 374.080, 181.000], ["M9", 422.080, 19.000], ["M9", 422.080, 25.000], ["M9", 422.080, 31.000], ["M9", 430.080, 19.000], ["M9", 430.080, 25.000], ["M9", 430.080, 31.000], ["M9", 422.080, 119.000], ["M9", 422.080, 125.000], ["M9", 422.080, 131.000], ["M9", 430.080, 119.000], ["M9", 430.080, 125.000], ["M9", 430.080, 131.000], ["M9", 422.080, 219.000], ["M9", 422.080, 225.000], ["M9", 430.080, 219.000], ["M9", 430.080, 225.000]]
-sources.VSS = [["M9", 18.080, 69.000], ["M9", 18.080, 75.000], ["M9", 18.080, 81.000], ["M9", 26.080, 69.000], ["M9", 26.080, 75.000], ["M9", 26.080, 81.000], ["M9", 18.080, 169.000], ["M9", 18.080, 175.000], ["M9", 18.080, 181.000], ["M9", 26.080, 169.000], ["M9", 26.080, 175.000], ["M9", 26.080, 181.000], ["M9", 74.080, 19.000], ["M9", 74.080, 25.000], ["M9", 74.080, 31.000], ["M9", 74.080, 119.000], ["M9", 74.080, 125.000], ["M9", 74.080, 131.000], ["M9", 74.080, 219.000], ["M9", 74.080, 225.000], ["M9", 122.080, 69.000], ["M9", 122.080, 75.000], ["M9", 122.080, 81.000], ["M9", 130.080, 69.000], ["M9", 130.080, 75.000], ["M9", 130.080, 81.000], ["M9", 122.080, 169.000], ["M9", 122.080, 175.000], ["M9", 122.080, 181.000], ["M9", 130.080, 169.000], ["M9", 130.080, 175.000], ["M9", 130.080, 181.000], ["M9", 170.080, 19.000], ["M9", 170.080, 25.000], ["M9", 170.080, 31.000], ["M9", 178.080, 19.000], ["M9", 178.080, 25.000], ["M9", 178.080, 31.000], ["M9", 170.080, 119.000], ["M9", 170.080, 125.000], ["M9", 170.080, 131.000], ["M9", 178.080, 119.000], ["M9", 178.080, 125.000], ["M9", 178.080, 131.000], ["M9", 170.080, 219.000], ["M9", 170.080, 225.000], ["M9", 178.080, 219.000], ["M9", 178.080, 225.000], ["M9", 218.080, 69.000], ["M9", 218.080, 75.000], ["M9", 218.080, 81.000], ["M9", 226.080, 69.000], ["M9", 226.080, 75.000], ["M9", 226.080, 81.000], ["M9", 218.080, 169.000], ["M9", 218.080, 175.000], ["M9", 218.080, 181.000], ["M9", 226.080, 169.000], ["M9", 226.080, 175.000], ["M9", 226.080, 181.000], ["M9", 274.080, 19.000], ["M9", 274.080, 25.000], ["M9", 274.080, 31.000], ["M9", 274.080, 119.000], ["M9", 274.080, 125.000], ["M9", 274.080, 131.000], ["M9", 274.080, 219.000], ["M9", 274.080, 225.000], ["M9", 322.080, 69.000], ["M9", 322.080, 75.000], ["M9", 322.080, 81.000], ["M9", 330.080, 69.000], ["M9", 330.080, 75.000], ["M9", 330.080, 81.000], ["M9", 322.080, 169.000], ["M9", 322.080, 175.000], ["M9", 322.080, 181.000], ["M9", 330.080, 169.000], ["M9", 330.080, 175.000], ["M9", 330.080, 181.000], ["M9", 370.080, 19.000], ["M9", 370.080, 25.000], ["M9", 370.080, 31.000], ["M9", 378.080, 19.000], ["M9", 378.080, 25.000], ["M9", 378.080, 31.000], ["M9", 370.080, 119.000], ["M9", 370.080, 125.000], ["M9", 370.080, 131.000], ["M9", 378.080, 119.000], ["M9", 378.080, 125.000], ["M9", 378.080, 131.000], ["M9", 370.080, 219.000], ["M9", 370.080, 225.000], ["M9", 378.080, 219.000], ["M9", 378.080, 225.000], ["M9", 418.080, 69.000], ["M9", 418.080, 75.000], ["M9", 418.080, 81.000], ["M9", 426.080, 69.000], ["M9", 426.080, 75.000], ["M9", 426.080, 81.000], ["M9", 418.080, 169.000], ["M9", 418.080, 175.000], ["M9", 418.080, 181.000], ["M9", 426.080, 169.000], ["M9", 426.080, 175.000], ["M9", 426.080, 181.000]]
+sources.VDD = [["M9", 23.080, 19.000], ["M9", 23.080, 25.000], ["M9", 23.080, 31.000], ["M9", 29.080, 19.000], ["M9", 29.080, 25.000], ["M9", 29.080, 31.000], ["M9", 23.080, 119.000], ["M9", 23.080, 125.000], ["M9", 23.080, 131.000], ["M9", 29.080, 119.000], ["M9", 29.080, 125.000], ["M9", 29.080, 131.000], ["M9", 23.080, 219.000], ["M9", 23.080, 225.000], ["M9", 29.080, 219.000], ["M9", 29.080, 225.000], ["M9", 71.080, 69.000], ["M9", 71.080, 75.000], ["M9", 71.080, 81.000], ["M9", 77.080, 69.000], ["M9", 77.080, 75.000], ["M9", 77.080, 81.000], ["M9", 71.080, 169.000], ["M9", 71.080, 175.000], ["M9", 71.080, 181.000], ["M9", 77.080, 169.000], ["M9", 77.080, 175.000], ["M9", 77.080, 181.000], ["M9", 119.080, 19.000], ["M9", 119.080, 25.000], ["M9", 119.080, 31.000], ["M9", 125.080, 19.000], ["M9", 125.080, 25.000], ["M9", 125.080, 31.000], ["M9", 131.080, 19.000], ["M9", 131.080, 25.000], ["M9", 131.080, 31.000], ["M9", 119.080, 119.000], ["M9", 119.080, 125.000], ["M9", 119.080, 131.000], ["M9", 125.080, 119.000], ["M9", 125.080, 125.000], ["M9", 125.080, 131.000], ["M9", 131.080, 119.000], ["M9", 131.080, 125.000], ["M9", 131.080, 131.000], ["M9", 119.080, 219.000], ["M9", 119.080, 225.000], ["M9", 125.080, 219.000], ["M9", 125.080, 225.000], ["M9", 131.080, 219.000], ["M9", 131.080, 225.000], ["M9", 173.080, 69.000], ["M9", 173.080, 75.000], ["M9", 173.080, 81.000], ["M9", 179.080, 69.000], ["M9", 179.080, 75.000], ["M9", 179.080, 81.000], ["M9", 173.080, 169.000], ["M9", 173.080, 175.000], ["M9", 173.080, 181.000], ["M9", 179.080, 169.000], ["M9", 179.080, 175.000], ["M9", 179.080, 181.000], ["M9", 221.080, 19.000], ["M9", 221.080, 25.000], ["M9", 221.080, 31.000], ["M9", 227.080, 19.000], ["M9", 227.080, 25.000], ["M9", 227.080, 31.000], ["M9", 221.080, 119.000], ["M9", 221.080, 125.000], ["M9", 221.080, 131.000], ["M9", 227.080, 119.000], ["M9", 227.080, 125.000], ["M9", 227.080, 131.000], ["M9", 221.080, 219.000], ["M9", 221.080, 225.000], ["M9", 227.080, 219.000], ["M9", 227.080, 225.000], ["M9", 269.080, 69.000], ["M9", 269.080, 75.000], ["M9", 269.080, 81.000], ["M9", 275.080, 69.000], ["M9", 275.080, 75.000], ["M9", 275.080, 81.000], ["M9", 281.080, 69.000], ["M9", 281.080, 75.000], ["M9", 281.080, 81.000], ["M9", 269.080, 169.000], ["M9", 269.080, 175.000], ["M9", 269.080, 181.000], ["M9", 275.080, 169.000], ["M9", 275.080, 175.000], ["M9", 275.080, 181.000], ["M9", 281.080, 169.000], ["M9", 281.080, 175.000], ["M9", 281.080, 181.000], ["M9", 323.080, 19.000], ["M9", 323.080, 25.000], ["M9", 323.080, 31.000], ["M9", 329.080, 19.000], ["M9", 329.080, 25.000], ["M9", 329.080, 31.000], ["M9", 323.080, 119.000], ["M9", 323.080, 125.000], ["M9", 323.080, 131.000], ["M9", 329.080, 119.000], ["M9", 329.080, 125.000], ["M9", 329.080, 131.000], ["M9", 323.080, 219.000], ["M9", 323.080, 225.000], ["M9", 329.080, 219.000], ["M9", 329.080, 225.000], ["M9", 371.080, 69.000], ["M9", 371.080, 75.000], ["M9", 371.080, 81.000], ["M9", 377.080, 69.000], ["M9", 377.080, 75.000], ["M9", 377.080, 81.000], ["M9", 371.080, 169.000], ["M9", 371.080, 175.000], ["M9", 371.080, 181.000], ["M9", 377.080, 169.000], ["M9", 377.080, 175.000], ["M9", 377.080, 181.000], ["M9", 419.080, 19.000], ["M9", 419.080, 25.000], ["M9", 419.080, 31.000], ["M9", 425.080, 19.000], ["M9", 425.080, 25.000], ["M9", 425.080, 31.000], ["M9", 431.080, 19.000], ["M9", 431.080, 25.000], ["M9", 431.080, 31.000], ["M9", 419.080, 119.000], ["M9", 419.080, 125.000], ["M9", 419.080, 131.000], ["M9", 425.080, 119.000], ["M9", 425.080, 125.000], ["M9", 425.080, 131.000], ["M9", 431.080, 119.000], ["M9", 431.080, 125.000], ["M9", 431.080, 131.000], ["M9", 419.080, 219.000], ["M9", 419.080, 225.000], ["M9", 425.080, 219.000], ["M9", 425.080, 225.000], ["M9", 431.080, 219.000], ["M9", 431.080, 225.000]]
+sources.VSS = [["M9", 20.080, 69.000], ["M9", 20.080, 75.000], ["M9", 20.080, 81.000], ["M9", 26.080, 69.000], ["M9", 26.080, 75.000], ["M9", 26.080, 81.000], ["M9", 20.080, 169.000], ["M9", 20.080, 175.000], ["M9", 20.080, 181.000], ["M9", 26.080, 169.000], ["M9", 26.080, 175.000], ["M9", 26.080, 181.000], ["M9", 68.080, 19.000], ["M9", 68.080, 25.000], ["M9", 68.080, 31.000], ["M9", 74.080, 19.000], ["M9", 74.080, 25.000], ["M9", 74.080, 31.000], ["M9", 80.080, 19.000], ["M9", 80.080, 25.000], ["M9", 80.080, 31.000], ["M9", 68.080, 119.000], ["M9", 68.080, 125.000], ["M9", 68.080, 131.000], ["M9", 74.080, 119.000], ["M9", 74.080, 125.000], ["M9", 74.080, 131.000], ["M9", 80.080, 119.000], ["M9", 80.080, 125.000], ["M9", 80.080, 131.000], ["M9", 68.080, 219.000], ["M9", 68.080, 225.000], ["M9", 74.080, 219.000], ["M9", 74.080, 225.000], ["M9", 80.080, 219.000], ["M9", 80.080, 225.000], ["M9", 122.080, 69.000], ["M9", 122.080, 75.000], ["M9", 122.080, 81.000], ["M9", 128.080, 69.000], ["M9", 128.080, 75.000], ["M9", 128.080, 81.000], ["M9", 122.080, 169.000], ["M9", 122.080, 175.000], ["M9", 122.080, 181.000], ["M9", 128.080, 169.000], ["M9", 128.080, 175.000], ["M9", 128.080, 181.000], ["M9", 170.080, 19.000], ["M9", 170.080, 25.000], ["M9", 170.080, 31.000], ["M9", 176.080, 19.000], ["M9", 176.080, 25.000], ["M9", 176.080, 31.000], ["M9", 170.080, 119.000], ["M9", 170.080, 125.000], ["M9", 170.080, 131.000], ["M9", 176.080, 119.000], ["M9", 176.080, 125.000], ["M9", 176.080, 131.000], ["M9", 170.080, 219.000], ["M9", 170.080, 225.000], ["M9", 176.080, 219.000], ["M9", 176.080, 225.000], ["M9", 218.080, 69.000], ["M9", 218.080, 75.000], ["M9", 218.080, 81.000], ["M9", 224.080, 69.000], ["M9", 224.080, 75.000], ["M9", 224.080, 81.000], ["M9", 230.080, 69.000], ["M9", 230.080, 75.000], ["M9", 230.080, 81.000], ["M9", 218.080, 169.000], ["M9", 218.080, 175.000], ["M9", 218.080, 181.000], ["M9", 224.080, 169.000], ["M9", 224.080, 175.000], ["M9", 224.080, 181.000], ["M9", 230.080, 169.000], ["M9", 230.080, 175.000], ["M9", 230.080, 181.000], ["M9", 272.080, 19.000], ["M9", 272.080, 25.000], ["M9", 272.080, 31.000], ["M9", 278.080, 19.000], ["M9", 278.080, 25.000], ["M9", 278.080, 31.000], ["M9", 272.080, 119.000], ["M9", 272.080, 125.000], ["M9", 272.080, 131.000], ["M9", 278.080, 119.000], ["M9", 278.080, 125.000], ["M9", 278.080, 131.000], ["M9", 272.080, 219.000], ["M9", 272.080, 225.000], ["M9", 278.080, 219.000], ["M9", 278.080, 225.000], ["M9", 320.080, 69.000], ["M9", 320.080, 75.000], ["M9", 320.080, 81.000], ["M9", 326.080, 69.000], ["M9", 326.080, 75.000], ["M9", 326.080, 81.000], ["M9", 320.080, 169.000], ["M9", 320.080, 175.000], ["M9", 320.080, 181.000], ["M9", 326.080, 169.000], ["M9", 326.080, 175.000], ["M9", 326.080, 181.000], ["M9", 368.080, 19.000], ["M9", 368.080, 25.000], ["M9", 368.080, 31.000], ["M9", 374.080, 19.000], ["M9", 374.080, 25.000], ["M9", 374.080, 31.000], ["M9", 380.080, 19.000], ["M9", 380.080, 25.000], ["M9", 380.080, 31.000], ["M9", 368.080, 119.000], ["M9", 368.080, 125.000], ["M9", 368.080, 131.000], ["M9", 374.080, 119.000], ["M9", 374.080, 125.000], ["M9", 374.080, 131.000], ["M9", 380.080, 119.000], ["M9", 380.080, 125.000], ["M9", 380.080, 131.000], ["M9", 368.080, 219.000], ["M9", 368.080, 225.000], ["M9", 374.080, 219.000], ["M9", 374.080, 225.000], ["M9", 380.080, 219.000], ["M9", 380.080, 225.000], ["M9", 422.080, 69.000], ["M9", 422.080, 75.000], ["M9", 422.080, 81.000], ["M9", 428.080, 69.000], ["M9", 428.080, 75.000], ["M9", 428.080, 81.000], ["M9", 422.080, 169.000], ["M9", 422.080, 175.000], ["M9", 422.080, 181.000], ["M9", 428.080, 169.000], ["M9", 428.080, 175.000], ["M9", 428.080, 181.000]]
