@@ -17,16 +17,16 @@ cab_part,wire_length_um,177495
 cab_top,bench_latency_max_cycles,28
 cab_top,bench_single_cycles_per_event,3
 cab_top,bench_spread_cycles_per_event,2
-cab_top,cell_area_um2,3306.67
+cab_top,cell_area_um2,3314.46
 cab_top,core_area_um2,103366
 cab_top,die_area_um2,104845
-cab_top,excepted_endpoints,281
+cab_top,excepted_endpoints,277
 cab_top,exceptions,20
-cab_top,hold_slack_ns,0.010196
+cab_top,hold_slack_ns,0.013298
 cab_top,max_delays_ns,1.176
 cab_top,period_ns,1.176
-cab_top,power_mw,99.5238
-cab_top,setup_slack_ns,0.076837
+cab_top,power_mw,99.4918
+cab_top,setup_slack_ns,0.085006
 cab_top,synth_cells,15197
 cab_top,timed_endpoints,29367
-cab_top,wire_length_um,237196
+cab_top,wire_length_um,234591
