@@ -628,9 +628,8 @@ scan description, which ``make scan-doc`` copies into the repository as
 ``doc/scan/cab_part_chains.txt`` (the 16 partition chains, flop by flop)
 and ``doc/scan/cab_top_segments.txt`` (the 64 top segments, the channel
 of each chain, the mask bit order and the flops on no chain). The
-figures below come from the description generated at the placement after
-the fixes of ``runs/first-placement.rst`` and are estimates of the final
-layout.
+figures below come from the description generated at the placement of the
+read-hold RTL (commit 937cf3e), whose chains the final layouts keep.
 
 =============================================== ==================
 Item                                            Placement
@@ -639,10 +638,10 @@ Partition chains                                16
 Flops per partition chain                       272 to 273
 X chains (13, 14, 15), flops each               288
 Top segments                                    64
-Flops per top segment                           12 to 87
+Flops per top segment                           12 to 86
 Top flops in the segments behind X chains       145
-Top flops on no chain                           69
-Shift cycles per load                           359
+Top flops on no chain                           71
+Shift cycles per load                           358
 Shift cycles per load, required at most         800
 =============================================== ==================
 
@@ -782,11 +781,15 @@ Macro        Power            Count
 
 The top's M8 and M9 mesh lies under bumps at a 50 um pitch that cover
 the outline, alternating VDD and VSS, with the first bump 25 um from the
-die's lower left corner. VDD and VSS straps alternate every 4 um on both
-layers at their widest (2 um), so each 16 um pad covers two straps of its
-own net. M9 has 0.4 ohm a square, and a single strap pair under each bump
-row and column drops about 4% at the workload. The top's M7 straps reach
-each partition's M6 straps through via stacks.
+die's lower left corner. VDD and VSS straps alternate every 3 um on both
+layers at their widest (2 um, with the 1 um spacing that straps this wide
+need), so each 16 um pad covers two or three straps of its own net. M9 has
+0.4 ohm a square, and a single strap pair under each bump row and column
+drops about 4% at the workload. The top's M7 straps, at a 5.4 um pitch,
+reach each partition's M6 straps through via stacks, with a join near
+the middle of every partition pin strip. Each publish macro draws 2.9 mW
+on 68 um\ :sup:`2`, 50 um from the nearest VSS bump, so it has M6 and M7
+straps of its own above its M5 straps.
 
 
 Sizes

@@ -4,8 +4,8 @@ IR drop against sign-off
 ``make ir-drop`` solves the static drop of both grids at the typical
 corner: each partition copy fed at the joins of the top's straps, and the
 top fed at its bumps with each partition drawing its own power. The figures
-below were made by ``make ir-drop`` on the working tree of the day (commit
-to be filled in). Unless a table says otherwise, check and sign-off read
+below were made by ``make ir-drop`` with the check of commit 47612bb.
+Unless a table says otherwise, check and sign-off read
 the same layout, the one signed off by the whole sign-off run at commit
 f828c94, whose top sign-off gave 1.56% on VDD and 1.41% on VSS at 1.0 times
 the workload.
@@ -150,7 +150,7 @@ the partition's current. Part of its gain at the partitions therefore rests
 on that model. The publish macros get a grid of their own, with M6 straps
 at 1.08 um and M7 straps at 2.18 um from their M5 straps up to M8.
 
-The trial built the top from the working tree of the day with
+The trial built the top from the tree of commit e586e36 with
 ``make finish-cab_top``, once with the grid as it was and once changed, on
 the same partition (the main build's, rebuilt from the read-hold RTL).
 
@@ -175,16 +175,32 @@ With the change every case passes::
   func      VSS  1.586% 11.11 mV pass       0.960% 6.72 mV u_part1  pass       2.546% pass      PASS
   IR drop PASSED
 
+Grid in the build
+-----------------
+
+Commit e586e36 took the change into the flow, and the sign-off
+configuration took the new layout's bump points (150 on VDD, 146 on VSS).
+Sign-off of that layout gave SIGNOFF PASS for ``cab_top`` with 0.86% on
+VDD and 0.95% on VSS at 1.0 times the workload, against 1.56% and 1.41%
+before, setup +85.0 ps and hold +13.3 ps (``runs/signoff.csv``).
+``make ir-drop`` on the same layout::
+
+  ir_drop: func      VDD  1.289% 9.03 mV pass        0.783% 5.48 mV u_part1  pass       2.072% pass      PASS
+  ir_drop: func      VSS  1.593% 11.15 mV pass       0.960% 6.72 mV u_part1  pass       2.553% pass      PASS
+  ir_drop: shift_g4  VSS  1.145% 8.02 mV pass        0.683% 4.78 mV u_part3  pass       1.828% pass      PASS
+
+The worst shift case sums to 1.83%. The release run repeats these figures
+(``release-1.0.rst``).
+
 Open points
 -----------
 
-The trial layout has not been through sign-off, so DRC, LVS and timing with
-extracted parasitics are unchecked, and the flow's setup slack fell by 41
-ps. The new M9 straps move the bump points, which
-``scripts/bump_sources.py`` prints for ``signoff/cab_top.toml`` from the
-routed top (150 points on VDD and 146 on VSS on the trial layout). The
-check notes whenever the configuration holds other points than the layout
-it reads.
+The M7 gain at the partitions rests partly on the solver drawing each
+partition's current at the middle of its pin strips, where the 5.4 um
+pitch puts a join. The power floor of the check compares with
+``runs/signoff.csv``, which holds the last recorded sign-off rather than
+necessarily the layout being checked, and it was seen to fail only in a
+run outside make.
 
 The partition rebuilt from the read-hold RTL reads 0.96% on VSS in func,
 against 0.48% before, with either top grid. Its hot spot lies at the
