@@ -32,10 +32,17 @@ Ports       Budget outside the block      Clock
 
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps. The
 neighbours on ``evt_*`` and ``msg_*`` must receive ``clk`` at the block's
-mean register arrival, at each corner. The clock tree run reports that
-arrival per corner with the timing views. Until that run it is an
-estimate of about 500 ps. The register port's neighbour receives ``rclk``
-the same way, and its budget leaves ample room.
+mean register arrival, at each corner, and the register port's neighbour
+must receive ``rclk`` the same way. The arrivals below were measured on
+the final layout by ``make handoff`` (release run, 84eb69c) and
+stand in the headers of the hand-off constraints.
+
+========= ============== ============== ==============
+Clock     SS             TT             FF
+========= ============== ============== ==============
+``clk``   415.1 ps       313.8 ps       257.1 ps
+``rclk``  176.7 ps       129.5 ps       103.5 ps
+========= ============== ============== ==============
 
 
 Resets
@@ -123,7 +130,7 @@ File                                Content
                                     and 15
 ``doc/scan/cab_top_segments.txt``   the 64 top segments flop by flop, each chain's
                                     total length, parity and channel, the mask bit
-                                    order and the 69 flops on no chain
+                                    order, the capture procedure and the 71 flops on no chain
 =================================== =================================================
 
 Every chain flop inverts the bit that it passes on, because the scan
@@ -137,10 +144,10 @@ description.
 Outline
 -------
 
-The block is a 2:1 rectangle of 457.92 x 228.96 um at the
-placement (run record ``runs/first-placement.rst``). That figure was
-measured before routing and is an estimate of the final outline. The
-hand-off abstract gives the final one.
+The block is a 2:1 rectangle of 457.92 x 228.96 um (104,845 um\ :sup:`2`),
+inside the frozen outline of 459.0 x 229.5 um. Each partition is 174.528 x
+102.600 um (17,907 um\ :sup:`2`). The abstract ``cab_top.lef`` gives the
+pins and obstructions.
 
 
 Power
@@ -148,29 +155,76 @@ Power
 
 The block's supplies are ``VDD`` and ``VSS``. The top carries a mesh on M8
 and M9 under bumps at a 50 um pitch that cover the outline, alternating
-``VDD`` and ``VSS``. Connect every bump site of the outline. The block
-routes no signal above M7. The static IR-drop limit of 3% per rail covers
-the block from its bumps down, so the drop of the package and bumps is
-counted outside it.
+``VDD`` and ``VSS``, with the first bump 25 um from the lower left corner.
+Connect every bump site of the outline. The block routes no signal above
+M7. The static IR-drop limit of 3% per rail covers the block from its bumps
+down, so the drop of the package and bumps is counted outside it.
+
+The IR-drop results below are from ``make ir-drop`` in the release run
+(84eb69c), at the typical corner, fed at the bump points that sign-off
+uses. The functional case is at 1.25 times the sustained workload, and
+each shift case runs one group alone with half its flops toggling at the
+500 MHz edge rate. The worst top and partition drops need not lie at the
+same place, so their sum is an upper bound.
+
+=========  ====  ==============  ================  ============
+Case       Rail  Top (limit 2%)  Partition (1%)    Sum (3%)
+=========  ====  ==============  ================  ============
+func       VDD   1.29%           0.78%             2.07%
+func       VSS   1.59%           0.96%             2.55%
+shift_g0   VDD   1.01%           0.29%             1.30%
+shift_g0   VSS   1.06%           0.34%             1.40%
+shift_g1   VDD   0.85%           0.51%             1.36%
+shift_g1   VSS   0.90%           0.66%             1.57%
+shift_g2   VDD   1.05%           0.57%             1.62%
+shift_g2   VSS   1.14%           0.68%             1.82%
+shift_g3   VDD   0.86%           0.51%             1.37%
+shift_g3   VSS   0.89%           0.66%             1.55%
+shift_g4   VDD   1.04%           0.57%             1.61%
+shift_g4   VSS   1.15%           0.68%             1.83%
+=========  ====  ==============  ================  ============
+
+Sign-off, at 1.0 times the workload, read 0.95% at the top and
+0.43% in the partition (limits 1.6% and 0.8%). The SRAMs' power is
+their views' clock power plus the specification's figure, so every IR
+figure is an estimate. The hand-off carries the table and a drop map of
+each level's worst case.
 
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from a clean
-checkout into ``build/<level>/views/``.
+``make handoff`` builds the views of both levels from the signed-off
+layouts into ``build/handoff/``, reads each back with a tool, and lists
+every file with its checksum in ``MANIFEST.txt``. ``README.txt`` in that
+folder says what each view covers in detail.
 
-=============== =============================== =====================================
-View            Files                           Use
-=============== =============================== =====================================
-Layout          ``<level>.gds``                 the top's includes the partitions
-Abstract        ``<level>.lef``                 placement and routing of the block
-Timing model    ``<level>_<corner>.lib``        SS and FF, functional mode
-Netlist         ``<level>.v``                   final netlist with scan
-Parasitics      ``<level>_<corner>.spef``       SS and FF
-Constraints     ``<level>_<mode>.sdc``          func, capture and shift
-=============== =============================== =====================================
+=============== =================================== =====================================
+View            Files                               Content
+=============== =================================== =====================================
+Layout          ``gds/<level>.gds``                 the top's has the partition merged
+Abstract        ``lef/<level>.lef``                 pins, obstructions by layer, supplies
+                                                    (the top's on M8 and M9)
+Timing model    ``lib/<level>_<corner>.lib``        SS, TT and FF
+Netlist         ``netlist/<level>.v``               final netlist with scan
+Parasitics      ``spef/<level>.spef``               one file for every corner
+Constraints     ``sdc/<level>_<mode>.sdc``          func, shift and capture
+Scan            ``scan/``                           chains, segments and procedure
+IR drop         ``ir/``                             the table above and drop maps
+=============== =================================== =====================================
 
-The partition's abstract and timing models are also what the top is built
-with. The scan description and the IR-drop results are delivered with the
-views.
+The top's timing models cover functional mode only, with ``test_mode``,
+``scan_en`` and ``scan_mask_en`` low. They hold the arcs at the block's
+pins, with early arcs beside the late ones on every output, and no power
+data. The writer leaves derates out, so your timer applies its own. Shift
+and capture are timed with the constraints and the netlist. The
+partition's models come from the layout flow and time the functional and
+scan paths at the core clock. Read back against flat timing, the top's SS
+model gave clock to ``msg_valid`` and ``msg_data`` within 6 ps at SS and 2 ps
+at FF.
+
+The kit has one RC extraction set, so one SPEF serves the slow and the
+fast corner. The SRAMs' timing views are typical only, and sign-off
+derates paths through them by 10%. Every figure that rests on an SRAM's
+timing or power (the read paths' slack, the SRAMs' share of power and IR
+drop) is therefore an estimate.

@@ -24,6 +24,12 @@ first-signoff           5821b2b     cab_top   GDS, sign-off (3)      +65     0  
 first-signoff           b1fe607     cab_top   GDS, sign-off PASS     +107.8  0        +2.7       0         0    103,366
 make-signoff            f828c94     cab_part  GDS, sign-off PASS     +34.7   0        +8.1       0         0    17,313
 make-signoff            f828c94     cab_top   GDS, sign-off PASS     +107.8  0        +2.7       0         0    103,366
+read-hold               8d0d97d     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+read-hold               8d0d97d     cab_top   GDS, sign-off PASS     +113.4  0        +11.8      0         0    103,366
+macro-taps              bca6123     cab_top   GDS, sign-off PASS     +76.8   0        +10.2      0         0    103,366
+ir-drop                 e586e36     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
+release-1.0             84eb69c     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+release-1.0             84eb69c     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -51,3 +57,9 @@ Records
   and the SRAM clock change.
 - `own-checks.rst`: the IR-drop cases, the layout and scan targets and the
   four-state reset check on the routed layout.
+- `read-hold.rst`: unknowns after two capture pulses, the read hold that
+  keeps them out, and its cost in timing and cells.
+- `ir-drop.rst`: the IR check against sign-off, its power and feed, and
+  the top's stronger grid.
+- `release-1.0.rst`: the release run from a clean checkout, against the
+  runs before it.

@@ -14,6 +14,8 @@ cab_top, first         29 of 30  19 of 20    before commit f011a1d
 cab_top                30 of 30  20 of 20    ``make ci``, 44ddb2d
 cab_part, first        29 of 30  18 of 20    ``make ci``, 44ddb2d
 cab_part               29 of 30  19 of 20    with the partition bench, 8e94837
+cab_top, release       30 of 30  20 of 20    ``signoff run --release``, 84eb69c
+cab_part, release      29 of 30  18 of 20    ``signoff run --release``, 84eb69c
 =====================  ========  ==========  ===================================
 
 Survivors and answers
@@ -48,6 +50,12 @@ passes with this mutant as it must.
 ``clear_row < ROWS`` stuck at 1 in level 1 (cab_part). Level 1 uses 16 of
 the macro's 64 rows. The mutant also writes zeros into rows 16 to 63,
 which no event ever addresses, so no port shows it.
+
+At a release, sign-off counts the design's own testbench alone, without
+the partition bench. The ``res_offset`` survivor above then stands again
+(``u_descent.u_leaf.result_valid`` stuck at 1 in the logic of
+``res_offset``), beside the two below it, and the partition keeps 18 of 20
+control mutants against the bar of 14.
 
 Not checked
 -----------

@@ -19,41 +19,57 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels are routed, streamed to GDS and signed off: `signoff run` gives
-SIGNOFF PASS for `cab_part` and for `cab_top` in func, shift and capture at
-every corner. The RTL is frozen at commit 7aa14b7; a later RTL change needs
-a reason from a report, a review or a failing test. One of the project's
-own checks stays open: after two capture pulses with unknown SRAM data,
-unknowns reach plain scan chains (see `signoff/pending`).
+Release 1.0 is commit 84eb69c. Both levels are routed, streamed to GDS and
+signed off: in one clean build of that commit, `make signoff` gave SIGNOFF
+PASS for `cab_part` and for `cab_top` in func, shift and capture at every
+corner, and every one of the project's own checks passed, each with its
+failure run. `signoff run --release` gave SIGNOFF PASS at both levels. Nothing is
+pending in `signoff/pending`. The RTL was frozen at commit 7aa14b7; the
+one change since, the read hold of commit 8d0d97d, answers the shift
+simulation's finding of unknowns after two capture pulses.
 
-| Target | Required | Measured | Run, commit |
+The design is signed off. Points that fail no check but stay open are
+listed in [runs/release-1.0.rst](runs/release-1.0.rst). The partition's
+own IR drop at 1.25 times the workload, 0.96% against its 1% share, has
+the least margin. Captures of more than two pulses were not simulated,
+the SRAM read paths are observed by no logic pattern, and the layout has
+filler cells but no metal fill.
+
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, all modes | PASS, PASS | `make signoff`, f828c94 |
-| Spread workload | at most 2.0 cycles per event | 2.000 | testbench `workload`, f828c94 |
-| Single instrument | at most 4.0 cycles per event | 3.000 | testbench `single`, f828c94 |
-| Event-to-message latency | at most 32 cycles | 28 | testbench `latency`, f828c94 |
-| Setup and hold, routed, all modes | not negative at SS and FF | partition +34.7 / +8.1 ps, top +107.8 / +2.7 ps | [sign-off](runs/first-signoff.rst), f828c94 |
-| Flat timing through the hierarchy | not negative | setup +32.7 ps (SS), hold +2.6 ps (FF) | [flat timing](runs/flat-timing.rst), 1c9640d |
-| Clock insertion, skew | at most 600 ps, 100 ps | 474 ps, 97 ps (SS) | [flat timing](runs/flat-timing.rst), 1c9640d |
-| Shift group edges | 2.0 ns apart within 150 ps | within 82 ps (SS), 43 ps (FF) | [flat timing](runs/flat-timing.rst), 1c9640d |
-| Static IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 1.91% (1.41% + 0.50%) | [`make ir-drop`](runs/own-checks.rst), f828c94 |
-| Static IR drop, each shift group | 3% per rail | at most 1.42% | [`make ir-drop`](runs/own-checks.rst), f828c94 |
-| Partition cells | about 24,000 (ceiling 48,000) | 15,781 | [first-synthesis](runs/first-synthesis.rst), 44ddb2d |
-| Top cells | about 14,000 (ceiling 28,000) | 15,128 | sign-off, f828c94 |
-| SLVT share | at most 25% | partition 2.5%, top 0.1% | [`make check-targets`](runs/own-checks.rst), f828c94 |
-| Partition utilization | 53% at the final layout | 53.2% on 174.53 x 102.60 um | [`make check-targets`](runs/own-checks.rst), f828c94 |
-| Plain top channels | at most 12 um | 5.62 um | [`make check-targets`](runs/own-checks.rst), f828c94 |
-| Scan channels, shift length | 16 in, 16 out, at most 800 cycles | 16, 16, 363 cycles with the mask load | [`make check-targets`](runs/own-checks.rst), f828c94 |
-| Scan shift through every chain | every chain whole, unknowns only on X chains | whole; unknowns leave the X chains after two capture pulses | [`make shift-sim`](runs/first-signoff.rst), f828c94 |
-| No unknown control output after reset | four-state simulation | none at either level | [`make xsim`](runs/own-checks.rst), f828c94 |
-| Coverage | 90% of lines and branches | top 99.8% and 99.6%, partition 100% and 100% | sign-off, f828c94 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | PASS, PASS | `make signoff` |
+| Spread workload | at most 2.0 cycles per event | 2.000 | testbench `workload` |
+| Single instrument | at most 4.0 cycles per event | 3.000 | testbench `single` |
+| Event-to-message latency | at most 32 cycles | 28 | testbench `latency` |
+| Setup and hold, routed, all modes | not negative at SS and FF | partition +30.0 / +9.0 ps, top +85.0 / +13.3 ps | sign-off |
+| Flat timing through the hierarchy | not negative | setup +26.5 ps (SS), hold +9.4 ps (FF) | `make flat-timing` |
+| Clock insertion, skew | at most 600 ps, 100 ps | 465 ps, 85 ps (SS) | `make flat-timing` |
+| Shift group edges | 2.0 ns apart within 150 ps | within 81 ps (SS), 43 ps (FF) | `make flat-timing` |
+| Static IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.55% (1.59% + 0.96%, VSS) | `make ir-drop` |
+| Static IR drop, each shift group | 3% per rail | at most 1.83% | `make ir-drop` |
+| Static IR drop at 1.0x, sign-off | 1.6% top, 0.8% partition | 0.95%, 0.43% | sign-off |
+| Partition cells | estimate 24,000, planned 16,000 (ceiling 32,000) | 15,847 | sign-off |
+| Top cells | estimate 14,000 (ceiling 28,000) | 15,197 | sign-off |
+| Partition die area | at most 17,975 um2 | 17,907 um2 (174.53 x 102.60 um) | sign-off |
+| Top die area | at most 105,400 um2 | 104,845 um2 (457.92 x 228.96 um) | sign-off |
+| SLVT share | at most 25% | partition 1.9%, top 0.0% | `make check-targets` |
+| Partition utilization | 53% at the final layout | 53.2% | `make check-targets` |
+| Plain top channels | at most 12 um | 5.62 um | `make check-targets` |
+| Scan channels, shift length | 16 in, 16 out, at most 800 cycles | 16, 16, 362 cycles with the mask load | `make check-targets` |
+| Scan shift through every chain | every chain whole, no unknown after capture | whole; no unknown after one or two capture pulses | `make shift-sim` |
+| No unknown control output after reset | four-state simulation | none at either level | `make xsim` |
+| Coverage | 90% of lines and branches | top 99.9% and 99.6%, partition 100% and 100% | sign-off |
 
-The SRAMs have typical-only timing views and no power figures in the kit,
-so paths through them are derated by 10% and their power is the
-specification's budget. `make signoff` at f828c94 rebuilt the layout of
-commit b1fe607 unchanged, and flat timing ran again at 1c9640d, after its
-input check was fixed. `runs/README.rst` holds the table of runs and a
-record of each one that decided something.
+Every figure comes from the release run of commit 84eb69c (`make signoff` in
+a clean checkout with an empty `build/`), recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst). The partition's size was
+planned from the requirements' estimate of 24,000 cells; at its largest
+setting of 4 instruments it synthesizes to about 16,000, and the plan was
+corrected to that. The SRAMs have typical-only timing views and only clock
+power in the kit, so paths through them are derated by 10%, their power
+adds the specification's budget, and every figure that rests on them is an
+estimate. `runs/README.rst` holds the table of runs and a record of each
+one that decided something.
 
 ## Building and testing
 
@@ -79,23 +95,33 @@ must also fail on a test case in `tests/cases` that breaks one rule. The
 equivalence checker proves the partition's stitched netlist equal to its
 RTL, the four-state reset check runs on both placed netlists with its
 failure runs, and sign-off's early checks run on both placed layouts, the
-top's with the partition's views from the same placement. It takes about
-ten minutes on 15 cores, of which the function checks take six.
+top's with the partition's views from the same placement. In the release
+run it took 8.2 minutes on 15 cores.
 
     make signoff
 
 builds both levels to GDS from the committed files, runs `signoff` on the
 partition and then on the top, and runs the project's own checks on the
 routed netlists: the four-state reset check (`xsim`), the scan shift
-simulation (`shift-sim`), flat timing across the hierarchy
-(`flat-timing`), the IR-drop cases (`ir-drop`) and the layout and scan
-targets (`check-targets`), each with its failure run on a bad input. It
-takes about 70 minutes and up to 36 GB. `make help` lists the stage
-targets (`synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `finish-` for
-each level). Every stage saves its database under `build/<level>/` and
-reruns only when the content of its inputs changes. The hand-off views are
-`build/<level>/final.gds`, `final.def`, `final.v` and `route.spef`, and the
-partition's abstract and timing views in `build/cab_part/views/`.
+simulation with one and two capture pulses (`shift-sim`), flat timing
+across the hierarchy (`flat-timing`), the IR-drop cases (`ir-drop`) and the
+layout and scan targets (`check-targets`), each with its failure run on a
+bad input. In the release run it took 50 minutes and needs up to 36 GB.
+`make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
+`cts-`, `route-`, `finish-` for each level). Every stage saves its database
+under `build/<level>/` and reruns only when the content of its inputs
+changes. After a placement, run `make scan-doc` to copy the new scan
+description into `doc/scan`, since the shift simulation and the targets
+check hold the layout to it.
+
+    make handoff
+
+builds the hand-off views from the signed-off layouts into
+`build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, an SDC per mode, the
+scan description, the IR results and a manifest with checksums), reads the
+top's abstract and models back into the timer and compares them with flat
+timing. The views are described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
 
