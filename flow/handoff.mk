@@ -78,7 +78,7 @@ $(HANDOFF_WORK)/cab_top_views.sdc: $(SDC_cab_top)
 	grep -v -E '^\s*(set_driving_cell|set_load)\s' $< > $@
 
 $(HANDOFF_DIR)/lib/cab_top_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/cab_top_views.sdc flow/handoff_model.tcl \
-  flow/handoff_design.tcl flow/handoff_liberty.py
+  flow/handoff_design.tcl scripts/unannotated_drivers.tcl flow/handoff_liberty.py
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/models
 	$(call handoff_session,cab_top,flow/handoff_model.tcl,$(HANDOFF_WORK)/logs/model_$*.log,\
 	  CORNER=$(HANDOFF_CORNER_$*) SIGNOFF_MODE=func HANDOFF_SDC=$(HANDOFF_WORK)/cab_top_views.sdc \
@@ -106,7 +106,7 @@ $(HANDOFF_WORK)/spef.txt: $(HANDOFF_INPUTS)
 # must time as the signed-off SDC did
 # Arguments: level, mode
 define handoff_sdc_rules
-$(HANDOFF_WORK)/sdc/$1_$2_SS.figures: $(HANDOFF_INPUTS) $(SDC_$1) flow/handoff_sdc.tcl flow/handoff_design.tcl
+$(HANDOFF_WORK)/sdc/$1_$2_SS.figures: $(HANDOFF_INPUTS) $(SDC_$1) flow/handoff_sdc.tcl flow/handoff_design.tcl scripts/unannotated_drivers.tcl
 	@mkdir -p $$(dir $$@)
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$1_$2_SS.log,\
 	  CORNER=slow SIGNOFF_MODE=$2 HANDOFF_SDC=$(SDC_$1) HANDOFF_SDC_OUT=$(HANDOFF_WORK)/sdc/$1_$2.sdc \
@@ -183,7 +183,7 @@ $(HANDOFF_WORK)/harness_%.txt: $(HANDOFF_DIR)/lef/cab_part.lef $(HANDOFF_DIR)/le
 $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(eval $(HANDOFF_WORK)/harness_$(corner).txt: $(HANDOFF_FLAT_DIR)/func_$(corner)_message.rpt))
 
 $(HANDOFF_WORK)/netlist_%.txt: $(HANDOFF_DIR)/netlist/%.v $(HANDOFF_WORK)/spef.txt $(HANDOFF_DIR)/lib/cab_part_SS.lib \
-  scripts/handoff_netlist.tcl
+  scripts/handoff_netlist.tcl scripts/unannotated_drivers.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: netlist and parasitics of $*, log $(HANDOFF_WORK)/logs/netlist_$*.log"
 	@( set -o pipefail; LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \

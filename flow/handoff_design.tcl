@@ -39,39 +39,9 @@ read_spef $spef
 sta::set_path_divider /
 
 # Stop on a driver that has loads but no parasitics
+source [file join [file dirname [info script]] .. scripts unannotated_drivers.tcl]
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set section {}
-set missing {}
-foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
-    set section [expr {$partial eq "" ? "none" : "partial"}]
-    continue
-  }
-  set name [string trim $line]
-  if {$name eq "" || $section eq ""} {
-    continue
-  }
-  set loads 1
-  set pin [get_pins -quiet $name]
-  set nets [get_nets -quiet -of_objects $pin]
-  if {[llength $pin] == 0} {
-    # Take a port's net by the port's name
-    set pin [get_ports -quiet $name]
-    set nets [get_nets -quiet $name]
-  }
-  if {$section eq "none" && [llength $pin] == 1 && [llength $nets] == 1} {
-    set loads 0
-    foreach net $nets {
-      if {$net ne "NULL"} {
-        incr loads [llength [get_ports -quiet -of_objects $net]]
-        incr loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
-      }
-    }
-  }
-  if {$loads > 0} {
-    lappend missing $name
-  }
-}
+set missing [unannotated_drivers_with_loads $annotation]
 if {[llength $missing] > 0} {
   error "[llength $missing] drivers lack parasitics, first [lrange $missing 0 4]"
 }

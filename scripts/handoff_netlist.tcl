@@ -64,6 +64,7 @@ close $channel
 if {[llength $files] == 0} {
   error "no parasitics of $level in $::env(HANDOFF_SPEF_LIST)"
 }
+source [file join [file dirname [file normalize [info script]]] unannotated_drivers.tcl]
 foreach name $files {
   read_spef $handoff_dir/spef/$name
 
@@ -73,38 +74,7 @@ foreach name $files {
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "unreadable parasitic annotation report"
   }
-  set section {}
-  set missing {}
-  foreach line [split $text \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-      set section [expr {$partly eq "" ? "none" : "partial"}]
-      continue
-    }
-    set pin_name [string trim $line]
-    if {$pin_name eq "" || $section eq ""} {
-      continue
-    }
-    set loads 1
-    set pin [get_pins -quiet $pin_name]
-    set nets [get_nets -quiet -of_objects $pin]
-    if {[llength $pin] == 0} {
-      # Take a port's net by the port's name
-      set pin [get_ports -quiet $pin_name]
-      set nets [get_nets -quiet $pin_name]
-    }
-    if {$section eq "none" && [llength $pin] == 1 && [llength $nets] == 1} {
-      set loads 0
-      foreach net $nets {
-        if {$net ne "NULL"} {
-          incr loads [llength [get_ports -quiet -of_objects $net]]
-          incr loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
-        }
-      }
-    }
-    if {$loads > 0} {
-      lappend missing $pin_name
-    }
-  }
+  set missing [unannotated_drivers_with_loads $text]
   if {[llength $missing] > 0} {
     error "$name leaves [llength $missing] drivers with loads unannotated, first [lrange $missing 0 4]"
   }
