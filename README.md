@@ -35,30 +35,30 @@ the least margin. Captures of more than two pulses were not simulated,
 the SRAM read paths are observed by no logic pattern, and the layout has
 filler cells but no metal fill.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, all modes | PASS, PASS | `make signoff` |
-| Spread workload | at most 2.0 cycles per event | 2.000 | testbench `workload` |
-| Single instrument | at most 4.0 cycles per event | 3.000 | testbench `single` |
-| Event-to-message latency | at most 32 cycles | 28 | testbench `latency` |
-| Setup and hold, routed, all modes | not negative at SS and FF | partition +30.0 / +9.0 ps, top +85.0 / +13.3 ps | sign-off |
-| Flat timing through the hierarchy | not negative | setup +26.5 ps (SS), hold +9.4 ps (FF) | `make flat-timing` |
-| Clock insertion, skew | at most 600 ps, 100 ps | 465 ps, 85 ps (SS) | `make flat-timing` |
-| Shift group edges | 2.0 ns apart within 150 ps | within 81 ps (SS), 43 ps (FF) | `make flat-timing` |
-| Static IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.55% (1.59% + 0.96%, VSS) | `make ir-drop` |
-| Static IR drop, each shift group | 3% per rail | at most 1.83% | `make ir-drop` |
-| Static IR drop at 1.0x, sign-off | 1.6% top, 0.8% partition | 0.95%, 0.43% | sign-off |
-| Partition cells | estimate 24,000, planned 16,000 (ceiling 32,000) | 15,847 | sign-off |
-| Top cells | estimate 14,000 (ceiling 28,000) | 15,197 | sign-off |
-| Partition die area | at most 17,975 um2 | 17,907 um2 (174.53 x 102.60 um) | sign-off |
-| Top die area | at most 105,400 um2 | 104,845 um2 (457.92 x 228.96 um) | sign-off |
-| SLVT share | at most 25% | partition 1.9%, top 0.0% | `make check-targets` |
-| Partition utilization | 53% at the final layout | 53.2% | `make check-targets` |
-| Plain top channels | at most 12 um | 5.62 um | `make check-targets` |
-| Scan channels, shift length | 16 in, 16 out, at most 800 cycles | 16, 16, 362 cycles with the mask load | `make check-targets` |
-| Scan shift through every chain | every chain whole, no unknown after capture | whole; no unknown after one or two capture pulses | `make shift-sim` |
-| No unknown control output after reset | four-state simulation | none at either level | `make xsim` |
-| Coverage | 90% of lines and branches | top 99.9% and 99.6%, partition 100% and 100% | sign-off |
+| Sign-off | SIGNOFF PASS at both levels, all modes | PASS, PASS | `make signoff`, 84eb69c |
+| Spread workload | at most 2.0 cycles per event | 2.000 | testbench `workload`, 84eb69c |
+| Single instrument | at most 4.0 cycles per event | 3.000 | testbench `single`, 84eb69c |
+| Event-to-message latency | at most 32 cycles | 28 | testbench `latency`, 84eb69c |
+| Setup and hold, routed, all modes | not negative at SS and FF | partition +30.0 / +9.0 ps, top +85.0 / +13.3 ps | sign-off, 84eb69c |
+| Flat timing through the hierarchy | not negative | setup +26.5 ps (SS), hold +9.4 ps (FF) | `make flat-timing`, 84eb69c |
+| Clock insertion, skew | at most 600 ps, 100 ps | 465 ps, 85 ps (SS) | `make flat-timing`, 84eb69c |
+| Shift group edges | 2.0 ns apart within 150 ps | within 81 ps (SS), 43 ps (FF) | `make flat-timing`, 84eb69c |
+| Static IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.55% (1.59% + 0.96%, VSS) | `make ir-drop`, 84eb69c |
+| Static IR drop, each shift group | 3% per rail | at most 1.83% | `make ir-drop`, 84eb69c |
+| Static IR drop at 1.0x, sign-off | 1.6% top, 0.8% partition | 0.95%, 0.43% | sign-off, 84eb69c |
+| Partition cells | estimate 24,000, planned 16,000 (ceiling 32,000) | 15,847 | sign-off, 84eb69c |
+| Top cells | estimate 14,000 (ceiling 28,000) | 15,197 | sign-off, 84eb69c |
+| Partition die area | at most 17,975 um2 | 17,907 um2 (174.53 x 102.60 um) | sign-off, 84eb69c |
+| Top die area | at most 105,400 um2 | 104,845 um2 (457.92 x 228.96 um) | sign-off, 84eb69c |
+| SLVT share | at most 25% | partition 1.9%, top 0.0% | `make check-targets`, 84eb69c |
+| Partition utilization | 53% at the final layout | 53.2% | `make check-targets`, 84eb69c |
+| Plain top channels | at most 12 um | 5.62 um | `make check-targets`, 84eb69c |
+| Scan channels, shift length | 16 in, 16 out, at most 800 cycles | 16, 16, 362 cycles with the mask load | `make check-targets`, 84eb69c |
+| Scan shift through every chain | every chain whole, no unknown after capture | whole; no unknown after one or two capture pulses | `make shift-sim`, 84eb69c |
+| No unknown control output after reset | four-state simulation | none at either level | `make xsim`, 84eb69c |
+| Coverage | 90% of lines and branches | top 99.9% and 99.6%, partition 100% and 100% | sign-off, 84eb69c |
 
 Every figure comes from the release run of commit 84eb69c (`make signoff` in
 a clean checkout with an empty `build/`), recorded in
