@@ -60,6 +60,13 @@ Unknowns after one or two capture pulses    none, all 64 masks open
 ==========================================  =========================================
 
 
+After the release, commit eaa5ea0 moved the hand-off's check of drivers
+without parasitics into one procedure (``scripts/unannotated_drivers.tcl``)
+that two scripts had repeated. ``make -j3 handoff`` on the release build
+with that commit passed again in 848 s with the same comparison, and the
+procedure listed 21,033 drivers on the top's netlist read without a SPEF.
+``.ci/run`` in a clean clone of commit 6f89e95 passed in 341 s.
+
 Against the previous run
 ------------------------
 
