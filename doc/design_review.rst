@@ -221,3 +221,75 @@ Cases found by the shift simulation
        then observed by no logic pattern, as the specification states.
      - shift simulation with one and two capture pulses and unknown SRAM
        data, and its failure run with the partition's flag stuck clear
+
+
+Cases found on the republish request
+------------------------------------
+
+The republish request of release 1.1 was checked in the same way,
+against the requirements, the specification and the RTL of the parts
+that it touches. Release 1.1 adds seven testbench runs for it:
+``republish_idle``, ``republish_traffic``, ``republish_meet``,
+``republish_ready``, ``republish_resets``, ``republish_collar`` and
+``republish_starve``. The ECO's netlist is proved equal to the patched
+RTL by sign-off's ``rtl`` and ``equiv`` checks on ``cab_top_eco``, and
+sign-off's ``gatesim`` check runs the republish runs on the ECO's final
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - A republish ends an in-flight count that it never started.
+       Instrument 5 is idle with an in-flight count of 0. After a
+       ``REPUBLISH`` write of 0x0020 the republish reaches the publish
+       compare, which ends an in-flight count, and the count wraps to 31,
+       so every later ``BASE[5]`` write is refused until a reset. If the
+       instrument's last cancel is still in flight behind ``msg_ready``
+       low, the count reaches 0 early, a base write is accepted, and the
+       cancel's result is published with the new base.
+     - serious
+     - Fixed. A republish flag travels with the read and compare stages.
+       A republish keeps their valid bits set, so the room rule counts
+       it, but it neither reads the result queue nor ends an in-flight
+       count (``publish_done`` pulses for results only).
+     - testbench run ``republish_collar``, which republishes an idle
+       instrument and then moves its collar, and republishes while the
+       last cancel waits behind ``msg_ready`` low, where the base write
+       must be refused and the message carry the old tick. The queue's
+       and the in-flight counts are checked never to wrap
+   * - 20
+     - The ageing rule cannot meet both bounds with several requests. With
+       a result waiting in every read slot and ``REPUBLISH`` = 0xFFFF, one
+       age shared by all requests lets the 16 take 16 read slots in a row,
+       so a result waits 32 cycles. An age kept only by the request next
+       in line lets instrument 15 wait 272 read slots.
+     - medium
+     - Fixed. Each request has its own age, and aged requests take at
+       most every other read slot while a result waits. A result then
+       waits at most one read slot at a time, and the k-th request of one
+       write is taken by read slot 17 + 2k.
+     - testbench run ``republish_starve``, 0xFFFF during the spread
+       workload, which measures every request's wait against 17 + 2k read
+       slots and every result's extra wait against 2 cycles
+   * - 21
+     - Copying the fan-in cones of the changed registers alone misses the
+       points that are not registers. The publish store's enable, address
+       and write data and the clock-gate enables are combinational, so
+       the store stays addressed by the head of the result queue
+       (``head_instr``). A republish of instrument 7 after a message of
+       instrument 3 sends 3's message again and writes a stale record,
+       and equivalence fails at the macro inputs.
+     - serious
+     - Fixed. The ECO copies the cone of every changed compare point,
+       macro input pins and clock-gate enables included, and connects
+       each new flop to the clock net that it has in the patched netlist.
+     - equivalence of the ECO's netlist with the patched RTL (``rtl`` and
+       ``equiv`` on ``cab_top_eco``), and every republish run on the ECO's
+       final netlist (``gatesim`` on ``cab_top_eco``)

@@ -72,6 +72,9 @@ Bits        Field       Meaning
 [11:0]      sequence    per instrument, +1 per message, wraps at 4096
 =========== =========== =============================================================
 
+A republish message (1.1) has the same format, and no field tells it
+from the message of a result.
+
 Event and message handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -85,8 +88,9 @@ not been taken.
 A message is taken at every rising edge at which ``msg_valid`` and
 ``msg_ready`` are both high. Once ``msg_valid`` is high, ``msg_valid`` and
 ``msg_data`` hold until the message is taken. ``msg_valid`` does not
-depend on ``msg_ready``. The counter ``MESSAGES`` counts a taken message
-one ``clk`` cycle after the transfer.
+depend on ``msg_ready``. The counter ``MESSAGES`` counts every taken
+message, and ``REPUBLISHED`` (1.1) every taken republish message, one
+``clk`` cycle after the transfer.
 
 
 Register port
@@ -134,27 +138,34 @@ Register map
 
 Addresses are word addresses. ``i`` runs over the instruments 0 to 15.
 
-=============== ==================== ====== ============ ===========================================
-Address         Name                 Access Reset value  Content
-=============== ==================== ====== ============ ===========================================
-0x000           ``STATUS``           RO     see text     [0] ready (clearing done),
-                                                         [3:1] ``INSTR_PER_PART``, [31:4] 0
-0x001           ``ENABLE``           RW     0            [15:0] one bit per instrument
-0x010 + i       ``BASE[i]``          RW     0            [13:0] collar base of instrument i
-0x020           ``ACCEPTED``         RO     0            accepted events
-0x021           ``REJ_RESERVED``     RO     0            events with op 00
-0x022           ``REJ_ADD_ZERO``     RO     0            adds with quantity 0
-0x023           ``REJ_ADD_USED``     RO     0            adds to a used id
-0x024           ``REJ_CANCEL_FREE``  RO     0            cancels of a free id
-0x025           ``REJ_MODIFY_FREE``  RO     0            modifies of a free id
-0x026           ``REJ_MODIFY_ZERO``  RO     0            modifies to quantity 0
-0x027           ``REJ_DISABLED``     RO     0            events for a disabled or absent instrument
-0x028           ``MESSAGES``         RO     0            messages taken on the port
-0x029           ``REFUSED``          RO     0            refused ``BASE`` writes
-0x030 + i       ``RESTING[i]``       RO     0            [12:0] resting orders of instrument i
-=============== ==================== ====== ============ ===========================================
+=============== ======================== ====== ============ ===========================================
+Address         Name                     Access Reset value  Content
+=============== ======================== ====== ============ ===========================================
+0x000           ``STATUS``               RO     see text     [0] ready (clearing done),
+                                                             [3:1] ``INSTR_PER_PART``, [31:4] 0
+0x001           ``ENABLE``               RW     0            [15:0] one bit per instrument
+0x002           ``REPUBLISH`` (1.1)      WO     \-           [15:0] one republish request per
+                                                             instrument, reads 0
+0x010 + i       ``BASE[i]``              RW     0            [13:0] collar base of instrument i
+0x020           ``ACCEPTED``             RO     0            accepted events
+0x021           ``REJ_RESERVED``         RO     0            events with op 00
+0x022           ``REJ_ADD_ZERO``         RO     0            adds with quantity 0
+0x023           ``REJ_ADD_USED``         RO     0            adds to a used id
+0x024           ``REJ_CANCEL_FREE``      RO     0            cancels of a free id
+0x025           ``REJ_MODIFY_FREE``      RO     0            modifies of a free id
+0x026           ``REJ_MODIFY_ZERO``      RO     0            modifies to quantity 0
+0x027           ``REJ_DISABLED``         RO     0            events for a disabled or absent instrument
+0x028           ``MESSAGES``             RO     0            messages taken on the port, republish
+                                                             messages included
+0x029           ``REFUSED``              RO     0            refused ``BASE`` writes
+0x02A           ``REPUBLISHED`` (1.1)    RO     0            republish messages taken on the port
+0x030 + i       ``RESTING[i]``           RO     0            [12:0] resting orders of instrument i
+=============== ======================== ====== ============ ===========================================
 
-Each counter from 0x020 to 0x029 is 32 bits and wraps. A rejected event
+Registers marked (1.1) are added by release 1.1. In the release 1.0
+build their addresses are unmapped.
+
+Each counter from 0x020 to 0x02A is 32 bits and wraps. A rejected event
 increments one counter only, the first that applies in the order of the
 addresses from 0x021 to 0x027. ``ENABLE`` bits at or above ``NUM_INSTR``
 (``4 x INSTR_PER_PART``) stay 0. For an instrument at or above
@@ -189,6 +200,16 @@ refused while the last cancels are still in flight, which you see as a
 rise of ``REFUSED``, and you then repeat it. Set the ``ENABLE`` bit again
 afterwards. A cancel of a disabled instrument's order is rejected like
 any other event for it.
+
+A write to ``REPUBLISH`` sets a republish request for each instrument
+whose bit in [15:0] is 1. A 0 bit leaves that instrument's request as it
+is. Bits [31:16] and bits at or above ``NUM_INSTR`` are ignored, and with
+16 instruments there are none of the latter. The register block performs
+the write at the core edge that ends the cycle in which it decodes it
+(cycle W), and the requests are pending in the egress from cycle W+2.
+Each pending request gives exactly one message. The specification gives
+its content in the section Republish request, and the read slot that
+takes it in the section Republish slots.
 
 
 Partition ports
@@ -257,27 +278,61 @@ Where requests meet
      - Their messages may leave in any order relative to each other.
        Results of different partitions that arrive together enter the
        result queue in partition order.
+   * - (1.1) Republish and results of one instrument
+     - The egress handles them in the order of their read slots, wherever
+       they meet around the publish read, compare and store write. Their
+       messages leave in that order with consecutive sequence numbers, and
+       each sees the other's store write through the forward or the
+       store. A republish taken after a result carries that result's
+       values.
+   * - (1.1) ``REPUBLISH`` write for an instrument whose request is pending
+     - One request remains, with its age unchanged, and one message is
+       sent. A request that reaches the egress in the cycle in which the
+       pending one is taken stays pending as a new request, and a second
+       message is sent.
+   * - (1.1) Republish requests against waiting results, up to a full
+       result queue
+     - The read slots are shared by the rule in the specification's
+       section Republish slots. A republish never enters the result queue
+       and changes neither its counts nor dispatch's. A result that waits
+       longer fills the queue and stops dispatch as in release 1.0.
    * - ``ENABLE`` write against events in flight
      - Events already past the dispatch stage finish and publish as
        usual. Later events of a disabled instrument are rejected and
        counted in ``REJ_DISABLED``. Resting orders and the book stay as
        they are.
+   * - (1.1) ``REPUBLISH`` of a disabled instrument
+     - Sent as for an enabled instrument. ``REJ_DISABLED`` does not
+       change.
    * - ``BASE`` write against events in flight
      - Refused and counted in ``REFUSED`` while the instrument has an event
        in flight, so a published tick always uses the base its event was
        clamped with.
+   * - (1.1) ``BASE`` write against a republish
+     - A republish neither starts nor ends an in-flight count, so the
+       ``BASE`` rule is unchanged. A write to a disabled, idle instrument
+       is accepted while its republish is pending or in the egress, and
+       later results use the new base. The republish message carries the
+       stored absolute tick, which the new base does not change. While the
+       instrument's last cancel waits behind ``msg_ready`` low, a
+       republish of it does not let the write through. The write is
+       refused, and the cancel's message carries the old base's tick.
    * - Counter or ``RESTING`` read against its increment in the same core
        cycle
      - The read returns the value before the increment. The increment is
-       kept. ``MESSAGES`` counts a message one ``clk`` cycle after the
-       transfer, so a read in the cycle of the transfer or the next one
-       returns the count without it.
+       kept. ``MESSAGES`` and ``REPUBLISHED`` (1.1) count a message one
+       ``clk`` cycle after the transfer, so a read in the cycle of the
+       transfer or the next one returns the count without it.
    * - ``msg_ready`` held low
      - The message register and one spare hold messages. The result queue
        then fills, dispatch stops while the queue has no room for the
        events on their way, and ``evt_ready`` falls once 4 taken events wait
        for dispatch. No event or result is lost, and traffic resumes when
        ``msg_ready`` rises.
+   * - (1.1) ``msg_ready`` held low with republish requests pending
+     - The requests stay pending and go on ageing, and no message is lost
+       or sent twice. Once ``msg_ready`` rises, every pending request gives
+       exactly one message.
    * - Events during reset and clearing
      - ``evt_ready`` and ``msg_valid`` fall at the first ``clk`` edge after
        the internal core reset rises, which is the fourth or fifth edge
@@ -295,6 +350,11 @@ Where requests meet
        is then undone by the reset. A request whose acknowledge had been
        raised but not yet seen on the ``rclk`` side is performed again
        after clearing, and you see only that second answer.
+   * - (1.1) Republish requests across ``rst_n``
+     - Every pending request, including one still on its way to the
+       egress, is cleared with ``REPUBLISHED``, and no message is sent for
+       it. A ``REPUBLISH`` write that the core performs after clearing, as
+       in the row above, sets its requests then.
    * - Register transfer across ``rrst_n``
      - ``reg_ack`` falls and ``reg_rdata`` reads 0, and the requester gets
        no acknowledge. A request that the ``rclk`` side had taken is
@@ -302,6 +362,10 @@ Where requests meet
        drops its acknowledge when it sees the request withdrawn. After
        ``rrst_n`` ends, a request still or newly held high is taken as a
        new request once the core's acknowledge, synchronized, is low.
+   * - (1.1) Republish requests across ``rrst_n`` alone
+     - Pending requests and ``REPUBLISHED`` are kept, because they are core
+       state. A ``REPUBLISH`` write across the reset has the outcome of
+       any write in the row above.
    * - Both resets together
      - Both outcomes apply. A request open at the reset is performed at
        most once and is not acknowledged. The port is usable once both

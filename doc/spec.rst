@@ -20,6 +20,11 @@ partitions. The sizing parameter ``INSTR_PER_PART`` sets the instruments
 per partition. It is 4, which gives 16 instruments, and the first
 synthesis confirmed it (see `Sizes`_).
 
+Release 1.1 adds the republish request, with which you have the block
+send the current published state of chosen instruments again (see
+`Republish request`_). It is built as an ECO on the release 1.0 layout,
+and the release 1.0 build stays available.
+
 You find the ports, the event and message formats and the registers in
 `Interface <interface.rst>`_, and the hook-up of clocks, resets, test
 port and power in `Integration notes <integration.rst>`_.
@@ -126,6 +131,27 @@ stored ones is sent as a message with the stored sequence number plus 1
 (modulo 4096) and then stored. An equal result sends nothing. Messages of
 one instrument leave in event order. Messages of different instruments may
 interleave in any order.
+
+Republish request
+~~~~~~~~~~~~~~~~~
+
+A write to ``REPUBLISH`` sets a republish request for each instrument
+whose bit is 1 (see the register map in `Interface <interface.rst>`_).
+For every pending request the block sends exactly one message for that
+instrument. It carries the stored found, side, tick, volume and
+imbalance and the stored sequence number plus 1 (modulo 4096), and the
+new sequence number is written back to the store. The message therefore
+repeats the instrument's last message with the next sequence number. For
+an instrument that has sent nothing since the core reset, it carries
+found, side, tick, volume and imbalance of 0 and sequence number 1.
+
+The tick is the stored absolute tick, so a ``BASE`` write after the
+result was stored does not change it. A republish is sent whatever the
+instrument's ``ENABLE`` bit. It is not an event. It leaves the order
+table, the book and the resting and in-flight counts as they are, and of
+the counters it steps only ``MESSAGES`` and ``REPUBLISHED``. Because it
+writes back the stored values, it neither causes nor suppresses the
+message of a later result.
 
 
 Pipeline
@@ -318,6 +344,66 @@ reads the row before the previous result's write has landed
 takes that write's data when the instruments match, the same one-deep
 forward as in the order table.
 
+Republish slots
+~~~~~~~~~~~~~~~
+
+A republish request travels from the register block in the west column
+to the egress in the east column through two registers, the same path as
+the egress's copy of the collar bases. The register block decodes a
+``REPUBLISH`` write in core cycle W and loads the written bits into a
+one-cycle request vector (``republish_request``) at the edge that ends W.
+At the next edge the egress's 16 pending flags take them, so the requests
+are pending from cycle W+2.
+
+The egress alternates read and write cycles in step with the ingress. A
+read slot is a read cycle outside the clearing of the store. As in
+release 1.0, a read slot has room when fewer than two of the message
+register, its spare, the read stage and the compare stage hold a valid
+entry (``msg_valid + spare_valid + read_valid + compare_valid < 2``).
+Each pending request has its own age, which is 0 when the request is set
+and rises by 1 in every read slot in which the request stays pending, up
+to 16. A request of age 16 is aged. A request written for an instrument
+whose request is pending stays one request and keeps its age. One that
+reaches the pending flags in the cycle in which its instrument is taken
+stays pending as a new request of age 0. A result waits when the result queue
+is not empty. A read slot with room takes the first entry of the table
+below that applies, and sets or clears the flag ``aged_last`` as the
+table gives. A read slot without room takes nothing and leaves
+``aged_last`` as it is, while the ages go on rising.
+
+======== ============================================= ========================== ==============
+Priority Condition                                     Taken                      ``aged_last``
+======== ============================================= ========================== ==============
+1        a result waits, a request is aged and         the lowest-numbered aged   set
+         ``aged_last`` is clear                        request
+2        a result waits                                the result, as in 1.0      cleared
+3        a request is pending                          the lowest-numbered        cleared
+                                                       pending request
+======== ============================================= ========================== ==============
+
+A republish passes the read and compare stages like a result. The read
+stage reads the instrument's row of the publish store and sets its valid
+bit with a republish flag, and the result queue is not read. The compare
+stage takes the stored record after the one-deep forward, as for a
+result, and always sends. The message and the store write carry the
+stored fields with the sequence number plus 1. The republish keeps the
+read and compare valid bits set, so the room rule counts it. It does not
+end an in-flight count (``publish_done`` pulses for results only), and
+the result queue's and dispatch's counts never see it. The message
+register and its spare carry a republish bit, from which the egress
+registers the count pulse of ``REPUBLISHED`` and sends it west to the
+counters beside that of ``MESSAGES``.
+
+With ``msg_ready`` high every read slot has room. Take one ``REPUBLISH``
+write with no other request pending, and number the read slots from 1,
+the first in which its requests are pending. Under any traffic, the k-th
+of its requests in ascending instrument order (k from 0) is taken by read
+slot 17 + 2k at the latest. A result at the head of the result queue
+waits at most one read slot (2 cycles) for a republish, because a
+republish taken at priority 1 sets ``aged_last``, and the next read slot
+with room then goes to the result. An event whose result waits behind a
+republish counts as contended.
+
 
 Memories
 --------
@@ -403,6 +489,10 @@ Under load without contention, slot alignment adds at most 1 cycle at
 the order table, 2 at the partition's issue and 1 at the publish store,
 so the latency stays within 32.
 
+While no republish request is pending, the egress runs cycle for cycle
+as in release 1.0, so the rates and the latency above hold unchanged. The
+delay that a request adds is given in `Republish slots`_.
+
 
 Clocks and modes
 ----------------
@@ -465,9 +555,12 @@ alone          pipeline valid bits, queues, credits, counters, ``ENABLE``,
                (2048 cycles, both banks at once) and the publish store,
                and each partition clears its tree. ``evt_ready`` stays
                low and register accesses wait until clearing is done.
+               (1.1) The republish request vector, the pending requests
+               with their ages and ``aged_last`` are reset too.
 ``rrst_n``     Resets only the ``rclk`` side of the register bridge, so      4 ``rclk``
 alone          ``reg_ack`` is low, ``reg_rdata`` 0 and no request open.
-               Events and messages go on.
+               Events and messages go on. (1.1) Pending republish
+               requests are kept.
 Both           Both effects. The register port is usable again once both     both
                have ended and clearing is done.
 ============== ============================================================= ==========
@@ -606,6 +699,11 @@ Two groups of top flops are left off the chains. The 5 flops of the ring
 counter make the shift clocks, so shifting them would change the clocks
 that shift them. The 64 mask flops must hold through the shift, because
 they decide what each shift cycle observes.
+
+The flops that release 1.1 adds for the republish request are ordinary
+chain flops with a reset, stitched into the shortest top segments. None
+of them captures SRAM read data, so none is on an X chain or under the
+read hold.
 
 Every chain flop is an SDFH cell, whose only output is the inverted QN,
 so every flop inverts the bit that it passes on. The parity of each
@@ -805,10 +903,10 @@ on it.
 =============== ========= =========================================== ======= ==========
 Level           Estimate  Synthesis                                   Planned Ceiling
 =============== ========= =========================================== ======= ==========
-``cab_part``    24,000    15,781 cells at 4 instruments (first          16,000  32,000
+``cab_part``    24,000    15,781 cells at 4 instruments (first        16,000  32,000
                           synthesis), 15.0k at 3, 14.5k at 2;
                           15,847 with the read hold
-``cab_top``     14,000    15,139 cells (first synthesis); 15,197 with   14,000  28,000
+``cab_top``     14,000    15,139 cells (first synthesis); 15,197 with 14,000  28,000
                           the read hold
 =============== ========= =========================================== ======= ==========
 

@@ -67,27 +67,38 @@ with that commit passed again in 848 s with the same comparison, and the
 procedure listed 21,033 drivers on the top's netlist read without a SPEF.
 ``.ci/run`` in a clean clone of commit 6f89e95 passed in 341 s.
 
+A second clean build repeated the release result. A clean checkout of
+commit 18a2af6, with an empty ``build/`` on a 15-core machine, gave
+SIGNOFF PASS for ``cab_part`` and ``cab_top`` and passed every own check
+in one ``make signoff`` of 54.7 minutes. Every figure in the README's
+table came out the same, among them setup and hold of +30.0 / +9.0 ps
+(partition), +85.0 / +13.3 ps (top) and +26.5 / +9.4 ps (flat), an
+insertion of 464.9 ps with 85.3 ps of skew, shift group edges within
+80.5 ps (SS) and 43.1 ps (FF) of 2.0 ns, IR drop of 2.55% in func and
+1.83% in shift by the own check and 0.43% (partition) and 0.95% (top) by
+sign-off, and the same die areas and cell counts.
+
 Against the previous run
 ------------------------
 
 The previous full run was ``make signoff`` at commit f828c94 (layout of
 b1fe607).
 
-===================================  ======================  ======================
-Figure                               f828c94                 84eb69c
-===================================  ======================  ======================
-Partition setup, hold (sign-off)     +34.7 ps, +8.1 ps       +30.0 ps, +9.0 ps
-Top setup, hold (sign-off)           +107.8 ps, +2.7 ps      +85.0 ps, +13.3 ps
-Top IR drop at 1.0x (sign-off)       1.56% VDD, 1.41% VSS    0.86% VDD, 0.95% VSS
-Partition IR drop at 1.0x (sign-off) 0.26%                   0.43% VSS
-Flat setup (SS), hold (FF)           +32.7 ps, +2.6 ps       +26.5 ps, +9.4 ps
-Clock skew (SS), insertion           97.0 ps, 474 ps         85.3 ps, 465 ps
-Own IR check, func at 1.25x, sum     1.91% (understated)     2.55% VSS
-Unknowns after two capture pulses    12 plain chains         none
-Shift cycles a load                  359 + 4                 358 + 4
-Power at the workload (TT)           99.4 mW                 99.5 mW
-Partition, top cells (synthesis)     15,781, 15,128          15,847, 15,197
-===================================  ======================  ======================
+====================================  ======================  ======================
+Figure                                f828c94                 84eb69c
+====================================  ======================  ======================
+Partition setup, hold (sign-off)      +34.7 ps, +8.1 ps       +30.0 ps, +9.0 ps
+Top setup, hold (sign-off)            +107.8 ps, +2.7 ps      +85.0 ps, +13.3 ps
+Top IR drop at 1.0x (sign-off)        1.56% VDD, 1.41% VSS    0.86% VDD, 0.95% VSS
+Partition IR drop at 1.0x (sign-off)  0.26%                   0.43% VSS
+Flat setup (SS), hold (FF)            +32.7 ps, +2.6 ps       +26.5 ps, +9.4 ps
+Clock skew (SS), insertion            97.0 ps, 474 ps         85.3 ps, 465 ps
+Own IR check, func at 1.25x, sum      1.91% (understated)     2.55% VSS
+Unknowns after two capture pulses     12 plain chains         none
+Shift cycles a load                   359 + 4                 358 + 4
+Power at the workload (TT)            99.4 mW                 99.5 mW
+Partition, top cells (synthesis)      15,781, 15,128          15,847, 15,197
+====================================  ======================  ======================
 
 The top's hold margin grew from 2.7 ps to 13.3 ps and its IR drop fell by
 almost half, since the grid was made denser. The partition lost 4.7 ps of
