@@ -5,6 +5,16 @@ LAYPNR ?= laypnr
 
 # Layout stages run in the place-and-route tool
 PNR = $(LAYPNR)
+
+# The top ECO brings the patched netlist in and repairs timing with the
+# router's own command and options
+ECO_NETLIST_HOOK = tools/eco_netlist.tcl
+ECO_REPAIR_HOOK = tools/eco_repair.tcl
+
+# Copy the router's lines on global route overflow from a log
+# Arguments: log, report
+route_overflow = grep -E "GRT-(1276|9010|0232|1288)" $1 > $2 || true
+
 POPPY ?= poppy
 
 # Four-state simulation of netlists, with the cells' models as libraries
