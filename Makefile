@@ -39,6 +39,9 @@ help:
 	@echo "         flat-timing flat-timing-fault ir-drop ir-drop-fault check-targets check-targets-fault"
 	@echo "         scan-doc signoff handoff ci"
 	@echo "         (levels: cab_part cab_top)"
+	@echo "Release 1.1 change: eco-source synth-cab_top_eco equivalence-cab_top_eco finish-cab_top_eco scan-doc-eco"
+	@echo "         TOP_LEVEL=cab_top_eco runs the own checks (xsim, shift-sim, flat-timing, ir-drop,"
+	@echo "         check-targets and their failure runs) on the changed top"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
 
 # Content stamps
@@ -92,18 +95,52 @@ equivalence-layout-cab_top: $(BUILD)/cab_top/equivalence_layout.pass
 # Layout stages
 -include flow/flow.mk
 
+# Engineering change of release 1.1 and its layout stage
+include eco/eco.mk
+-include flow/eco.mk
+
+# Top that the own checks judge
+# TOP_LEVEL=cab_top_eco runs them on the changed top with its patched
+# sources and its own scan description, and keeps their outputs in its
+# folder. TOP_DIR and CHECK_DIR point a run at another layout or another
+# output folder.
+TOP_LEVEL ?= cab_top
+TOP_DIR_cab_top = $(BUILD)/cab_top
+TOP_SOURCE_cab_top =
+TOP_SCAN_DOC_cab_top = doc/scan
+TOP_CONFIG_cab_top = signoff/cab_top.toml
+CHECK_DIR_cab_top = $(BUILD)
+TOP_DIR_cab_top_eco = $(ECO_DIR)
+TOP_SOURCE_cab_top_eco = $(ECO_SOURCE)/
+TOP_SCAN_DOC_cab_top_eco = doc/scan-1.1
+TOP_CONFIG_cab_top_eco = signoff/cab_top_eco.toml
+CHECK_DIR_cab_top_eco = $(ECO_DIR)/checks
+$(if $(TOP_DIR_$(TOP_LEVEL)),,$(error TOP_LEVEL must be cab_top or cab_top_eco))
+TOP_DIR ?= $(TOP_DIR_$(TOP_LEVEL))
+TOP_SOURCE ?= $(TOP_SOURCE_$(TOP_LEVEL))
+TOP_SCAN_DOC ?= $(TOP_SCAN_DOC_$(TOP_LEVEL))
+TOP_CONFIG ?= $(TOP_CONFIG_$(TOP_LEVEL))
+CHECK_DIR ?= $(CHECK_DIR_$(TOP_LEVEL))
+
+# Make the patched copy before a check reads the changed top's sources
+TOP_SOURCES_READY = $(TOP_SOURCE)design.json
+
+# Layout folder of each level under check
+LEVEL_DIR_cab_part = $(BUILD)/cab_part
+LEVEL_DIR_cab_top = $(TOP_DIR)
+
 # Testbench in Verilator
 # Files, top and runs come from design.json; each run must end in BENCH PASS.
-DESIGN_JSON = design.json
-BENCH_DIR = $(BUILD)/bench
+DESIGN_JSON = $(TOP_SOURCE)design.json
+BENCH_DIR = $(CHECK_DIR)/bench
 bench_query = $(shell jq -r '$1' $(DESIGN_JSON) 2>/dev/null)
 BENCH_TOP = $(call bench_query,.bench.top)
-BENCH_SOURCES = $(call bench_query,.files[]) $(sort $(wildcard sim/macros/*.sv)) $(call bench_query,.bench.files[])
+BENCH_SOURCES = $(call bench_query,.files[]) $(sort $(wildcard $(TOP_SOURCE)sim/macros/*.sv)) $(call bench_query,.bench.files[])
 BENCH_INCLUDES = $(addprefix -I,$(call bench_query,.inc[]) $(call bench_query,.bench.inc[]))
 BENCH_PERIOD = $(call bench_query,.clocks[0].period_ns)
 BENCH_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-bench:
+bench: $(TOP_SOURCES_READY)
 	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) is missing"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
@@ -132,36 +169,45 @@ include scripts/check_targets.mk
 include flow/handoff.mk
 
 # Sign-off of the whole design
-# Builds both levels to GDS with the partition's views, runs sign-off on the
-# partition and then on the top, whose run needs the partition's, and runs
-# the project's own checks on the routed netlists. Every step runs, and the
-# target fails at the end if any step failed.
+# Builds both levels to GDS with the partition's views and the changed top
+# from the released one, runs sign-off on the partition and then on both
+# tops, whose runs need the partition's, and runs the project's own checks
+# on the routed netlists of each top. Every step runs, and the target fails
+# at the end if any step failed.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_TOPS = cab_top cab_top_eco
 SIGNOFF_OWN_CHECKS = xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault flat-timing flat-timing-fault \
   ir-drop ir-drop-fault check-targets check-targets-fault
-SIGNOFF_NETLISTS = XSIM_NETLIST_cab_part=$(BUILD)/cab_part/final.v XSIM_NETLIST_cab_top=$(BUILD)/cab_top/final.v
+SIGNOFF_NETLISTS = XSIM_STAGE=final
+ECO_SIGNOFF_VARS = -D eco_source=$(ECO_SOURCE)
+SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) finish-cab_part views-cab_part finish-cab_top
+	$(MAKE) finish-cab_part views-cab_part finish-cab_top finish-cab_top_eco
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_part.toml --out $(SIGNOFF_OUT)/cab_part || echo "signoff cab_part" >> $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_top.toml --out $(SIGNOFF_OUT)/cab_top || echo "signoff cab_top" >> $(SIGNOFF_OUT)/failed
-	@for check in $(SIGNOFF_OWN_CHECKS); do \
-	  echo "signoff: own check $$check"; \
-	  $(MAKE) $(SIGNOFF_NETLISTS) $$check || echo "$$check" >> $(SIGNOFF_OUT)/failed; \
+	@$(SIGNOFF) run signoff/cab_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_part || echo "signoff cab_part" >> $(SIGNOFF_OUT)/failed
+	@$(SIGNOFF) run signoff/cab_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top || echo "signoff cab_top" >> $(SIGNOFF_OUT)/failed
+	@$(SIGNOFF) run signoff/cab_top_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top_eco || \
+	  echo "signoff cab_top_eco" >> $(SIGNOFF_OUT)/failed
+	@for top in $(SIGNOFF_TOPS); do \
+	  for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "signoff: own check $$check on $$top"; \
+	    $(MAKE) TOP_LEVEL=$$top $(SIGNOFF_NETLISTS) $$check || echo "$$top $$check" >> $(SIGNOFF_OUT)/failed; \
+	  done; \
 	done
 	@if [ -f $(SIGNOFF_OUT)/failed ]; then echo "signoff: FAILED: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
-	@echo "signoff: both levels and every own check passed"
+	@echo "signoff: every level and every own check on both tops passed"
 
 # Continuous integration
-# Sign-off's function checks at both levels, the unit benches and their
-# failure checks, the partition through placement with its floorplan and
-# chain checks, equivalence of its stitched netlist, the top through
-# placement with the same checks and their failure runs, the four-state
-# reset check of both placed netlists with its failure runs, and sign-off's
-# early checks of both placed levels. The top is placed and judged with the
-# partition's views from its placement.
+# Sign-off's function checks at both levels and on the changed top's
+# patched sources, the unit benches and their failure checks, the partition
+# through placement with its floorplan and chain checks, equivalence of its
+# stitched netlist, the top through placement with the same checks and
+# their failure runs, the four-state reset check of both placed netlists
+# with its failure runs, sign-off's early checks of both placed levels, and
+# equivalence of the changed top's netlist with its patched RTL. The top is
+# placed and judged with the partition's views from its placement.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF ?= signoff
@@ -170,6 +216,9 @@ ci:
 	mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/cab_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top-function
 	$(SIGNOFF) run signoff/cab_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part-function
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/cab_top_eco.toml --only $(CI_FUNCTION_CHECKS) $(ECO_SIGNOFF_VARS) \
+	  --out $(CI_OUT)/cab_top_eco-function
 	$(MAKE) unit unit-faults
 	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
 	$(MAKE) equivalence-layout-cab_part
@@ -179,6 +228,7 @@ ci:
 	$(SIGNOFF) run signoff/cab_part.toml --early $(BUILD)/cab_part/place.def --out $(CI_OUT)/cab_part-early
 	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/place.def -D part_views=$(BUILD)/cab_part/views \
 	  --out $(CI_OUT)/cab_top-early
+	$(MAKE) equivalence-cab_top_eco
 	@echo "ci: every check passed"
 
 FORCE:

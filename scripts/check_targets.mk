@@ -1,18 +1,18 @@
 # Layout and scan targets of the final layouts
 
-TARGETS_DIR = $(BUILD)/targets
+TARGETS_DIR = $(CHECK_DIR)/targets
 TARGETS_THREADS ?= 3
 
 .PHONY: check-targets check-targets-fault
 
-# Check one level's final DEF
+# Check one level's final DEF against the top's scan description
 # Arguments: level, output folder, further environment
 targets_step = ( set -o pipefail; \
-  LEVEL=$1 BUILD_DIR=$(BUILD)/$1 PLATFORM_DIR=$(PLATFORM_DIR) TARGETS_DIR=$2 $3 \
+  LEVEL=$1 BUILD_DIR=$(LEVEL_DIR_$1) PLATFORM_DIR=$(PLATFORM_DIR) TARGETS_DIR=$2 SCAN_DOC_DIR=$(abspath $(TOP_SCAN_DOC)) $3 \
   $(OPENROAD) -no_init -threads $(TARGETS_THREADS) -exit scripts/check_targets.tcl 2>&1 | \
   tee $2/$1.log | { grep --line-buffered "^check_targets:" || true; } )
 
-check-targets: $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
+check-targets: $(BUILD)/cab_part/final.odb $(TOP_DIR)/final.odb
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
 	$(call targets_step,cab_part,$(TARGETS_DIR)) || status=1; \
@@ -25,7 +25,7 @@ check-targets: $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
 TARGETS_FAULT_DIR = $(TARGETS_DIR)/fault
 TARGETS_FAULT_SETTINGS = CHAINS_FILE=tests/cases/check_targets_long_chain.tsv
 
-check-targets-fault: $(BUILD)/cab_top/final.odb
+check-targets-fault: $(TOP_DIR)/final.odb
 	@mkdir -p $(TARGETS_FAULT_DIR)
 	@echo "check_targets: the top with the chain list tests/cases/check_targets_long_chain.tsv"
 	@if $(call targets_step,cab_top,$(TARGETS_FAULT_DIR),$(TARGETS_FAULT_SETTINGS)); then \

@@ -1,12 +1,12 @@
 # Flat timing of the top with its partitions
 
-FLAT_TIMING_DIR = $(BUILD)/flattiming
+FLAT_TIMING_DIR = $(CHECK_DIR)/flattiming
 FLAT_TIMING_MODES = func shift capture
 FLAT_TIMING_CORNERS = SS FF
 FLAT_TIMING_THREADS = 4
 FLAT_TIMING_TIMEOUT = 1800
-FLAT_TIMING_INPUTS = FLAT_TIMING_TOP_NETLIST=$(BUILD)/cab_top/final.v FLAT_TIMING_PART_NETLIST=$(BUILD)/cab_part/final.v \
-  FLAT_TIMING_TOP_SPEF=$(BUILD)/cab_top/route.spef FLAT_TIMING_PART_SPEF=$(BUILD)/cab_part/route.spef \
+FLAT_TIMING_INPUTS = FLAT_TIMING_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TIMING_PART_NETLIST=$(BUILD)/cab_part/final.v \
+  FLAT_TIMING_TOP_SPEF=$(TOP_DIR)/route.spef FLAT_TIMING_PART_SPEF=$(BUILD)/cab_part/route.spef \
   FLAT_TIMING_SDC=constraints/cab_top.sdc
 
 # Timer

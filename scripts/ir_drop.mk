@@ -1,10 +1,10 @@
 # Static IR drop through the hierarchy
 
-IR_DIR = $(BUILD)/irdrop
+IR_DIR = $(CHECK_DIR)/irdrop
 IR_ACTIVITY_DIR = $(IR_DIR)/activity
 IR_FAULT_DIR = $(IR_DIR)/fault
 IR_THREADS ?= 3
-IR_LAYOUTS = $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
+IR_LAYOUTS = $(BUILD)/cab_part/final.odb $(TOP_DIR)/final.odb
 
 .PHONY: ir-drop ir-drop-fault
 
@@ -12,18 +12,19 @@ IR_LAYOUTS = $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
 # OpenROAD reads where the router's database is not readable
 # Arguments: level, step, output folder, further environment
 ir_drop_step = ( set -o pipefail; \
-  LEVEL=$1 BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(SDC_$1) PLATFORM_DIR=$(PLATFORM_DIR) IR_STEP=$2 IR_DIR=$3 \
-  ACTIVITY_DIR=$(IR_ACTIVITY_DIR) QT_QPA_PLATFORM=offscreen $4 $(OPENROAD) -no_init -threads $(IR_THREADS) -exit \
+  LEVEL=$1 BUILD_DIR=$(LEVEL_DIR_$1) SDC_FILE=$(SDC_$1) PLATFORM_DIR=$(PLATFORM_DIR) IR_STEP=$2 IR_DIR=$3 \
+  ACTIVITY_DIR=$(IR_ACTIVITY_DIR) TOP_RECORD=$(TOP_LEVEL) QT_QPA_PLATFORM=offscreen $4 $(OPENROAD) -no_init -threads $(IR_THREADS) -exit \
   scripts/ir_drop.tcl 2>&1 | tee $3/$1_$2.log | { grep --line-buffered "^ir_drop:" || true; } )
 
 # Workload activity: the bench's spread run, with toggles and time at one
 # of every net recorded over a window of taken events
-$(IR_ACTIVITY_DIR)/run.log: $(BENCH_SOURCES) tb/activity/cab_activity_tb.sv
+IR_ACTIVITY_BENCH = $(TOP_SOURCE)tb/activity/cab_activity_tb.sv
+$(IR_ACTIVITY_DIR)/run.log: $(DESIGN_JSON) $(BENCH_SOURCES) $(IR_ACTIVITY_BENCH)
 	@mkdir -p $(IR_ACTIVITY_DIR)
 	@echo "ir_drop: build the spread run with SAIF output"
 	$(VERILATOR) --binary --timing -j $(IR_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --trace-saif --top-module cab_activity_tb --Mdir $(IR_ACTIVITY_DIR)/obj $(BENCH_INCLUDES) \
-	  $(BENCH_SOURCES) tb/activity/cab_activity_tb.sv -v $(BENCH_CELL_MODELS) \
+	  $(BENCH_SOURCES) $(IR_ACTIVITY_BENCH) -v $(BENCH_CELL_MODELS) \
 	  -o activity > $(IR_ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(IR_ACTIVITY_DIR)/build.log; exit 1; }
 	@echo "ir_drop: run the spread workload"
 	cd $(IR_ACTIVITY_DIR) && ./obj/activity +test=workload +period_ns=$(BENCH_PERIOD) > run.log.new 2>&1 || \
@@ -36,7 +37,7 @@ $(IR_ACTIVITY_DIR)/summary.tsv: $(IR_ACTIVITY_DIR)/run.log $(IR_LAYOUTS) scripts
 	python3 scripts/activity.py --saif $(IR_ACTIVITY_DIR)/activity.saif --log $< \
 	  --scope cab_activity_tb/bench/dut \
 	  --level cab_part $(BUILD)/cab_part/final.def u_part0,u_part1,u_part2,u_part3 \
-	  --level cab_top $(BUILD)/cab_top/final.def . \
+	  --level cab_top $(TOP_DIR)/final.def . \
 	  --out-dir $(IR_ACTIVITY_DIR)
 
 # The partition's own grid from its joins, then the top's from the bump
@@ -47,8 +48,8 @@ ir-drop: $(IR_ACTIVITY_DIR)/summary.tsv $(IR_LAYOUTS)
 	@mkdir -p $(IR_DIR)/cab_top
 	@rm -f $(IR_DIR)/summary.txt $(IR_DIR)/ir_drop.csv $(IR_DIR)/drop_map_*
 	@$(call ir_drop_step,cab_top,joins,$(IR_DIR))
-	python3 scripts/bump_sources.py $(BUILD)/cab_top/final.def --points $(IR_DIR)/cab_top/bump_points.tsv \
-	  --config signoff/cab_top.toml
+	python3 scripts/bump_sources.py $(TOP_DIR)/final.def --points $(IR_DIR)/cab_top/bump_points.tsv \
+	  --config $(TOP_CONFIG)
 	@status=0; \
 	$(call ir_drop_step,cab_part,drop,$(IR_DIR)) || status=1; \
 	$(call ir_drop_step,cab_top,drop,$(IR_DIR)) || status=1; \

@@ -31,8 +31,12 @@ set workload_scale 1.25
 set sram_mw [dict create fakeram7_64x256 2.0 fakeram_256x128 2.0 fakeram7_2048x39 2.5 fakeram_32x46 0.5]
 
 # Sign-off's recorded workload power per level, which the functional case
-# must reach before its scale
+# must reach before its scale. The changed top reads its own row.
 set signoff_record runs/signoff.csv
+set record_names [dict create cab_part cab_part cab_top cab_top]
+if {[info exists ::env(TOP_RECORD)]} {
+  dict set record_names cab_top $::env(TOP_RECORD)
+}
 
 # Shift: the active group's clock at the 2 ns test clock, half its flops
 # toggling each cycle
@@ -659,11 +663,11 @@ proc signoff_power {level} {
 # Hold each level's functional power, before its scale, to sign-off's
 # recorded figure, so that the check draws at least sign-off's current
 proc power_floor {} {
-  global ir_dir workload_scale
+  global ir_dir workload_scale record_names
   set lines {}
   set failures 0
   foreach level {cab_part cab_top} {
-    set record [signoff_power $level]
+    set record [signoff_power [dict get $record_names $level]]
     set seen {}
     foreach row [read_table $ir_dir/$level/results.tsv level] {
       lassign $row - instance case net_name power

@@ -1,21 +1,21 @@
 # Scan shift simulation of the netlists
 
-SHIFT_DIR = $(BUILD)/shiftsim
+SHIFT_DIR = $(CHECK_DIR)/shiftsim
 SHIFT_TIMEOUT ?= 900
 
 # Netlists
 # The routed netlists are taken once they exist, else the stitched ones.
-SHIFT_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/cab_top/final.v) $(BUILD)/cab_top/scan.v)
+SHIFT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/scan.v)
 SHIFT_PART_NETLIST ?= $(firstword $(wildcard $(BUILD)/cab_part/final.v) $(BUILD)/cab_part/scan.v)
 
 # Scan description that the netlists are held to
-SHIFT_DESCRIPTION ?= doc/scan
+SHIFT_DESCRIPTION ?= $(TOP_SCAN_DOC)
 SHIFT_SEGMENTS = $(SHIFT_DESCRIPTION)/cab_top_segments.txt
 SHIFT_CHAINS = $(SHIFT_DESCRIPTION)/cab_part_chains.txt
 
-# Bench and SRAM models with unknown read data
-SHIFT_MODELS = $(sort $(wildcard tb/shift/fakeram*.sv))
-SHIFT_BENCH = tb/shift/shift_tb.sv $(SHIFT_MODELS)
+# Bench and SRAM models with unknown read data, from the top's sources
+SHIFT_MODELS = $(sort $(wildcard $(TOP_SOURCE)tb/shift/fakeram*.sv))
+SHIFT_BENCH = $(TOP_SOURCE)tb/shift/shift_tb.sv $(SHIFT_MODELS)
 
 # Broken inputs for the failure runs
 SHIFT_FAULT_CASE = tests/cases/shift_swapped_links.txt
@@ -72,7 +72,7 @@ test -n "$(call four_state_sim,x)" || { echo "FAIL shift: four_state_sim is not 
 endef
 
 # Shift through every chain with unknown SRAM data
-shift-sim: $(SHIFT_DIR)/cells.v
+shift-sim: $(SHIFT_DIR)/cells.v $(TOP_SOURCES_READY)
 	$(call shift_tables,four_state)
 	@$(call shift_four_state,four_state,$(SHIFT_TOP_NETLIST),$(SHIFT_PART_NETLIST),+xcheck=1 +alone=1); \
 	  last=$$(tail -1 $(SHIFT_DIR)/four_state/run.log); \
@@ -86,7 +86,7 @@ shift-sim: $(SHIFT_DIR)/cells.v
 # The case swaps the scan inputs of two flops of one partition chain. The
 # run counts only when the bench fails and finds flops out of place on that
 # chain in all four partitions and on no other chain.
-shift-sim-fault: $(SHIFT_DIR)/cells.v
+shift-sim-fault: $(SHIFT_DIR)/cells.v $(TOP_SOURCES_READY)
 	$(call shift_tables,fault)
 	@python3 tb/shift/swap_links.py $(SHIFT_PART_NETLIST) $(SHIFT_CHAINS) $(SHIFT_FAULT_CASE) $(SHIFT_DIR)/fault/cab_part.v
 	@$(call shift_four_state,fault,$(SHIFT_TOP_NETLIST),$(SHIFT_DIR)/fault/cab_part.v,+xcheck=1 +alone=0); \
@@ -105,7 +105,7 @@ shift-sim-fault: $(SHIFT_DIR)/cells.v
 # The case ties the partition's hold flag to its cleared state. The run
 # counts only when the bench fails with unknowns on plain chains of all four
 # partitions after two capture pulses.
-shift-sim-hold-fault: $(SHIFT_DIR)/cells.v
+shift-sim-hold-fault: $(SHIFT_DIR)/cells.v $(TOP_SOURCES_READY)
 	$(call shift_tables,hold_fault)
 	@python3 tb/shift/tie_hold.py $(SHIFT_PART_NETLIST) $(SHIFT_HOLD_FAULT_CASE) $(SHIFT_DIR)/hold_fault/cab_part.v \
 	  --library $(SHIFT_CELL_LIBRARIES)

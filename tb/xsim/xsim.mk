@@ -1,23 +1,27 @@
 # Unknown-state simulation of the netlists
 
-XSIM_DIR = $(BUILD)/xsim
+XSIM_DIR = $(CHECK_DIR)/xsim
 XSIM_TIMEOUT = 120
 
 # Netlists by level
-# Set these to the routed final.v to run the same check on it.
-XSIM_NETLIST_cab_part ?= $(BUILD)/cab_part/scan.v
-XSIM_NETLIST_cab_top ?= $(BUILD)/cab_top/scan.v
+# XSIM_STAGE=final runs the same check on the routed netlists. The changed
+# top has only its routed netlist.
+XSIM_STAGE_cab_top = scan
+XSIM_STAGE_cab_top_eco = final
+XSIM_STAGE ?= $(XSIM_STAGE_$(TOP_LEVEL))
+XSIM_NETLIST_cab_part ?= $(BUILD)/cab_part/$(XSIM_STAGE).v
+XSIM_NETLIST_cab_top ?= $(TOP_DIR)/$(XSIM_STAGE).v
 
 # Cell and memory models
 # The platform has models of the regular threshold cells only, so a copy of
 # each netlist names the regular cell for every low and super-low threshold
 # one. The function of a cell is the same at every threshold.
 XSIM_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-XSIM_MEMORY_MODELS = $(sort $(wildcard sim/macros/*.sv))
+XSIM_MEMORY_MODELS = $(sort $(wildcard $(TOP_SOURCE)sim/macros/*.sv))
 
 # Benches by level
-XSIM_BENCH_cab_part = tb/xsim/cab_part_xsim_tb.sv
-XSIM_BENCH_cab_top = tb/xsim/cab_xsim_tb.sv
+XSIM_BENCH_cab_part = $(TOP_SOURCE)tb/xsim/cab_part_xsim_tb.sv
+XSIM_BENCH_cab_top = $(TOP_SOURCE)tb/xsim/cab_xsim_tb.sv
 XSIM_TOP_cab_part = cab_part_xsim_tb
 XSIM_TOP_cab_top = cab_xsim_tb
 
@@ -64,21 +68,21 @@ xsim_part_run = $(call xsim_run,cab_part,$(XSIM_TOP_cab_part),$(XSIM_BENCH_cab_p
 xsim_top_run = $(call xsim_run,cab_top,$(XSIM_TOP_cab_top),$(XSIM_BENCH_cab_top) $(XSIM_DIR)/cab_top.v $(XSIM_DIR)/cab_part.v,,PASS)
 
 # Run both levels, then fail if either failed
-xsim:
+xsim: $(TOP_SOURCES_READY)
 	$(call xsim_map,$(XSIM_NETLIST_cab_part),$(XSIM_DIR)/cab_part.v)
 	$(call xsim_map,$(XSIM_NETLIST_cab_top),$(XSIM_DIR)/cab_top.v)
 	@rm -f $(XSIM_DIR)/failed
 	@( $(xsim_part_run) ) || echo cab_part >> $(XSIM_DIR)/failed
 	@( $(xsim_top_run) ) || echo cab_top >> $(XSIM_DIR)/failed
 	@if [ -f $(XSIM_DIR)/failed ]; then echo "xsim: FAIL at $$(cat $(XSIM_DIR)/failed | tr '\n' ' ')"; exit 1; fi
-	@echo "xsim: PASS at cab_part and cab_top"
+	@echo "xsim: PASS at cab_part and $(TOP_LEVEL)"
 
-xsim-cab_part:
+xsim-cab_part: $(TOP_SOURCES_READY)
 	$(call xsim_map,$(XSIM_NETLIST_cab_part),$(XSIM_DIR)/cab_part.v)
 	@$(xsim_part_run)
 
 # The top links the partition's netlist into its four instances.
-xsim-cab_top:
+xsim-cab_top: $(TOP_SOURCES_READY)
 	$(call xsim_map,$(XSIM_NETLIST_cab_part),$(XSIM_DIR)/cab_part.v)
 	$(call xsim_map,$(XSIM_NETLIST_cab_top),$(XSIM_DIR)/cab_top.v)
 	@$(xsim_top_run)
@@ -86,7 +90,7 @@ xsim-cab_top:
 # Show that the checks fail on bad inputs
 # The partition runs with one control flop's reset removed, and the top
 # runs with its resets never asserted. Each run must end in BENCH FAIL.
-xsim-faults:
+xsim-faults: $(TOP_SOURCES_READY)
 	$(call xsim_map,$(XSIM_NETLIST_cab_part),$(XSIM_DIR)/cab_part.v)
 	$(call xsim_map,$(XSIM_NETLIST_cab_top),$(XSIM_DIR)/cab_top.v)
 	python3 tb/xsim/cut_reset.py $(XSIM_DIR)/cab_part.v $(XSIM_DIR)/cab_part_cut.v $(XSIM_CUT_FLOP)
