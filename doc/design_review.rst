@@ -228,10 +228,12 @@ Cases found on the republish request
 
 The republish request of release 1.1 was checked in the same way,
 against the requirements, the specification and the RTL of the parts
-that it touches. Release 1.1 adds seven testbench runs for it:
-``republish_idle``, ``republish_traffic``, ``republish_meet``,
-``republish_ready``, ``republish_resets``, ``republish_collar`` and
-``republish_starve``. The ECO's netlist is proved equal to the patched
+that it touches. Release 1.1 adds eight testbench tests for it:
+``republish_idle``, ``republish_spread``, ``republish_single``,
+``republish_offsets``, ``republish_stall``, ``republish_resets``,
+``republish_collar`` and ``republish_ageing``. Each runs after one of the
+release 1.0 tests in the same run, from a core reset, so the run count
+stays at twelve. The ECO's netlist is proved equal to the patched
 RTL by sign-off's ``rtl`` and ``equiv`` checks on ``cab_top_eco``, and
 sign-off's ``gatesim`` check runs the republish runs on the ECO's final
 netlist.
@@ -259,7 +261,7 @@ netlist.
        A republish keeps their valid bits set, so the room rule counts
        it, but it neither reads the result queue nor ends an in-flight
        count (``publish_done`` pulses for results only).
-     - testbench run ``republish_collar``, which republishes an idle
+     - testbench test ``republish_collar``, which republishes an idle
        instrument and then moves its collar, and republishes while the
        last cancel waits behind ``msg_ready`` low, where the base write
        must be refused and the message carry the old tick. The queue's
@@ -275,7 +277,7 @@ netlist.
        most every other read slot while a result waits. A result then
        waits at most one read slot at a time, and the k-th request of one
        write is taken by read slot 17 + 2k.
-     - testbench run ``republish_starve``, 0xFFFF during the spread
+     - testbench test ``republish_ageing``, 0xFFFF during the spread
        workload, which measures every request's wait against 17 + 2k read
        slots and every result's extra wait against 2 cycles
    * - 21

@@ -87,6 +87,8 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/finish.stamp
 	cp $(BUILD)/cab_part/scan_chains.tsv $(ECO_SCAN_LISTS)/cab_part/
 	cp $(ECO_DIR)/scan_chains.tsv $(ECO_SCAN_LISTS)/cab_top/
 	tclsh scripts/scan_description.tcl $(ECO_SCAN_LISTS) $(ECO_DIR)/scan
+	sed -i '1s#stitched at the first placement of cab_top#stitched at the first placement of cab_top and flow/cab_top_eco/connect.tcl extended with the flops of the ECO#' \
+	  $(ECO_DIR)/scan/cab_top_segments.txt
 	cat $(ECO_DIR)/reports/finish_summary.rpt
 	{ echo "# global route"; cat $(ECO_DIR)/reports/eco_overflow.rpt; grep -E "^(slow|fast) " $(ECO_DIR)/reports/eco_corners.rpt; \
 	  echo "# detailed route"; cat $(ECO_DIR)/reports/route_summary.rpt; \
