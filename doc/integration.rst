@@ -194,34 +194,112 @@ each level's worst case.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the signed-off
-layouts into ``build/handoff/``, reads each back with a tool, and lists
-every file with its checksum in ``MANIFEST.txt``. ``README.txt`` in that
-folder says what each view covers in detail.
+``make handoff`` builds the views of both releases from their final
+layouts, reads each back with a tool, and lists every file with its
+checksum in ``MANIFEST.txt``. ``make handoff-1.0`` and ``make
+handoff-1.1`` build one release each. ``README.txt`` in each folder says
+what each view covers in detail. Both releases carry the same partition,
+built in ``build/cab_part/``.
 
-=============== =================================== =====================================
-View            Files                               Content
-=============== =================================== =====================================
-Layout          ``gds/<level>.gds``                 the top's has the partition merged
-Abstract        ``lef/<level>.lef``                 pins, obstructions by layer, supplies
-                                                    (the top's on M8 and M9)
-Timing model    ``lib/<level>_<corner>.lib``        SS, TT and FF
-Netlist         ``netlist/<level>.v``               final netlist with scan
-Parasitics      ``spef/<level>.spef``               one file for every corner
-Constraints     ``sdc/<level>_<mode>.sdc``          func, shift and capture
-Scan            ``scan/``                           chains, segments and procedure
-IR drop         ``ir/``                             the table above and drop maps
-=============== =================================== =====================================
+======= ======================== ======================== ====================
+Release Views                    Top layout               Scan description
+======= ======================== ======================== ====================
+1.0     ``build/handoff/``       ``build/cab_top/``       ``doc/scan/``
+1.1     ``build/handoff-1.1/``   ``build/cab_top_eco/``   ``doc/scan-1.1/``
+======= ======================== ======================== ====================
 
-The top's timing models cover functional mode only, with ``test_mode``,
-``scan_en`` and ``scan_mask_en`` low. They hold the arcs at the block's
-pins, with early arcs beside the late ones on every output, and no power
-data. The writer leaves derates out, so your timer applies its own. Shift
-and capture are timed with the constraints and the netlist. The
-partition's models come from the layout flow and time the functional and
-scan paths at the core clock. Read back against flat timing, the top's SS
-model gave clock to ``msg_valid`` and ``msg_data`` within 6 ps at SS and 2 ps
-at FF.
+The folders are set by the variables ``HANDOFF_DIR_<release>``,
+``HANDOFF_TOP_<release>`` and ``HANDOFF_SCAN_<release>`` of
+``flow/handoff.mk``. Each release carries the IR-drop results of its own
+top, and the hand-off fails if they were computed on another layout or if
+its scan description does not equal the one made again from the chains of
+its final layouts.
+
+=============== ======================================= =====================================
+View            Files                                   Content
+=============== ======================================= =====================================
+Layout          ``gds/<level>.gds``                     the top's has the partition merged
+Abstract        ``lef/<level>.lef``                     pins, obstructions by layer, supplies
+                                                        (the top's on M8 and M9)
+Timing model    ``lib/cab_part_<corner>.lib``,          SS, TT and FF, the top's for each of
+                ``lib/cab_top_<mode>_<corner>.lib``     func, shift and capture
+Netlist         ``netlist/<level>.v``                   final netlist with scan
+Parasitics      ``spef/<level>.spef``                   one file for every corner
+Constraints     ``sdc/<level>_<mode>.sdc``              func, shift and capture
+Scan            ``scan/``                               chains, segments and procedure
+IR drop         ``ir/``                                 the table above and drop maps
+=============== ======================================= =====================================
+
+Timing models
+~~~~~~~~~~~~~
+
+The top has one model for each mode and corner, from
+``cab_top_func_SS.lib`` to ``cab_top_capture_FF.lib``, and each holds the
+cell ``cab_top``. Bind the model of the mode and corner that you analyse.
+A timer that takes one model per corner for every mode needs a run per
+mode. The models hold the arcs at the block's pins and no power data.
+The mode's case analysis holds ``test_mode``, ``scan_en`` and, outside
+shift, ``scan_mask_en``, so these pins have no arc.
+
+In the shift models the five group clocks are folded into ``clk``. Every
+group edge falls on an edge of the 2 ns test clock, so each arc holds its
+group's own latency and is checked against the nearest ``clk`` edge, as
+the signed-off constraints check it.
+
+The models were written with the edge that a BUFx4 makes at each input,
+but without its delay, so your timer adds the delay of your own driver.
+Delay arcs hold the corner's own delays without derates, and your timer
+derates them early and late, with an early arc beside each output arc.
+Setup and hold arcs hold the block's own derates (late data against an
+early clock, 5% and 10% on the SRAMs), because a timer derates no check
+arc. Do not derate them again with ``-cell_check``.
+
+The partition's models come from the layout flow and time the functional
+and scan paths at the core clock.
+
+Each model was compared with flat timing of both netlists with the same
+parasitics and the signed-off constraints of its mode. Both sides gave
+every port a zero budget on its clock, without uncertainty, and the
+signed-off driving cell and load. For an input the figure is the setup or
+hold that the pin needs around the edge at the clock pin, for an output
+the arrival after that edge. The worst figure of each group in func for
+release 1.0, in ps, model against flat:
+
+============= ====== ============= ============= =============
+Ports         Figure SS            TT            FF
+============= ====== ============= ============= =============
+``evt_*``     setup  25.0 / 25.8   -13.3 / -13.2 -31.2 / -31.3
+``evt_*``     hold   323.2 / 323.4 252.1 / 252.6 212.6 / 212.8
+``msg_ready`` setup  -34.9 / -32.6 -55.8 / -54.3 -60.8 / -59.6
+``msg_ready`` hold   294.7 / 294.3 239.0 / 238.7 206.7 / 206.2
+``reg_*``     setup  356.0 / 358.4 225.2 / 227.1 155.3 / 156.8
+``reg_*``     hold   15.4 / 14.4   24.1 / 23.1   30.5 / 29.5
+``scan_in``   setup  91.9 / 93.0   61.1 / 60.8   44.9 / 43.5
+``scan_in``   hold   253.8 / 254.6 202.8 / 204.4 176.9 / 177.2
+``msg_*``     output 729.7 / 729.8 526.5 / 526.9 411.5 / 411.9
+``reg_*``     output 524.2 / 523.7 365.3 / 364.7 276.1 / 275.6
+============= ====== ============= ============= =============
+
+The ``reg_*`` figures are against ``rclk``, the others against ``clk``.
+At every port of every mode and corner the model and flat timing agree
+within 7.1 ps (``scan_in[1]`` setup in shift at FF, where the model is the
+more pessimistic). The build fails where they differ by more than 10 ps.
+What the models leave out:
+
+- Their setup and hold arcs are single values. A driver with a much slower
+  edge than a BUFx4 lengthens the input paths beyond what the model
+  gives.
+- The reset pins (``rst_n``, ``rrst_n``) have setup arcs to their
+  clocks. The constraints bound them by a path delay of one core period
+  instead, which was not compared.
+- In func, ``scan_out[4]`` also has an arc from ``rclk``, through a chain
+  end in the register port. The constraints declare that path false,
+  since no data crosses there outside shift.
+
+The models of release 1.0 as first handed over were written without
+these corrections. Their setup and hold arcs were up to 41 ps smaller
+than flat timing at SS, and their output arcs up to 11 ps early. Take the
+rebuilt 1.0 models in their place.
 
 The kit has one RC extraction set, so one SPEF serves the slow and the
 fast corner. The SRAMs' timing views are typical only, and sign-off

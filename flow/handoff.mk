@@ -1,14 +1,48 @@
 # Hand-off views
 
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+# Releases
+# 1.0 is the signed-off top and 1.1 the top after the republish ECO. Both
+# carry the released partition. Each release's make runs with the own
+# checks pointed at its top (TOP_LEVEL), so that it carries that top's IR
+# results, and takes its level folders, constraints and scan description
+# from the variables below.
+HANDOFF_RELEASES = 1.0 1.1
+HANDOFF_TOP_LEVEL_1.0 = cab_top
+HANDOFF_TOP_LEVEL_1.1 = cab_top_eco
+HANDOFF_DIR_1.0 ?= $(BUILD)/handoff
+HANDOFF_DIR_1.1 ?= $(BUILD)/handoff-1.1
+HANDOFF_PART_1.0 ?= $(BUILD)/cab_part
+HANDOFF_PART_1.1 ?= $(BUILD)/cab_part
+HANDOFF_TOP_1.0 ?= $(BUILD)/cab_top
+HANDOFF_TOP_1.1 ?= $(or $(TOP_DIR_cab_top_eco),$(BUILD)/cab_top_eco)
+HANDOFF_TOP_SDC_1.0 ?= $(SDC_cab_top)
+HANDOFF_TOP_SDC_1.1 ?= $(SDC_cab_top)
+HANDOFF_SCAN_1.0 ?= doc/scan
+HANDOFF_SCAN_1.1 ?= $(or $(TOP_SCAN_DOC_cab_top_eco),$(HANDOFF_TOP_1.1)/scan)
+HANDOFF_IR_1.0 ?= $(IR_DIR)
+HANDOFF_IR_1.1 ?= $(IR_DIR)
+HANDOFF_IR_RUN_1.0 ?= ir-drop
+HANDOFF_IR_RUN_1.1 ?= ir-drop
+
+# The release that the rules below build, in a make of its own
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_RELEASE))
+HANDOFF_WORK = $(HANDOFF_DIR)_work
+HANDOFF_FOLDER_cab_part = $(HANDOFF_PART_$(HANDOFF_RELEASE))
+HANDOFF_FOLDER_cab_top = $(HANDOFF_TOP_$(HANDOFF_RELEASE))
+HANDOFF_SDC_cab_part = $(SDC_cab_part)
+HANDOFF_SDC_cab_top = $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE))
+HANDOFF_SCAN = $(HANDOFF_SCAN_$(HANDOFF_RELEASE))
+HANDOFF_IR = $(HANDOFF_IR_$(HANDOFF_RELEASE))
+HANDOFF_IR_RUN = $(HANDOFF_IR_RUN_$(HANDOFF_RELEASE))
+
 HANDOFF_LEVELS = cab_part cab_top
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift capture
 HANDOFF_THREADS ?= 4
 HANDOFF_INPUTS = $(HANDOFF_WORK)/inputs.tsv
-HANDOFF_LAYOUTS = $(BUILD)/cab_part/final.odb $(BUILD)/cab_top/final.odb
-HANDOFF_PART_VIEWS = $(BUILD)/cab_part/views
+HANDOFF_LAYOUTS = $(HANDOFF_FOLDER_cab_part)/final.odb $(HANDOFF_FOLDER_cab_top)/final.odb
+HANDOFF_PART_VIEWS = $(HANDOFF_FOLDER_cab_part)/views
 SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 PYTHON ?= python3
 
@@ -20,21 +54,27 @@ HANDOFF_CORNER_FF = fast
 # The IR drop run's results, which the hand-off carries
 HANDOFF_IR_FILES = summary.txt ir_drop.csv drop_map_cab_part.png drop_map_cab_top.png
 
-# Flat timing that the top's model is compared with
-HANDOFF_FLAT_CORNERS = SS FF
-HANDOFF_FLAT_DIR = $(HANDOFF_WORK)/flattiming
+.PHONY: handoff handoff-release $(addprefix handoff-,$(HANDOFF_RELEASES))
 
-.PHONY: handoff
+# Build each release in a make of its own, so that one set of rules serves
+# both level folders. The releases run one after the other, because both
+# makes would otherwise rewrite the partition's stage stamps at once.
+handoff:
+	$(MAKE) --no-print-directory handoff-1.0
+	$(MAKE) --no-print-directory handoff-1.1
 
-# Run one session in OpenROAD, showing its progress lines, and stop on a
-# name that matches nothing
-# Arguments: level, script, log, further environment
+$(addprefix handoff-,$(HANDOFF_RELEASES)): handoff-%:
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=$* TOP_LEVEL=$(HANDOFF_TOP_LEVEL_$*) handoff-release
+
+# Run one session in OpenROAD, or in the timer given, showing its progress
+# lines, and stop on a name that matches nothing
+# Arguments: level, script, log, further environment, program
 define handoff_session
 	@mkdir -p $(dir $3)
-	@echo "handoff: $2 for $1, log $3"
-	@( set -o pipefail; LEVEL=$1 BUILD_DIR=$(BUILD)/$1 PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_INPUTS=$(HANDOFF_INPUTS) \
+	@echo "handoff $(HANDOFF_RELEASE): $2 for $1, log $3"
+	@( set -o pipefail; LEVEL=$1 BUILD_DIR=$(HANDOFF_FOLDER_$1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_INPUTS=$(HANDOFF_INPUTS) \
 	  SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER) $4 \
-	  $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit $2 2>&1 | tee $3 | { grep --line-buffered "^handoff:" || true; } ) || \
+	  $(or $5,$(OPENROAD)) -no_init -threads $(HANDOFF_THREADS) -exit $2 2>&1 | tee $3 | { grep --line-buffered "^handoff:" || true; } ) || \
 	  { tail -20 $3; echo "handoff: $2 for $1 FAILED"; exit 1; }
 	@! grep -E "not found|does nothing|no valid objects" $3 || \
 	  { echo "handoff: $3 names something that the design does not hold"; exit 1; }
@@ -44,15 +84,16 @@ endef
 # The list is rewritten only when the choice or the files change.
 $(HANDOFF_INPUTS): $(HANDOFF_LAYOUTS) flow/handoff_inputs.py FORCE
 	@mkdir -p $(HANDOFF_WORK)
-	@$(PYTHON) flow/handoff_inputs.py --build $(BUILD) --signoff $(SIGNOFF_OUT) --work $(HANDOFF_WORK) \
-	  --levels $(HANDOFF_LEVELS)
+	@$(PYTHON) flow/handoff_inputs.py --work $(HANDOFF_WORK) \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF_FOLDER_$(level)) \
+	    $(SIGNOFF_OUT)/$(notdir $(HANDOFF_FOLDER_$(level))))
 
 # Layouts, with the partition's merge into the top checked
-$(HANDOFF_DIR)/gds/%.gds: $(BUILD)/%/final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_DIR)/gds/$(level).gds: $(HANDOFF_FOLDER_$(level))/final.gds ; \
+  @mkdir -p $$(dir $$@) && cp $$< $$@))
 
 $(HANDOFF_WORK)/gds.txt: $(HANDOFF_DIR)/gds/cab_part.gds $(HANDOFF_DIR)/gds/cab_top.gds flow/handoff_gds.py
+	@mkdir -p $(dir $@)
 	$(KLAYOUT) -zz -rd part_gds=$(HANDOFF_DIR)/gds/cab_part.gds -rd top_gds=$(HANDOFF_DIR)/gds/cab_top.gds \
 	  -rd part=cab_part -rd top=cab_top -rd placements=4 -rd report=$@ -r flow/handoff_gds.py
 
@@ -65,32 +106,41 @@ $(HANDOFF_DIR)/lef/cab_top.lef: $(HANDOFF_LAYOUTS) $(HANDOFF_PART_VIEWS)/cab_par
 	@mkdir -p $(dir $@)
 	$(call handoff_session,cab_top,flow/handoff_abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log,HANDOFF_LEF=$@)
 
-# Timing models: the partition's views, and the top's in func, one corner a
-# session, from its constraints without driving cells and loads. The model
-# writer counts a driver on the clock pin and the loads on the outputs into
-# every arc, and the timer that reads the model adds its own.
+# Timing models: the partition's views, and the top's of each mode and
+# corner, one a session, from its constraints without driving cells and
+# loads. The model writer counts a driver on the clock pin and the loads on
+# the outputs into every arc, and the timer that reads the model adds its
+# own. The edges that the drivers make come from the constraint sessions.
 $(HANDOFF_DIR)/lib/cab_part_%.lib: $(HANDOFF_PART_VIEWS)/cab_part.lef
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_PART_VIEWS)/cab_part_$*.lib $@
 
-$(HANDOFF_WORK)/cab_top_views.sdc: $(SDC_cab_top)
+$(HANDOFF_WORK)/cab_top_views.sdc: $(HANDOFF_SDC_cab_top)
 	@mkdir -p $(dir $@)
 	grep -v -E '^\s*(set_driving_cell|set_load)\s' $< > $@
 
-$(HANDOFF_DIR)/lib/cab_top_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_WORK)/cab_top_views.sdc flow/handoff_model.tcl \
-  flow/handoff_design.tcl scripts/unannotated_drivers.tcl flow/handoff_liberty.py
-	@mkdir -p $(dir $@) $(HANDOFF_WORK)/models
-	$(call handoff_session,cab_top,flow/handoff_model.tcl,$(HANDOFF_WORK)/logs/model_$*.log,\
-	  CORNER=$(HANDOFF_CORNER_$*) SIGNOFF_MODE=func HANDOFF_SDC=$(HANDOFF_WORK)/cab_top_views.sdc \
-	  HANDOFF_MODEL=$(HANDOFF_WORK)/models/cab_top_$*.lib HANDOFF_EARLY=$(HANDOFF_WORK)/models/cab_top_$*_early.tsv)
-	$(PYTHON) flow/handoff_liberty.py --model $(HANDOFF_WORK)/models/cab_top_$*.lib \
-	  --early $(HANDOFF_WORK)/models/cab_top_$*_early.tsv --out $@ --level cab_top --corner $* --mode func \
-	  --source $(SDC_cab_top)
+# Arguments: mode
+define handoff_model_rules
+$(HANDOFF_DIR)/lib/cab_top_$1_%.lib: $(HANDOFF_WORK)/sdc/cab_top_$1_%.figures $(HANDOFF_WORK)/cab_top_views.sdc \
+  flow/handoff_model.tcl flow/handoff_design.tcl scripts/handoff_ports.tcl scripts/unannotated_drivers.tcl \
+  flow/handoff_liberty.py
+	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/models
+	$$(call handoff_session,cab_top,flow/handoff_model.tcl,$(HANDOFF_WORK)/logs/model_$1_$$*.log,\
+	  CORNER=$$(HANDOFF_CORNER_$$*) SIGNOFF_MODE=$1 HANDOFF_SDC=$(HANDOFF_WORK)/cab_top_views.sdc \
+	  HANDOFF_SLEWS=$(HANDOFF_WORK)/sdc/cab_top_$1_$$*.slews HANDOFF_MODEL=$(HANDOFF_WORK)/models/cab_top_$1_$$*.lib \
+	  HANDOFF_EARLY=$(HANDOFF_WORK)/models/cab_top_$1_$$*_early.tsv \
+	  HANDOFF_CHECKS=$(HANDOFF_WORK)/models/cab_top_$1_$$*_checks.tsv)
+	$(PYTHON) flow/handoff_liberty.py --model $(HANDOFF_WORK)/models/cab_top_$1_$$*.lib \
+	  --early $(HANDOFF_WORK)/models/cab_top_$1_$$*_early.tsv --checks $(HANDOFF_WORK)/models/cab_top_$1_$$*_checks.tsv \
+	  --out $$@ --level cab_top --corner $$* --mode $1 --source $(HANDOFF_SDC_cab_top)
+
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model_rules,$(mode))))
 
 # Netlists and parasitics
-$(HANDOFF_DIR)/netlist/%.v: $(BUILD)/%/final.v $(HANDOFF_LAYOUTS)
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_DIR)/netlist/$(level).v: $(HANDOFF_FOLDER_$(level))/final.v \
+  $(HANDOFF_LAYOUTS) ; @mkdir -p $$(dir $$@) && cp $$< $$@))
 
 $(HANDOFF_WORK)/spef.txt: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF_DIR)/spef
@@ -102,25 +152,28 @@ $(HANDOFF_WORK)/spef.txt: $(HANDOFF_INPUTS)
 
 # Constraints of one level and mode, written from the signed-off SDC at SS
 # and read back at each corner, which gives the arrivals that the port
-# budgets count from; the file in the hand-off is read once more at SS and
-# must time as the signed-off SDC did
+# budgets count from and the edges that the driving cells make; the file in
+# the hand-off is read once more at SS and must time as the signed-off SDC
+# did
 # Arguments: level, mode
 define handoff_sdc_rules
-$(HANDOFF_WORK)/sdc/$1_$2_SS.figures: $(HANDOFF_INPUTS) $(SDC_$1) flow/handoff_sdc.tcl flow/handoff_design.tcl scripts/unannotated_drivers.tcl
+$(HANDOFF_WORK)/sdc/$1_$2_SS.figures: $(HANDOFF_INPUTS) $(HANDOFF_SDC_$1) flow/handoff_sdc.tcl flow/handoff_design.tcl \
+  scripts/unannotated_drivers.tcl
 	@mkdir -p $$(dir $$@)
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$1_$2_SS.log,\
-	  CORNER=slow SIGNOFF_MODE=$2 HANDOFF_SDC=$(SDC_$1) HANDOFF_SDC_OUT=$(HANDOFF_WORK)/sdc/$1_$2.sdc \
-	  HANDOFF_FIGURES=$$@)
+	  CORNER=slow SIGNOFF_MODE=$2 HANDOFF_SDC=$(HANDOFF_SDC_$1) HANDOFF_SDC_OUT=$(HANDOFF_WORK)/sdc/$1_$2.sdc \
+	  HANDOFF_FIGURES=$$@ HANDOFF_SLEWS=$$(basename $$@).slews)
 
 $(HANDOFF_WORK)/sdc/$1_$2_TT.figures $(HANDOFF_WORK)/sdc/$1_$2_FF.figures: \
   $(HANDOFF_WORK)/sdc/$1_$2_%.figures: $(HANDOFF_WORK)/sdc/$1_$2_SS.figures
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$1_$2_$$*.log,\
-	  CORNER=$$(HANDOFF_CORNER_$$*) SIGNOFF_MODE=$2 HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$1_$2.sdc HANDOFF_FIGURES=$$@)
+	  CORNER=$$(HANDOFF_CORNER_$$*) SIGNOFF_MODE=$2 HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$1_$2.sdc HANDOFF_FIGURES=$$@ \
+	  HANDOFF_SLEWS=$$(basename $$@).slews)
 
 $(HANDOFF_DIR)/sdc/$1_$2.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$1_$2_$(corner).figures) \
   flow/handoff_constraints.py
 	@mkdir -p $$(dir $$@)
-	$(PYTHON) flow/handoff_constraints.py write --level $1 --mode $2 --source $(SDC_$1) \
+	$(PYTHON) flow/handoff_constraints.py write --level $1 --mode $2 --source $(HANDOFF_SDC_$1) \
 	  --body $(HANDOFF_WORK)/sdc/$1_$2.sdc --figures $$(filter %.figures,$$^) --out $$@
 
 $(HANDOFF_WORK)/sdc/$1_$2_check.figures: $(HANDOFF_DIR)/sdc/$1_$2.sdc
@@ -133,77 +186,102 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
-# Scan description from the final layouts' chains. The chain check holds
-# each final layout to the chain list that the description is made from.
-$(HANDOFF_WORK)/scan.txt: $(HANDOFF_LAYOUTS) scripts/check_scan.tcl scripts/scan_description.tcl
-	@mkdir -p $(HANDOFF_WORK)/logs
+# Scan description of the release, held to the final layouts. The chain
+# check traces each layout's chains in the order of its chain list, the
+# description is made again from those lists, and the files handed over
+# must equal it.
+$(HANDOFF_WORK)/scan.txt: $(HANDOFF_LAYOUTS) $(wildcard $(HANDOFF_SCAN)/*.txt) scripts/check_scan.tcl \
+  scripts/scan_description.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/levels
 	@rm -f $@
 	@for level in $(HANDOFF_LEVELS); do \
+	  case $$level in cab_part) folder=$(HANDOFF_FOLDER_cab_part);; cab_top) folder=$(HANDOFF_FOLDER_cab_top);; esac; \
 	  log=$(HANDOFF_WORK)/logs/check_scan_$$level.log; \
-	  echo "handoff: chains of the final $$level, log $$log"; \
-	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+	  echo "handoff $(HANDOFF_RELEASE): chains of the final $$level in $$folder, log $$log"; \
+	  LEVEL=$$level BUILD_DIR=$$folder STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SCAN_REPORT=$(HANDOFF_WORK)/check_scan_$$level.rpt \
 	    $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/check_scan.tcl > $$log 2>&1 || \
 	    { tail -20 $$log; echo "handoff: the chains of the final $$level fail their check"; exit 1; }; \
 	  grep "^check_scan: $$level passed" $$log >> $@.new || { echo "handoff: no verdict in $$log"; exit 1; }; \
+	  ln -sfn $$(realpath $$folder) $(HANDOFF_WORK)/levels/$$level; \
 	done
-	rm -rf $(HANDOFF_DIR)/scan
-	tclsh scripts/scan_description.tcl $(BUILD) $(HANDOFF_DIR)/scan
+	rm -rf $(HANDOFF_WORK)/scan $(HANDOFF_DIR)/scan
+	tclsh scripts/scan_description.tcl $(HANDOFF_WORK)/levels $(HANDOFF_WORK)/scan
+	mkdir -p $(HANDOFF_DIR)/scan
+	cp $(HANDOFF_SCAN)/*.txt $(HANDOFF_DIR)/scan/
+	@for file in $(HANDOFF_WORK)/scan/*.txt $(HANDOFF_DIR)/scan/*.txt; do \
+	  name=$$(basename $$file); \
+	  cmp -s $(HANDOFF_WORK)/scan/$$name $(HANDOFF_DIR)/scan/$$name || \
+	    { echo "handoff: FAIL $(HANDOFF_SCAN)/$$name does not describe the chains of the final layouts"; exit 1; }; \
+	done
 	@for file in $(HANDOFF_DIR)/scan/*.txt; do \
-	  if cmp -s $$file doc/scan/$$(basename $$file); then echo "doc/scan/$$(basename $$file) agrees"; \
-	  else echo "doc/scan/$$(basename $$file) differs, and make scan-doc updates it"; fi; \
-	done >> $@.new
+	  echo "$(HANDOFF_SCAN)/$$(basename $$file) describes the chains of the final layouts"; \
+	done | sort -u >> $@.new
 	@mv $@.new $@
 	@sed 's/^/handoff: /' $@
 
-# IR drop results of the run that the hand-off depends on
-$(HANDOFF_WORK)/ir.txt: ir-drop
+# IR drop results of the release's layouts
+$(HANDOFF_WORK)/ir.txt: $(HANDOFF_IR_RUN) FORCE
 	rm -rf $(HANDOFF_DIR)/ir
-	mkdir -p $(HANDOFF_DIR)/ir
+	mkdir -p $(HANDOFF_DIR)/ir $(HANDOFF_WORK)
 	@for file in $(HANDOFF_IR_FILES); do \
-	  test -f $(IR_DIR)/$$file || { echo "handoff: ir-drop left no $(IR_DIR)/$$file"; exit 1; }; \
+	  test -f $(HANDOFF_IR)/$$file || { echo "handoff: FAIL $(HANDOFF_IR) holds no $$file"; exit 1; }; \
 	done
-	cp $(addprefix $(IR_DIR)/,$(HANDOFF_IR_FILES)) $(wildcard $(IR_DIR)/drop_map_*.txt) $(HANDOFF_DIR)/ir/
+	@for pair in cab_part:$(HANDOFF_FOLDER_cab_part) cab_top:$(HANDOFF_FOLDER_cab_top); do \
+	  named=$$(sed -n "s/^$${pair%%:*}: \(.*\) of .*/\1/p" $(HANDOFF_IR)/summary.txt); \
+	  test -n "$$named" && test "$$(realpath -m $$named)" = "$$(realpath -m $${pair#*:}/final.def)" || \
+	    { echo "handoff: FAIL $(HANDOFF_IR) is of $${named:-no layout}, not $${pair#*:}/final.def"; exit 1; }; \
+	done
+	cp $(addprefix $(HANDOFF_IR)/,$(HANDOFF_IR_FILES)) $(wildcard $(HANDOFF_IR)/drop_map_*.txt) $(HANDOFF_DIR)/ir/
 	ls $(HANDOFF_DIR)/ir > $@
 
-# Flat timing of the top in func, which the model is compared with
-$(HANDOFF_FLAT_DIR)/func_%_message.rpt: $(HANDOFF_LAYOUTS)
-	@rm -f $@
-	@( $(call flat_timing_session,$(HANDOFF_FLAT_DIR),func,$*) ) || \
-	  echo "handoff: flat timing at $* did not pass, see $(HANDOFF_FLAT_DIR)/func_$*.summary"
-	@test -s $@ || { echo "handoff: flat timing at $* left no message report"; exit 1; }
+# Read each view back: the top's abstract and models in a small harness,
+# each compared with flat timing of the same mode and corner, and each
+# netlist with its parasitics
+define handoff_compare_rules
+$(HANDOFF_WORK)/flat/$1_%.txt: $(HANDOFF_INPUTS) $(HANDOFF_SDC_cab_top) scripts/handoff_flat.tcl scripts/handoff_ports.tcl \
+  scripts/unannotated_drivers.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_session,cab_top,scripts/handoff_flat.tcl,$(HANDOFF_WORK)/logs/flat_$1_$$*.log,\
+	  HANDOFF_CORNER=$$* SIGNOFF_MODE=$1 HANDOFF_SDC=$(HANDOFF_SDC_cab_top) \
+	  HANDOFF_TOP_NETLIST=$(HANDOFF_FOLDER_cab_top)/final.v HANDOFF_PART_NETLIST=$(HANDOFF_FOLDER_cab_part)/final.v \
+	  HANDOFF_REPORT=$$@,$(STA))
 
-# Read each view back: the top's abstract and model in a small harness
-# against flat timing, and each netlist with its parasitics
-$(HANDOFF_WORK)/harness_%.txt: $(HANDOFF_DIR)/lef/cab_part.lef $(HANDOFF_DIR)/lef/cab_top.lef \
-  $(HANDOFF_DIR)/lib/cab_part_%.lib $(HANDOFF_DIR)/lib/cab_top_%.lib scripts/handoff_harness.tcl
-	$(call handoff_session,cab_top,scripts/handoff_harness.tcl,$(HANDOFF_WORK)/logs/harness_$*.log,\
-	  HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-	  HANDOFF_FLAT=$(if $(filter $*,$(HANDOFF_FLAT_CORNERS)),$(HANDOFF_FLAT_DIR)/func_$*_message.rpt) HANDOFF_REPORT=$@)
+$(HANDOFF_WORK)/harness_$1_%.txt: $(HANDOFF_DIR)/lef/cab_part.lef $(HANDOFF_DIR)/lef/cab_top.lef \
+  $(HANDOFF_DIR)/lib/cab_part_%.lib $(HANDOFF_DIR)/lib/cab_top_$1_%.lib scripts/handoff_harness.tcl scripts/handoff_ports.tcl
+	$$(call handoff_session,cab_top,scripts/handoff_harness.tcl,$(HANDOFF_WORK)/logs/harness_$1_$$*.log,\
+	  HANDOFF_CORNER=$$* HANDOFF_MODE=$1 HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_REPORT=$$@)
 
-$(foreach corner,$(HANDOFF_FLAT_CORNERS),$(eval $(HANDOFF_WORK)/harness_$(corner).txt: $(HANDOFF_FLAT_DIR)/func_$(corner)_message.rpt))
+$(HANDOFF_WORK)/compare_$1_%.txt: $(HANDOFF_WORK)/harness_$1_%.txt $(HANDOFF_WORK)/flat/$1_%.txt flow/handoff_compare.py
+	$(PYTHON) flow/handoff_compare.py --model $$< --flat $(HANDOFF_WORK)/flat/$1_$$*.txt --mode $1 --corner $$* --out $$@
+
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_compare_rules,$(mode))))
+
+# Keep the figures that each comparison was made from
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/flat/$(mode)_$(corner).txt $(HANDOFF_WORK)/harness_$(mode)_$(corner).txt))
 
 $(HANDOFF_WORK)/netlist_%.txt: $(HANDOFF_DIR)/netlist/%.v $(HANDOFF_WORK)/spef.txt $(HANDOFF_DIR)/lib/cab_part_SS.lib \
   scripts/handoff_netlist.tcl scripts/unannotated_drivers.tcl
-	@mkdir -p $(HANDOFF_WORK)/logs
-	@echo "handoff: netlist and parasitics of $*, log $(HANDOFF_WORK)/logs/netlist_$*.log"
-	@( set -o pipefail; LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_SPEF_LIST=$(HANDOFF_WORK)/spef.txt HANDOFF_REPORT=$@ \
-	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_netlist.tcl 2>&1 | \
-	  tee $(HANDOFF_WORK)/logs/netlist_$*.log | { grep --line-buffered "^handoff:" || true; } ) || \
-	  { tail -20 $(HANDOFF_WORK)/logs/netlist_$*.log; exit 1; }
+	$(call handoff_session,$*,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$*.log,\
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF_LIST=$(HANDOFF_WORK)/spef.txt HANDOFF_REPORT=$@,$(STA))
 
 # Every view of the hand-off, and the checks that read them back
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,gds/cab_part.gds gds/cab_top.gds lef/cab_part.lef lef/cab_top.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),lib/cab_part_$(corner).lib lib/cab_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/cab_part_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),lib/cab_top_$(mode)_$(corner).lib)) \
   netlist/cab_part.v netlist/cab_top.v \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode).sdc)))
 HANDOFF_CHECKS = $(addprefix $(HANDOFF_WORK)/,gds.txt spef.txt scan.txt ir.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),harness_$(corner).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),compare_$(mode)_$(corner).txt)) \
   $(foreach level,$(HANDOFF_LEVELS),netlist_$(level).txt) \
   $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode)_check.figures)))
 
 # Manifest and notes, written last
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/handoff_manifest.py
-	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK)
+handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/handoff_manifest.py
+	$(PYTHON) flow/handoff_manifest.py --release $(HANDOFF_RELEASE) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --part $(HANDOFF_FOLDER_cab_part) --top $(HANDOFF_FOLDER_cab_top) --scan $(HANDOFF_SCAN) --ir $(HANDOFF_IR)
 	@cat $(HANDOFF_WORK)/comparison.txt
-	@echo "handoff: $(HANDOFF_DIR) holds every view, listed in $(HANDOFF_DIR)/MANIFEST.txt"
+	@echo "handoff $(HANDOFF_RELEASE): $(HANDOFF_DIR) holds every view, listed in $(HANDOFF_DIR)/MANIFEST.txt"

@@ -58,40 +58,39 @@ def normalize(source, target):
     os.replace(target + ".new", target)
 
 
-def choose(build, signoff, level, notes):
+def choose(folder, signoff, level, notes):
     # Sign-off's extraction where it was made from this layout, else the flow's
-    extracted = {corner: os.path.join(signoff, level, "parasitics", f"{corner}.spef") for corner in CORNERS}
-    netlist = os.path.join(build, level, "final.v")
-    signoff_netlist = os.path.join(signoff, level, "layout", "final.v")
+    extracted = {corner: os.path.join(signoff, "parasitics", f"{corner}.spef") for corner in CORNERS}
+    netlist = os.path.join(folder, "final.v")
+    signoff_netlist = os.path.join(signoff, "layout", "final.v")
     present = [corner for corner, path in extracted.items() if os.path.isfile(path)]
     if len(present) == len(CORNERS) and os.path.isfile(signoff_netlist):
         if instances(signoff_netlist) == instances(netlist):
-            notes.append(f"{level}: sign-off's extraction in {os.path.join(signoff, level, 'parasitics')}")
+            notes.append(f"{level}: sign-off's extraction in {os.path.join(signoff, 'parasitics')}")
             return extracted, "sign-off extraction (make signoff)"
         notes.append(f"{level}: sign-off's extraction is of another layout, so the route stage's is used")
     elif present:
         notes.append(f"{level}: sign-off's extraction lacks corners, so the route stage's is used")
     else:
         notes.append(f"{level}: no sign-off extraction, so the route stage's is used")
-    route = os.path.join(build, level, "route.spef")
-    return {corner: route for corner in CORNERS}, f"route stage (make route-{level})"
+    route = os.path.join(folder, "route.spef")
+    return {corner: route for corner in CORNERS}, f"route stage, {route}"
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True)
-    parser.add_argument("--signoff", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "FOLDER", "SIGNOFF"),
+                        help="a level, its build folder and its sign-off output folder")
     arguments = parser.parse_args()
 
     notes = []
     rows = []
-    for level in arguments.levels:
+    for level, folder, signoff in arguments.level:
         for name in ("final.def", "final.v", "final.gds"):
-            if not os.path.isfile(os.path.join(arguments.build, level, name)):
-                fail(f"{level} has no {name} in {arguments.build}/{level}")
-        sources, origin = choose(arguments.build, arguments.signoff, level, notes)
+            if not os.path.isfile(os.path.join(folder, name)):
+                fail(f"{level} has no {name} in {folder}")
+        sources, origin = choose(folder, signoff, level, notes)
         for path in sources.values():
             if not os.path.isfile(path):
                 fail(f"{level} has no parasitics {path}")

@@ -161,46 +161,79 @@ def read_figures(path):
     return figures
 
 
-def maker(relative, spef_origins):
-    # The stage or make target that made a file of the hand-off
+COMPARE = re.compile(r"^compare (\S+) (\S+) (\S+) (\S+) (\S+) ports (\d+) "
+                     r"(?:model (\S+) flat (\S+) gap (\S+) at (\S+)|model none flat none gap none) "
+                     r"model_only (\d+) flat_only (\d+) path_delay (\d+)$")
+KINDS = {("input", "setup"): "setup", ("input", "hold"): "hold",
+         ("output", "max"): "clk to out, late", ("output", "min"): "clk to out, early"}
+
+
+def maker(relative, spef_origins, arguments):
+    # The stage, make target or folder that made a file of the hand-off
     folder, name = os.path.split(relative)
     stem = os.path.splitext(name)[0]
+    sources = {"cab_part": arguments.part, "cab_top": arguments.top}
     if folder == "gds":
-        return f"finish stage (make finish-{stem}), copied from {stem}/final.gds"
+        return f"final layout, copied from {sources[stem]}/final.gds"
     if folder == "netlist":
-        return f"finish stage (make finish-{stem}), copied from {stem}/final.v"
+        return f"final layout, copied from {sources[stem]}/final.v"
     if relative == "lef/cab_part.lef":
-        return "partition views (make views-cab_part), copied from cab_part/views"
+        return f"partition views (make views-cab_part), copied from {arguments.part}/views"
     if relative == "lef/cab_top.lef":
-        return "make handoff (flow/handoff_abstract.tcl)"
+        return f"make handoff (flow/handoff_abstract.tcl) from {arguments.top}/final.def"
     if folder == "lib" and stem.startswith("cab_part"):
-        return "partition views (make views-cab_part), copied from cab_part/views"
+        return f"partition views (make views-cab_part), copied from {arguments.part}/views"
     if folder == "lib":
-        return "make handoff (flow/handoff_model.tcl)"
+        return f"make handoff (flow/handoff_model.tcl, flow/handoff_liberty.py) from {arguments.top}/final.def"
     if folder == "spef":
         return spef_origins[name]
     if folder == "sdc":
         return "make handoff (flow/handoff_sdc.tcl, flow/handoff_constraints.py)"
     if folder == "scan":
-        return "make handoff (scripts/scan_description.tcl after scripts/check_scan.tcl)"
+        return f"copied from {arguments.scan}, held to the chains of both final layouts"
     if folder == "ir":
-        return "make ir-drop, copied"
+        return f"copied from {arguments.ir}"
     if relative == "README.txt":
         return "make handoff (flow/handoff_manifest.py)"
     fail(f"no stage is known for {relative}")
 
 
+def read_comparison(work, mode, corner):
+    # Rows of one mode and corner, and its verdict
+    rows = []
+    verdict = None
+    path = os.path.join(work, f"compare_{mode}_{corner}.txt")
+    for line in read_lines(path):
+        if line.startswith("verdict"):
+            verdict = line.split(maxsplit=3)[3]
+            continue
+        match = COMPARE.match(line)
+        if match:
+            rows.append(match.groups())
+        elif not line.startswith("differs"):
+            fail(f"unreadable line in {path}: {line}")
+    if verdict is None:
+        fail(f"{path} gives no verdict")
+    return rows, verdict
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--release", required=True)
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--part", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--scan", required=True)
+    parser.add_argument("--ir", required=True)
     arguments = parser.parse_args()
     handoff = arguments.handoff
     work = arguments.work
 
     # Expect every view
     expected = [f"gds/{level}.gds" for level in LEVELS] + [f"lef/{level}.lef" for level in LEVELS]
-    expected += [f"lib/{level}_{corner}.lib" for level in LEVELS for corner in CORNERS]
+    expected += [f"lib/cab_part_{corner}.lib" for corner in CORNERS]
+    expected += [f"lib/cab_top_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     expected += [f"netlist/{level}.v" for level in LEVELS]
     expected += [f"sdc/{level}_{mode}.sdc" for level in LEVELS for mode in MODES]
     for relative in expected:
@@ -213,7 +246,6 @@ def main():
     source_notes = [line[2:] for line in read_lines(os.path.join(work, "inputs.tsv")) if line.startswith("# ")]
 
     # Read-back results
-    harness = {corner: read_lines(os.path.join(work, f"harness_{corner}.txt")) for corner in CORNERS}
     netlists = {level: read_lines(os.path.join(work, f"netlist_{level}.txt")) for level in LEVELS}
     gds = read_lines(os.path.join(work, "gds.txt"))
     scan = read_lines(os.path.join(work, "scan.txt"))
@@ -222,36 +254,41 @@ def main():
                for level in LEVELS for mode in MODES for corner in CORNERS}
     checks = {(level, mode): read_figures(os.path.join(work, "sdc", f"{level}_{mode}_check.figures"))
               for level in LEVELS for mode in MODES}
+    comparisons = {(mode, corner): read_comparison(work, mode, corner) for mode in MODES for corner in CORNERS}
 
-    # Comparison of the top's model with flat timing
-    comparison = ["handoff: the top's abstract and timing model in a harness, against flat timing (func)",
-                  f"  {'corner':6}  {'path':5}  {'port':13}  {'model ps':>8}  {'flat ps':>8}  {'diff ps':>7}  verdict"]
-    for corner in CORNERS:
-        for line in harness[corner]:
-            words = line.split()
-            if words[0] == "compare":
-                _, _, side, _, port, _, model, _, flat, _, difference, verdict = words
-                comparison.append(f"  {corner:6}  {side:5}  {port:13}  {model:>8}  {flat:>8}  {difference:>7}  {verdict}")
-    comparison.append("handoff: register-to-port arrivals of the model (clk to port, ps):")
-    for corner in CORNERS:
-        for line in harness[corner]:
-            words = line.split()
-            if words[0] == "model":
-                comparison.append(f"  {corner:6}  {words[2]:5}  {words[4]:13}  {words[5]:>8}")
-    for corner in CORNERS:
-        summary = os.path.join(work, "flattiming", f"func_{corner}.summary")
-        if os.path.isfile(summary):
-            comparison.append(f"handoff: flat timing of func at {corner}: {read_lines(summary)[-1]}")
+    # Comparison of the top's models with flat timing, the worst figure of
+    # each port group and the largest gap at one port
+    comparison = [f"handoff {arguments.release}: the top's timing models in a harness, against flat timing "
+                  "(worst of each port group, ps)",
+                  f"  {'mode':8} {'corner':6} {'ports':6} {'figure':18} {'count':>5} {'model':>8} {'flat':>8} "
+                  f"{'gap':>6}  at"]
+    exceptions = set()
+    for mode in MODES:
+        for corner in CORNERS:
+            rows, verdict = comparisons[(mode, corner)]
+            for (_, _, group, direction, kind, count, model, flat, gap, port,
+                 model_only, flat_only, path_delay) in rows:
+                if int(path_delay):
+                    exceptions.add(f"{group} {KINDS[(direction, kind)]} in {mode}")
+                if model is None:
+                    continue
+                comparison.append(f"  {mode:8} {corner:6} {group:6} {KINDS[(direction, kind)]:18} {count:>5} "
+                                  f"{model:>8} {flat:>8} {gap:>6}  {port}")
+            comparison.append(f"  {mode:8} {corner:6} {verdict}")
+    for exception in sorted(exceptions):
+        comparison.append(f"handoff {arguments.release}: {exception}: a path delay of the constraints, "
+                          "not compared")
     with open(os.path.join(work, "comparison.txt"), "w") as output:
         output.write("\n".join(comparison) + "\n")
 
     # Notes
     notes = []
     add = notes.append
-    add("Luino-CAB hand-off views")
-    add("========================")
+    add(f"Luino-CAB hand-off views, release {arguments.release}")
+    add("=" * len(notes[0]))
     add("")
-    add(f"Made by make handoff at commit {commit()} from the final layouts of both levels.")
+    add(f"Made by make handoff at commit {commit()} from the final layouts in")
+    add(f"{arguments.part} and {arguments.top}.")
     add("MANIFEST.txt lists every file with its sha256 and the stage that made it.")
     add("")
 
@@ -295,29 +332,44 @@ def main():
     add("and test_mode is unused. They time the functional and the scan paths at the")
     add("1.176 ns core clock, and give early times in groups with an sdf_cond.")
     add("")
-    add("cab_top_*.lib are written by OpenSTA's write_timing_model from the top's final")
-    add("layout and parasitics in the func mode, in which test_mode, scan_en and")
-    add("scan_mask_en are held low, with every clock gate's enables set to unknown so that")
-    add("the registers behind the gates are timed. The partitions are read through their")
-    add("own models, and the modes shift and capture are not modelled. The writer leaves")
-    add("derates out, so the arcs hold the corner's own delays and the timer that reads")
-    add("the model applies its derates early and late. It also gives each arc one delay,")
-    add("the late one, so each output arc has an early group beside it, moved by the")
-    add("difference between the early and late arrival at the port without load. The")
-    add("clock pins take an ideal edge; the signed-off driver's slower edge makes the")
-    add("block up to about 8 ps later at SS (see Read-back).")
-    for level in LEVELS:
-        coverage = {corner: group_pins(lib_arcs(os.path.join(handoff, "lib", f"{level}_{corner}.lib")))
+    add("cab_top_<mode>_<corner>.lib are written by OpenSTA's write_timing_model from the")
+    add("top's final layout and parasitics, one for each mode (func, shift, capture) and")
+    add("corner. Each holds the cell cab_top, so a timer reads the file of the mode and")
+    add("corner that it analyses. The partitions are read through their own models, and")
+    add("every clock gate's enables are set to unknown so that the registers behind the")
+    add("gates are timed. The mode's case analysis holds test_mode, scan_en and, outside")
+    add("shift, scan_mask_en, which therefore have no arc. In the shift models the five")
+    add("group clocks are folded into clk. Every group edge falls on an edge of the 2 ns")
+    add("test clock, so each port arc holds its group's own latency and is checked")
+    add("against the nearest clk edge, as the signed-off constraints time it.")
+    add("")
+    add("Inputs take the edge that the constraints' driving cell (BUFx4) makes at each")
+    add("pin, without its delay, which your timer adds for its own driver. Delay arcs")
+    add("hold the corner's own delays without derates, and your timer derates them")
+    add("early and late. Each output arc has an early group beside it, moved by the")
+    add("difference between the early and late arrival at the port without load. A timer")
+    add("derates no setup or hold arc, so those hold the block's own derates of the")
+    add("signed-off constraints (late data against an early clock, 5%, SRAMs 10%).")
+    for mode in MODES:
+        coverage = {corner: group_pins(lib_arcs(os.path.join(handoff, "lib", f"cab_top_{mode}_{corner}.lib")))
                     for corner in CORNERS}
         if any(coverage[corner] != coverage["SS"] for corner in CORNERS):
-            add(f"{level}: the corners' models cover different pins:")
+            add(f"cab_top in {mode}: the corners' models cover different pins:")
             for corner in CORNERS:
                 add(f"  {corner}: {coverage[corner]}")
             continue
         add("")
-        add(f"Pins of {level}_SS.lib, _TT.lib and _FF.lib:")
+        add(f"Pins of cab_top_{mode}_SS.lib, _TT.lib and _FF.lib:")
         for words, names in sorted(coverage["SS"].items()):
             add(f"  {words}: {', '.join(names)}")
+    coverage = {corner: group_pins(lib_arcs(os.path.join(handoff, "lib", f"cab_part_{corner}.lib")))
+                for corner in CORNERS}
+    if any(coverage[corner] != coverage["SS"] for corner in CORNERS):
+        fail("the partition's models cover different pins at different corners")
+    add("")
+    add("Pins of cab_part_SS.lib, _TT.lib and _FF.lib:")
+    for words, names in sorted(coverage["SS"].items()):
+        add(f"  {words}: {', '.join(names)}")
     add("")
 
     add("Netlists (netlist/)")
@@ -362,17 +414,17 @@ def main():
 
     add("Scan (scan/)")
     add("------------")
-    add("The scan description of the test port, made from the chain lists of the")
-    add("stitching. The chain check traced every chain of both final layouts and found")
-    add("them in the listed order:")
+    add(f"The scan description of the test port, copied from {arguments.scan}. The chain")
+    add("check traced every chain of both final layouts in the order of their chain")
+    add("lists, and the description made again from those lists equals these files:")
     for line in scan:
         add(f"  {line}")
     add("")
 
     add("IR drop (ir/)")
     add("-------------")
-    add("The results of make ir-drop on these layouts, per case, rail and level, and the")
-    add("drop maps:")
+    add(f"The results of the IR drop check on these layouts ({arguments.ir}), per case,")
+    add("rail and level, and the drop maps:")
     add(f"  {', '.join(ir)}")
     summary = os.path.join(handoff, "ir", "summary.txt")
     verdicts = [line for line in read_lines(summary) if line.startswith("IR drop")]
@@ -385,10 +437,18 @@ def main():
     add("---------")
     add("Each view was read back before the hand-off was written: the layouts in KLayout,")
     add("the abstracts and models in OpenROAD, where a harness places the top's abstract")
-    add("with its model at each corner, the netlists with their parasitics in OpenSTA, and")
-    add("each constraint file on its layout.")
+    add("with its model of each mode and corner, the netlists with their parasitics in")
+    add("OpenSTA, and each constraint file on its layout.")
     add("")
-    notes.extend(line.replace("handoff: ", "", 1) for line in comparison)
+    add("Each model was compared with flat timing of the same mode and corner (OpenSTA,")
+    add("both netlists and the parasitics above, the signed-off constraints). Both sides")
+    add("give every port a zero budget on its clock, without uncertainty, and the")
+    add("signed-off driving cell and load. At an input the figure is the setup or hold")
+    add("that the port needs around the edge at the clock pin, at an output the arrival")
+    add("after the launching edge. Gap is the model's figure less the flat one at the")
+    add("port where they differ most, and every port must agree within 10 ps.")
+    add("")
+    notes.extend(line.replace(f"handoff {arguments.release}: ", "", 1) for line in comparison)
     add("")
 
     with open(os.path.join(handoff, "README.txt"), "w") as output:
@@ -402,16 +462,19 @@ def main():
             if relative != "MANIFEST.txt":
                 files.append(relative)
     lines = [
-        "Luino-CAB hand-off manifest",
+        f"Luino-CAB hand-off manifest, release {arguments.release}",
         f"commit {commit()}",
+        f"layouts {arguments.part} {arguments.top}",
         "",
         "sha256                                                            file  (made by)",
     ]
     for relative in sorted(files):
-        lines.append(f"{sha256(os.path.join(handoff, relative))}  {relative}  ({maker(relative, spef_origins)})")
+        lines.append(f"{sha256(os.path.join(handoff, relative))}  {relative}  "
+                     f"({maker(relative, spef_origins, arguments)})")
     with open(os.path.join(handoff, "MANIFEST.txt"), "w") as output:
         output.write("\n".join(lines) + "\n")
-    print(f"handoff: wrote {os.path.join(handoff, 'README.txt')} and the manifest of {len(files)} files")
+    print(f"handoff {arguments.release}: wrote {os.path.join(handoff, 'README.txt')} and the manifest of "
+          f"{len(files)} files")
 
 
 if __name__ == "__main__":

@@ -76,3 +76,17 @@ foreach {check side} {setup max hold min} {
   puts "handoff: $level $mode $corner_tag worst $check slack $slack ps"
 }
 close $figures
+
+# Record the edge that the constraints' driving cells give at each input,
+# which the timing model is written with
+if {[info exists ::env(HANDOFF_SLEWS)]} {
+  set channel [open $::env(HANDOFF_SLEWS) w]
+  puts $channel "port\trise\tfall"
+  foreach port [all_inputs] {
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    puts $channel [join [list [get_full_name $port] [format %.3f $rise] [format %.3f $fall]] \t]
+  }
+  close $channel
+  puts "handoff: input edges in $::env(HANDOFF_SLEWS)"
+}

@@ -3,17 +3,16 @@
 set platform_dir $::env(PLATFORM_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
-set flat_report $::env(HANDOFF_FLAT)
+set mode $::env(HANDOFF_MODE)
 set report_lines {}
 suppress_message STA 1212
+source [file join [file dirname [file normalize [info script]]] handoff_ports.tcl]
 
-# Clock period and output load of the top's constraints in func
-set clock_period 1176
+# Clock periods of the top's constraints in each mode, and the driver and
+# load that they put on every port
+set clock_periods [dict create func {clk 1176 rclk 10000} capture {clk 1176} shift {clk 2000}]
+set port_driver BUFx4_ASAP7_75t_R
 set output_load 10
-set clock_driver BUFx4_ASAP7_75t_R
-
-# Largest gap between the model and flat timing at a port, in ps
-set tolerance_ps 10.0
 
 # Abstracts of both levels
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -53,19 +52,22 @@ foreach {design layers} {cab_part {} cab_top {M8 M9}} {
   }
 }
 
-# Timing models of this corner, and the kit's buffers for the clock driver
+# Timing models of this corner, and the kit's buffers for the port drivers
 foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*] {
   read_liberty $file
 }
-read_liberty $handoff_dir/lib/cab_part_$corner.lib
-read_liberty $handoff_dir/lib/cab_top_$corner.lib
+set libraries [dict create cab_part cab_part_$corner cab_top cab_top_${mode}_$corner]
+dict for {design library} $libraries {
+  read_liberty $handoff_dir/lib/$library.lib
+}
 
 # Hold each model's signal pins to its abstract's. A bus appears in the
 # model as a whole and bit by bit, and a model may list the supplies.
 foreach design {cab_part cab_top} {
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
+  set library [dict get $libraries $design]
+  set cell [get_lib_cells -quiet $library/$design]
   if {[llength $cell] != 1} {
-    error "$handoff_dir/lib/${design}_$corner.lib holds no $design"
+    error "$handoff_dir/lib/$library.lib holds no $design"
   }
   set model_pins [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]
   set abstract_pins {}
@@ -94,8 +96,8 @@ foreach design {cab_part cab_top} {
   if {[llength $missing] || [llength $extra]} {
     error "$design: pins of the abstract missing in the model {$missing}, pins of the model missing in the abstract {$extra}"
   }
-  lappend report_lines "pins $design $corner [llength $abstract_pins]"
-  puts "handoff: $design abstract and $corner model agree on [llength $abstract_pins] signal pins"
+  lappend report_lines "pins $library [llength $abstract_pins]"
+  puts "handoff: $design abstract and model $library agree on [llength $abstract_pins] signal pins"
 }
 
 # Harness that places the top as a block
@@ -114,7 +116,7 @@ foreach term [$master getMTerms] {
   }
   dict set directions $name $direction
 }
-set harness $::env(HANDOFF_WORK)/harness_$corner.v
+set harness $::env(HANDOFF_WORK)/harness_${mode}_$corner.v
 set channel [open $harness w]
 puts $channel "module handoff_harness ([join [dict keys $directions] {, }]);"
 dict for {name direction} $directions {
@@ -129,72 +131,26 @@ puts $channel "endmodule"
 close $channel
 read_verilog $harness
 link_design handoff_harness
-puts "handoff: $harness links the top's abstract and $corner model"
+puts "handoff: $harness links the top's abstract and model [dict get $libraries cab_top]"
 
-# Time the ports as the top's constraints meet them in func, with their
-# derates on the model's arcs
-create_clock -name clk -period $clock_period [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set_driving_cell -lib_cell $clock_driver -pin Y [get_ports clk]
+# Time the ports as the top's constraints meet them in this mode, with
+# their derates on the model's arcs
+dict for {clock period} [dict get $clock_periods $mode] {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
 set_load $output_load [all_outputs]
-set_output_delay 0 -clock clk [all_outputs]
 foreach {side factor} {early 0.95 late 1.05} {
   set_timing_derate -$side -cell_delay $factor
   set_timing_derate -$side -net_delay $factor
 }
 
-# Find the arrival at a port on its worst path of one side
-proc arrival_at {port side} {
-  with_output_to_variable text [list report_checks -path_delay $side -to [get_ports $port] -digits 1]
-  if {![regexp {([-\d.]+)\s+data arrival time} $text -> time]} {
-    error "no $side path to $port: $text"
-  }
-  return $time
-}
-
-# Register-to-port figures of the model
-foreach port {msg_valid msg_data[48]} {
-  foreach side {max min} {
-    set time [arrival_at $port $side]
-    lappend report_lines "model $corner $side clk $port $time"
-    puts "handoff: model at $corner, clk to $port, $side arrival $time ps"
-  }
-}
-
-# Compare with the flat timing's message paths at this corner
-set compared 0
-set failures 0
-if {$flat_report ne ""} {
-  set channel [open $flat_report]
-  set side {}
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^Endpoint: (\S+)} $line -> port]} {
-      set side {}
-    } elseif {[regexp {^Path Type: (max|min)} $line -> side]} {
-    } elseif {$side ne {} && [regexp {^\s*([-\d.]+)\s+data arrival time} $line -> flat]} {
-      set model [arrival_at $port $side]
-      set difference [expr {$model - $flat}]
-      set verdict [expr {abs($difference) <= $tolerance_ps ? "agrees" : "DIFFERS"}]
-      if {$verdict ne "agrees"} {
-        incr failures
-      }
-      set line [format "compare %s %s clk %s model %.1f flat %.1f difference %+.1f %s" \
-        $corner $side $port $model $flat $difference $verdict]
-      lappend report_lines $line
-      puts "handoff: $line"
-      incr compared
-      set side {}
-    }
-  }
-  close $channel
-  if {$compared != 2} {
-    error "$flat_report gave $compared message paths, not a setup and a hold path"
-  }
-}
-
+# Figures at every port with zero budgets
+zero_port_budgets $mode
+set report_lines [concat $report_lines [port_figures $mode]]
 set channel [open $::env(HANDOFF_REPORT) w]
 puts $channel [join $report_lines \n]
 close $channel
-if {$failures > 0} {
-  error "the $corner model differs from flat timing by more than $tolerance_ps ps at $failures ports"
-}
+puts "handoff: model figures at $corner in $mode in $::env(HANDOFF_REPORT)"
+
