@@ -123,5 +123,7 @@ Not checked
   observed by no logic pattern.
 - The partition's own IR drop in func at 1.25x, 0.96% on VSS, is close to
   its 1% share.
-- The top's timing models cover functional mode only, and their input
-  arcs were not compared with flat timing.
+- The top's timing models covered functional mode only, and their input
+  arcs were not compared with flat timing. Release 1.1's hand-off closes
+  both gaps, and its comparison found the 1.0 models up to 41 ps
+  optimistic on their input checks (doc/integration.rst).

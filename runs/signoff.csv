@@ -30,3 +30,21 @@ cab_top,setup_slack_ns,0.085006
 cab_top,synth_cells,15197
 cab_top,timed_endpoints,29367
 cab_top,wire_length_um,234591
+cab_top_eco,bench_latency_max_cycles,28
+cab_top_eco,bench_republish_result_extra_wait_max_cycles,2
+cab_top_eco,bench_republish_wait_max_slots,17
+cab_top_eco,bench_single_cycles_per_event,3
+cab_top_eco,bench_spread_cycles_per_event,2
+cab_top_eco,cell_area_um2,3444.77
+cab_top_eco,core_area_um2,103366
+cab_top_eco,die_area_um2,104845
+cab_top_eco,excepted_endpoints,277
+cab_top_eco,exceptions,20
+cab_top_eco,hold_slack_ns,0.01269
+cab_top_eco,max_delays_ns,1.176
+cab_top_eco,period_ns,1.176
+cab_top_eco,power_mw,99.7353
+cab_top_eco,setup_slack_ns,0.052281
+cab_top_eco,synth_cells,16044
+cab_top_eco,timed_endpoints,30267
+cab_top_eco,wire_length_um,252561
