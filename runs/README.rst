@@ -30,6 +30,8 @@ macro-taps              bca6123     cab_top   GDS, sign-off PASS     +76.8   0  
 ir-drop                 e586e36     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
 release-1.0             84eb69c     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
 release-1.0             84eb69c     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
+eco-republish           0dd3e7c     top ECO   GDS, sign-off (4)      +52.3   0        +12.7      0         0    103,366
+eco-republish           0dd3e7c     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -41,6 +43,8 @@ Notes
    after the clock tree.
 3. Every check passed but ``levels``, because the partition's run predated
    the last RTL change of the top.
+4. Every check of ``cab_top_eco`` passed but ``record``, which had no row of
+   that configuration yet. The next run wrote it with ``--record``.
 
 Records
 -------
@@ -59,6 +63,8 @@ Records
   four-state reset check on the routed layout.
 - `read-hold.rst`: unknowns after two capture pulses, the read hold that
   keeps them out, and its cost in timing and cells.
+- `eco-republish.rst`: the republish request as an ECO on the routed
+  top, its cells, nets, timing, IR and scan before and after.
 - `ir-drop.rst`: the IR check against sign-off, its power and feed, and
   the top's stronger grid.
 - `release-1.0.rst`: the release run from a clean checkout, against the

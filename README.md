@@ -71,6 +71,43 @@ adds the specification's budget, and every figure that rests on them is an
 estimate. `runs/README.rst` holds the table of runs and a record of each
 one that decided something.
 
+## Release 1.1: republish request
+
+Release 1.1 adds the republish request, with which market data has the
+current indicative state of chosen instruments sent again after a
+restart (`REPUBLISH` at 0x002, `REPUBLISHED` at 0x02A, see
+[doc/interface.rst](doc/interface.rst)). It is built as a functional ECO
+on the routed top of release 1.0. The RTL and testbench changes are the
+patches in `eco/`, which make applies to a copy of the frozen sources,
+and the layout stage in `flow/cab_top_eco/` brings the patched netlist
+into the released database with every released cell locked. The
+partition and its GDS are the released ones, and `make` still builds
+release 1.0 unchanged. The sign-off configuration is
+`signoff/cab_top_eco.toml`, with a `[frozen]` table on the released top
+and goals on the change's size.
+
+![cab_top after the ECO](doc/images/cab_top_eco_final.png)
+
+| Figure | Limit or goal | ECO top | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in all modes | PASS | `signoff run --record`, 0dd3e7c layout |
+| Cells added, moved | at most 1,464, 20 | 1,056, 8 (11 removed, 13 resized) | sign-off, 0dd3e7c |
+| Nets rerouted | at most 1,952 | 1,635 | sign-off, 0dd3e7c |
+| Setup, hold (sign-off) | not negative | +52.3 ps (SS), +12.7 ps (FF) | sign-off, 0dd3e7c |
+| Flat setup, hold | not negative | +26.5 ps (SS), +9.4 ps (FF) | `make flat-timing TOP_LEVEL=cab_top_eco`, 0dd3e7c |
+| Insertion, skew | at most 600 ps, 100 ps | 465.8 ps, 85.8 ps (SS) | same |
+| Shift group edges | within 150 ps | 81.5 ps (SS), 43.7 ps (FF) | same |
+| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% (VSS) | sign-off, 0dd3e7c |
+| Shift length | at most 800 cycles | 370 + 4 (was 358 + 4) | `make check-targets TOP_LEVEL=cab_top_eco`, 0dd3e7c |
+| Republish wait, result's extra wait | 17 + 2k read slots, 2 cycles | 17 slots for k = 0, 2 cycles | testbench `republish_ageing`, 0dd3e7c |
+| Rates, latency without requests | 2.0, 4.0 cycles per event, 32 cycles | 2.000, 3.000, 28 | testbench, 0dd3e7c |
+| Top cells (synthesis) | ceiling 28,000 | 16,044 | sign-off, 0dd3e7c |
+
+The ECO's record is [runs/eco-republish.rst](runs/eco-republish.rst).
+The worst setup path of the ECO top is the new counter's carry chain.
+What stays open for 1.1 is what stays open for 1.0, and the release run
+is recorded in `runs/release-1.1.rst`.
+
 ## Building and testing
 
 You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -95,8 +132,10 @@ must also fail on a test case in `tests/cases` that breaks one rule. The
 equivalence checker proves the partition's stitched netlist equal to its
 RTL, the four-state reset check runs on both placed netlists with its
 failure runs, and sign-off's early checks run on both placed layouts, the
-top's with the partition's views from the same placement. In the release
-run it took 8.2 minutes on 15 cores.
+top's with the partition's views from the same placement. For release
+1.1 it also runs the function checks of `signoff/cab_top_eco.toml` on
+the patched sources and proves the patched synthesis equal to the
+patched RTL. In the release 1.0 run it took 8.2 minutes on 15 cores.
 
     make signoff
 
@@ -106,18 +145,23 @@ routed netlists: the four-state reset check (`xsim`), the scan shift
 simulation with one and two capture pulses (`shift-sim`), flat timing
 across the hierarchy (`flat-timing`), the IR-drop cases (`ir-drop`) and the
 layout and scan targets (`check-targets`), each with its failure run on a
-bad input. In the release run it took 50 minutes and needs up to 36 GB.
+bad input. It also builds the ECO top (`finish-cab_top_eco`), runs
+`signoff` on `signoff/cab_top_eco.toml` and the same own checks on it
+(`TOP_LEVEL=cab_top_eco` selects the ECO top for any of them). In the
+release 1.0 run it took 50 minutes and needs up to 36 GB.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
 changes. After a placement, run `make scan-doc` to copy the new scan
-description into `doc/scan`, since the shift simulation and the targets
+description into `doc/scan`, and after an ECO run `make scan-doc-eco` to
+copy it into `doc/scan-1.1`, since the shift simulation and the targets
 check hold the layout to it.
 
     make handoff
 
-builds the hand-off views from the signed-off layouts into
-`build/handoff/` (GDS, LEF, Liberty, netlists, SPEF, an SDC per mode, the
+builds the hand-off views of both releases from the signed-off layouts
+into `build/handoff/` and `build/handoff-1.1/` (`handoff-1.0` and
+`handoff-1.1` build one) (GDS, LEF, Liberty, netlists, SPEF, an SDC per mode, the
 scan description, the IR results and a manifest with checksums), reads the
 top's abstract and models back into the timer and compares them with flat
 timing. The views are described in
