@@ -19,6 +19,10 @@ HANDOFF_TOP_SDC_1.0 ?= $(SDC_cab_top)
 HANDOFF_TOP_SDC_1.1 ?= $(SDC_cab_top)
 HANDOFF_SCAN_1.0 ?= doc/scan
 HANDOFF_SCAN_1.1 ?= $(or $(TOP_SCAN_DOC_cab_top_eco),$(HANDOFF_TOP_1.1)/scan)
+# Title line of each release's top description: the ECO's finish stage
+# (flow/eco.mk) names the ECO's chain extension in it
+HANDOFF_SCAN_TITLE_1.0 =
+HANDOFF_SCAN_TITLE_1.1 = sed -i '1s\#stitched at the first placement of cab_top\#stitched at the first placement of cab_top and flow/cab_top_eco/connect.tcl extended with the flops of the ECO\#'
 HANDOFF_IR_1.0 ?= $(IR_DIR)
 HANDOFF_IR_1.1 ?= $(IR_DIR)
 HANDOFF_IR_RUN_1.0 ?= ir-drop
@@ -207,6 +211,7 @@ $(HANDOFF_WORK)/scan.txt: $(HANDOFF_LAYOUTS) $(wildcard $(HANDOFF_SCAN)/*.txt) s
 	done
 	rm -rf $(HANDOFF_WORK)/scan $(HANDOFF_DIR)/scan
 	tclsh scripts/scan_description.tcl $(HANDOFF_WORK)/levels $(HANDOFF_WORK)/scan
+	$(if $(HANDOFF_SCAN_TITLE_$(HANDOFF_RELEASE)),$(HANDOFF_SCAN_TITLE_$(HANDOFF_RELEASE)) $(HANDOFF_WORK)/scan/cab_top_segments.txt)
 	mkdir -p $(HANDOFF_DIR)/scan
 	cp $(HANDOFF_SCAN)/*.txt $(HANDOFF_DIR)/scan/
 	@for file in $(HANDOFF_WORK)/scan/*.txt $(HANDOFF_DIR)/scan/*.txt; do \
