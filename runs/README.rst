@@ -32,6 +32,9 @@ release-1.0             84eb69c     cab_part  GDS, sign-off PASS     +30.0   0  
 release-1.0             84eb69c     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
 eco-republish           0dd3e7c     top ECO   GDS, sign-off (4)      +52.3   0        +12.7      0         0    103,366
 eco-republish           0dd3e7c     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
+release-1.1             b10a95d     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+release-1.1             b10a95d     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
+release-1.1             b10a95d     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -69,3 +72,5 @@ Records
   the top's stronger grid.
 - `release-1.0.rst`: the release run from a clean checkout, against the
   runs before it.
+- `release-1.1.rst`: the release run of 1.1 from a clean checkout: both
+  tops and the partition, their own checks and both hand-offs.

@@ -103,10 +103,19 @@ and goals on the change's size.
 | Rates, latency without requests | 2.0, 4.0 cycles per event, 32 cycles | 2.000, 3.000, 28 | testbench, 0dd3e7c |
 | Top cells (synthesis) | ceiling 28,000 | 16,044 | sign-off, 0dd3e7c |
 
-The ECO's record is [runs/eco-republish.rst](runs/eco-republish.rst).
-The worst setup path of the ECO top is the new counter's carry chain.
-What stays open for 1.1 is what stays open for 1.0, and the release run
-is recorded in `runs/release-1.1.rst`.
+Release 1.1 is commit 709a5e9. A clean checkout with an empty `build/`
+started at b10a95d, which differs from 709a5e9 only in `flow/handoff.mk`.
+It passed `make ci`. In `make signoff` with the release bars
+(`SIGNOFF_FLAGS=--release`) it gave SIGNOFF PASS for `cab_part`,
+`cab_top` and `cab_top_eco`, and every own check passed on both tops.
+`make handoff` then built both hand-offs, with the 1.1 hand-off run
+again at 709a5e9. Every figure in the table came
+out the same. The run is recorded in
+[runs/release-1.1.rst](runs/release-1.1.rst), and the ECO in
+[runs/eco-republish.rst](runs/eco-republish.rst). The worst setup path
+of the ECO top is the new counter's carry chain, with 52.3 ps against
+85.0 ps before the change. Everything left open in release 1.0 is
+still open in 1.1.
 
 ## Building and testing
 
@@ -135,7 +144,8 @@ failure runs, and sign-off's early checks run on both placed layouts, the
 top's with the partition's views from the same placement. For release
 1.1 it also runs the function checks of `signoff/cab_top_eco.toml` on
 the patched sources and proves the patched synthesis equal to the
-patched RTL. In the release 1.0 run it took 8.2 minutes on 15 cores.
+patched RTL. On 15 cores it took 8.2 minutes in the release 1.0 run and
+9.9 minutes in the release 1.1 run.
 
     make signoff
 
@@ -148,7 +158,8 @@ layout and scan targets (`check-targets`), each with its failure run on a
 bad input. It also builds the ECO top (`finish-cab_top_eco`), runs
 `signoff` on `signoff/cab_top_eco.toml` and the same own checks on it
 (`TOP_LEVEL=cab_top_eco` selects the ECO top for any of them). In the
-release 1.0 run it took 50 minutes and needs up to 36 GB.
+release 1.0 run it took 50 minutes, in the release 1.1 run, with the
+ECO top and its checks, 116 minutes, and it needs up to 36 GB.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
