@@ -109,9 +109,9 @@ It passed `make ci`. In `make signoff` with the release bars
 (`SIGNOFF_FLAGS=--release`) it gave SIGNOFF PASS for `cab_part`,
 `cab_top` and `cab_top_eco`, and every own check passed on both tops.
 `make handoff` then built both hand-offs, with the 1.1 hand-off run
-again at 709a5e9. Every figure in the table came
-out the same. The run is recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst), and the ECO in
+again at 709a5e9. Every figure in the table came out the same. The run
+is recorded in [runs/release-1.1.rst](runs/release-1.1.rst), and the
+ECO in
 [runs/eco-republish.rst](runs/eco-republish.rst). The worst setup path
 of the ECO top is the new counter's carry chain, with 52.3 ps against
 85.0 ps before the change. Everything left open in release 1.0 is
@@ -158,8 +158,8 @@ layout and scan targets (`check-targets`), each with its failure run on a
 bad input. It also builds the ECO top (`finish-cab_top_eco`), runs
 `signoff` on `signoff/cab_top_eco.toml` and the same own checks on it
 (`TOP_LEVEL=cab_top_eco` selects the ECO top for any of them). In the
-release 1.0 run it took 50 minutes, in the release 1.1 run, with the
-ECO top and its checks, 116 minutes, and it needs up to 36 GB.
+release 1.0 run it took 50 minutes and in the release 1.1 run, with the
+ECO top and its checks, 116 minutes. It needs up to 36 GB.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
