@@ -16,13 +16,22 @@ if {$mode ni {func shift capture}} {
   error "cab_part.sdc: unknown mode $mode"
 }
 
+# Core period
+# The 1 GHz grade names its period in CORE_PERIOD_PS, as the mode is named.
+set core_period 1176
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 # Clock at the pin
 # In shift the pin carries the partition's own shift group clock, which
 # pulses once in five 2 ns test clock cycles.
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1176
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -67,12 +76,13 @@ set_load 6 [all_outputs]
 # Port budgets
 # Every port meets a spine register of the top one stage away, which
 # the top places beside this partition's port edge at each of the four
-# placements, so one budget serves all four. At speed 470 ps (40% of the
-# period) stay outside for that register's clock-to-output, up to 80 um of
-# buffered wire to the farthest pin on the edge and the skew between the
-# two levels. The partition keeps 706 ps, less uncertainty, inside. That
-# covers a data port's own register at the pin, and the synchronous rst's
-# fan-out to every register that it clears.
+# placements, so one budget serves all four. At speed 40% of the period
+# (470 ps at 850 MHz, 400 ps at 1 GHz) stays outside for that register's
+# clock-to-output, up to 80 um of buffered wire to the farthest pin on the
+# edge and the skew between the two levels. The partition keeps the other
+# 60%, less uncertainty, inside. That covers a data port's own register at
+# the pin, and the synchronous rst's fan-out to every register that it
+# clears.
 #
 # In shift the partition's edge lies 2 ns after the top's group 0 edge at
 # u_part0 and 2 ns before the next one at u_part3, which are the tightest

@@ -16,12 +16,21 @@ if {$mode ni {func shift capture}} {
   error "cab_top.sdc: unknown mode $mode"
 }
 
+# Core period
+# The 1 GHz grade names its period in CORE_PERIOD_PS, as the mode is named.
+set core_period 1176
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 # Core clock
-# The pin carries the 850 MHz core clock, or the 500 MHz test clock in shift.
+# The pin carries the core clock, or the 500 MHz test clock in shift.
 if {$mode eq "shift"} {
   set clk_period 2000
 } else {
-  set clk_period 1176
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -229,7 +238,7 @@ if {$mode eq "func"} {
   set_input_delay -clock clk 0 [get_ports rrst_n]
 }
 # Bound each reset wire to one core period, so a release is seen within the cycles its stated length allows
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Drop the reset wires' hold check, which the synchronizer voids
 set_false_path -hold -from $reset_inputs
 
@@ -245,11 +254,11 @@ if {$mode eq "func"} {
   set request_flops [get_cells {u_reg_port/req_level* u_reg_port/req_we* u_reg_port/req_addr* u_reg_port/req_wdata*}]
   set answer_flops [get_cells {u_reg_core/ack_level* u_reg_core/ack_rdata*}]
   # Bound the request crossing to one core period
-  set_max_delay 1176 -ignore_clock_latency -from $request_flops -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from $request_flops -to [get_clocks clk]
   # Drop the request crossing's hold check, void across the synchronizer
   set_false_path -hold -from $request_flops -to [get_clocks clk]
   # Bound the answer crossing to one core period
-  set_max_delay 1176 -ignore_clock_latency -from $answer_flops -to [get_clocks rclk]
+  set_max_delay $core_period -ignore_clock_latency -from $answer_flops -to [get_clocks rclk]
   # Drop the answer crossing's hold check, void across the synchronizer
   set_false_path -hold -from $answer_flops -to [get_clocks rclk]
 }
@@ -275,11 +284,11 @@ if {$mode eq "func" && $mode_named && $stitched} {
     }
   }
   # Bound the rclk to core scan links to one core period
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks rclk] -to $core_scan_inputs
   # Drop their hold check, since no scan input is selected in func
   set_false_path -hold -from [get_clocks rclk] -to $core_scan_inputs
   # Bound the core to rclk scan links to one core period
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $port_scan_inputs
   # Drop their hold check, since no scan input is selected in func
   set_false_path -hold -from [get_clocks clk] -to $port_scan_inputs
 }

@@ -11,7 +11,6 @@ ECO_UNLISTED_PATCHES = $(filter-out $(ECO_PATCHES),$(wildcard eco/*.patch))
 ECO_COPIED = rtl tb model sim design.json
 ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null | LC_ALL=C sort)
 ECO_NO_SPACE :=
-ECO_COPIED_PATTERN = $(subst $(ECO_NO_SPACE) $(ECO_NO_SPACE),|,$(ECO_COPIED))
 
 # Top's synthesis sources in the copy, in the order of SOURCES_cab_top, so
 # that a module file added by a patch is read too
@@ -20,33 +19,40 @@ ECO_SYNTH_SOURCES = $$(cat $(ECO_SYNTH_LIST))
 
 .PHONY: eco-source synth-cab_top_eco equivalence-cab_top_eco
 
-# Patched copy of the sources
+# Make a patched copy of the sources
 # A patch must apply exactly (no fuzz) and may touch only the copied
 # folders, because an edit elsewhere (constraints, flow) would be dropped
-# without notice. The copy's design.json names the copy's files by their
+# without notice. The copy's design files name the copy's files by their
 # path from the project root, as sign-off resolves them.
+# Arguments: copy folder, patches in order, copied folders, design files
+define patched_copy
+	rm -rf $1
+	mkdir -p $1
+	cp -r $3 $1/
+	@for patch in $2; do \
+	  if [ ! -s $$patch ]; then echo "patch: $$patch is empty"; continue; fi; \
+	  outside=$$(sed -n -E 's#^(\+\+\+|---) [ab]/([^[:space:]]+).*#\2#p' $$patch | sort -u | \
+	    grep -v -E '^($(subst $(ECO_NO_SPACE) $(ECO_NO_SPACE),|,$3))(/|$$)'); \
+	  if [ -n "$$outside" ]; then echo "patch: $$patch edits files outside the copy: $$outside"; exit 1; fi; \
+	  echo "patch: apply $$patch"; \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $1 -i "$$(realpath $$patch)" || \
+	    { echo "patch: $$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	@for design in $4; do \
+	  jq --arg root "$1/" \
+	    'walk(if type == "string" and test("^(rtl|tb|model|sim)/") then $$root + . else . end)' \
+	    $1/$$design > $1/$$design.new && mv $1/$$design.new $1/$$design || exit 1; \
+	done
+endef
+
+# Patched copy of the release 1.1 sources
 $(ECO_SOURCE).stamp: FORCE
 	@test -z "$(ECO_UNLISTED_PATCHES)" || \
 	  { echo "eco: $(ECO_UNLISTED_PATCHES) not in ECO_PATCHES, so its place in the order is unknown"; exit 1; }
 	$(call update_stamp,$@,patches=$(ECO_PATCHES) copied=$(ECO_COPIED),$(ECO_PATCHES) $(ECO_COPIED_FILES) eco/eco.mk)
 
 $(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  if [ ! -s $$patch ]; then echo "eco: $$patch is empty"; continue; fi; \
-	  outside=$$(sed -n -E 's#^(\+\+\+|---) [ab]/([^[:space:]]+).*#\2#p' $$patch | sort -u | \
-	    grep -v -E '^($(ECO_COPIED_PATTERN))(/|$$)'); \
-	  if [ -n "$$outside" ]; then echo "eco: $$patch edits files outside the copy: $$outside"; exit 1; fi; \
-	  echo "eco: apply $$patch"; \
-	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_SOURCE) -i "$$(realpath $$patch)" || \
-	    { echo "eco: $$patch does not apply to the frozen sources"; exit 1; }; \
-	done
-	jq --arg root "$(ECO_SOURCE)/" \
-	  'walk(if type == "string" and test("^(rtl|tb|model|sim)/") then $$root + . else . end)' \
-	  $(ECO_SOURCE)/design.json > $(ECO_SOURCE)/design.json.new
-	mv $(ECO_SOURCE)/design.json.new $(ECO_SOURCE)/design.json
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES),$(ECO_COPIED),design.json)
 	cd $(ECO_SOURCE) && echo $(PACKAGE) $$(ls rtl/wrappers/*.sv | LC_ALL=C sort) \
 	  $$(ls rtl/top/*.sv | LC_ALL=C sort) rtl/part/cab_part.sv | sed 's#[^ ]*#$(ECO_SOURCE)/&#g' > $(abspath $(ECO_SYNTH_LIST))
 	@echo "eco: patched sources in $(ECO_SOURCE)"

@@ -281,7 +281,7 @@ set core_left [[$block getCoreArea] xMin]
 puts "Scan: [llength $chained] flops to chain, [llength $x_flops] capture SRAM data, [llength $left_out] left out"
 
 # Partition chains
-if {$level eq "cab_part"} {
+if {$design eq "cab_part"} {
   set plain_chains {}
   for {set c 0} {$c < $chain_count} {incr c} {
     if {$c ni $x_chains} {
@@ -370,10 +370,10 @@ if {$level eq "cab_part"} {
 }
 
 # Top segments, one behind each partition chain
-if {$level eq "cab_top"} {
+if {$design eq "cab_top"} {
 
   # Read the partition's chains
-  set part_file [file normalize $build_dir/../cab_part/scan_chains.tsv]
+  set part_file $block_build_dir/scan_chains.tsv
   if {![file exists $part_file]} {
     error "Partition chains are missing: $part_file"
   }
@@ -512,7 +512,7 @@ set shift_cycles 0
 dict for {name flops} $order {
   set length [llength $flops]
   lappend lengths $length
-  if {$level eq "cab_top"} {
+  if {$design eq "cab_top"} {
     lassign [split $name ,] p c
     set length [expr {$length + [dict get $part_length $c]}]
   }

@@ -25,7 +25,7 @@ set targets [dict create \
   cab_top [dict create aspect 2.0 aspect_tolerance 0.01 channel_max 12.0 channel_count 2 clock_corner 10.0 \
     front_depth 10.0 keepout_pin_min 2.0 keepout_min 1.0 grid_layer M9 \
     north_orient R0 south_orient MX table_master fakeram7_2048x39 publish_master fakeram_32x46]]
-set target [dict get $targets $level]
+set target [dict get $targets $design]
 
 # Take the top routing layer from the locked limits
 set limits_file [file join $flow_dir .. signoff $level.limits.toml]
@@ -313,7 +313,7 @@ foreach bterm [$block getBTerms] {
   set on_left [expr {[$box xMin] == [$die xMin]}]
   set on_right [expr {[$box xMax] == [$die xMax]}]
   set on_bottom [expr {[$box yMin] == [$die yMin]}]
-  if {$level eq "cab_part"} {
+  if {$design eq "cab_part"} {
     # Partition: inputs west, outputs east on the port edge, clock in the middle
     if {$name eq $clock_port} {
       set placed [expr {$on_bottom && abs($x - $middle) <= [dict get $target clock_tolerance] * $dbu}]

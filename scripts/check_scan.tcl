@@ -344,7 +344,7 @@ foreach bus {scan_in scan_out} {
 }
 
 # Partition: scan_in[c] to scan_out[c]
-if {$level eq "cab_part"} {
+if {$design eq "cab_part"} {
   for {set c 0} {$c < $chain_count} {incr c} {
     set name $c
     set start [$block findBTerm "scan_in\[$c\]"]
@@ -370,10 +370,10 @@ if {$level eq "cab_part"} {
 }
 
 # Top: u_part<p>/scan_out[c] to the compactor input masked by mask[p][c]
-if {$level eq "cab_top"} {
+if {$design eq "cab_top"} {
 
   # Partition chain lengths from the partition's own check
-  set part_report [file normalize $build_dir/../cab_part/reports/check_scan.rpt]
+  set part_report $block_build_dir/reports/check_scan.rpt
   set part_length [dict create]
   if {[file exists $part_report]} {
     set channel [open $part_report]
@@ -480,8 +480,8 @@ if {$level eq "cab_top"} {
 # Clock each chain flop from its group: the partition's clk port, the
 # top's group 0 directly or through the register port's multiplexer, whose
 # test input must be group 0 as well
-set allowed [expr {$level eq "cab_part" ? [list "port clk"] : [list "group 0" multiplexer]}]
-if {$level eq "cab_top"} {
+set allowed [expr {$design eq "cab_part" ? [list "port clk"] : [list "group 0" multiplexer]}]
+if {$design eq "cab_top"} {
   foreach inst [$block getInsts] {
     if {[string match *u_rclk_mux* [$inst getName]] && [llength [$inst getITerms]] > 4} {
       set sources {}

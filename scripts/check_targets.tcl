@@ -164,7 +164,7 @@ if {[catch {
 
   # Partition utilization at the final layout: cells with taps and macros
   # over the core, and the outline that the goal would give
-  if {$level eq "cab_part"} {
+  if {$design eq "cab_part"} {
     set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
     set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -203,7 +203,7 @@ if {[catch {
   # Top: plain channels beside the partitions, between them and towards
   # the macros of the columns. A channel with rows or cells in it carries
   # logic and is listed without a limit.
-  if {$level eq "cab_top"} {
+  if {$design eq "cab_top"} {
     set rows [lmap row [$block getRows] {corners [$row getBBox]}]
     set seen [dict create]
     set plain_count 0
@@ -277,7 +277,7 @@ if {[catch {
     set chains_doc $scan_doc_dir/cab_part_chains.txt
     set table [description_table $segments_doc {^Partition\s+Chain\s+Partition\s+Segment\s+Total} 8]
     set part_table [description_table $chains_doc {^Chain\s+Length\s+Parity} 4]
-    set part_listed [listed_lengths [file normalize $build_dir/../cab_part/scan_chains.tsv] chain]
+    set part_listed [listed_lengths $block_build_dir/scan_chains.tsv chain]
     set top_listed [listed_lengths $chains_file segment]
     set part_lengths [dict create]
     foreach row $part_table {

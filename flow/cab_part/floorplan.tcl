@@ -39,6 +39,11 @@ set width_step [expr {8 * $site_width}]
 set height_step [expr {2 * $row_height}]
 set core_width [expr {ceil($core_width / $width_step - 1e-6) * $width_step}]
 set core_height [expr {ceil($core_height / $height_step - 1e-6) * $height_step}]
+
+# Keep a released core where the level names one
+if {[info exists kept_core_um]} {
+  lassign $kept_core_um core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

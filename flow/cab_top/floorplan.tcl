@@ -142,9 +142,13 @@ foreach port [get_ports *] {
     lappend west_ports $name
   }
 }
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $west_ports -region left:[expr {$core_margin + 4}]-$die_height
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {[info exists kept_pins_file]} {
+  source $flow_dir/kept_pins.tcl
+} else {
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+  set_io_pin_constraint -pin_names $west_ports -region left:[expr {$core_margin + 4}]-$die_height
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
 
 # Taps, with rows cut around blocks and macros; the plain channel between
 # the partition pairs falls inside their keep-outs and gets no rows

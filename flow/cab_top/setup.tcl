@@ -2,7 +2,13 @@
 
 set design cab_top
 set macro_masters {fakeram7_2048x39 fakeram_32x46}
-set block_views $::env(BUILD_DIR)/../cab_part/views
+
+# Partition level whose views the top places
+if {![info exists partition_level]} {
+  set partition_level cab_part
+}
+set block_build_dir [file normalize $::env(BUILD_DIR)/../$partition_level]
+set block_views $block_build_dir/views
 set block_lefs [list $block_views/cab_part.lef]
 set block_libs [list $block_views/cab_part_%s.lib]
 
