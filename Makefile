@@ -42,6 +42,7 @@ help:
 	@echo "Release 1.1 change: eco-source synth-cab_top_eco equivalence-cab_top_eco finish-cab_top_eco scan-doc-eco"
 	@echo "         TOP_LEVEL=cab_top_eco runs the own checks (xsim, shift-sim, flat-timing, ir-drop,"
 	@echo "         check-targets and their failure runs) on the changed top"
+	@echo "Release 1.2 grade at 1 GHz: grade-source, and the stages above for the levels cab_part_1g and cab_top_1g"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."
 
 # Content stamps
@@ -91,6 +92,9 @@ $(BUILD)/%/equivalence_layout.pass: $(BUILD)/%/equivalence_layout.stamp
 
 equivalence-layout-cab_part: $(BUILD)/cab_part/equivalence_layout.pass
 equivalence-layout-cab_top: $(BUILD)/cab_top/equivalence_layout.pass
+
+# Sources and synthesis of the 1 GHz grade, whose layout stages follow
+include grade/grade.mk
 
 # Layout stages
 -include flow/flow.mk
@@ -206,8 +210,10 @@ signoff:
 # stitched netlist, the top through placement with the same checks and
 # their failure runs, the four-state reset check of both placed netlists
 # with its failure runs, sign-off's early checks of both placed levels, and
-# equivalence of the changed top's netlist with its patched RTL. The top is
-# placed and judged with the partition's views from its placement.
+# equivalence of the changed top's netlist with its patched RTL, and for
+# the 1 GHz grade the function checks of both levels and its partition
+# through placement with the same checks and sign-off's early checks. The
+# top is placed and judged with the partition's views from its placement.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF ?= signoff
@@ -229,6 +235,11 @@ ci:
 	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/place.def -D part_views=$(BUILD)/cab_part/views \
 	  --out $(CI_OUT)/cab_top-early
 	$(MAKE) equivalence-cab_top_eco
+	$(MAKE) grade-source
+	$(SIGNOFF) run signoff/cab_part_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part_1g-function
+	$(SIGNOFF) run signoff/cab_top_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g-function
+	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part_1g check-floorplan-cab_part_1g check-scan-cab_part_1g
+	$(SIGNOFF) run signoff/cab_part_1g.toml --early $(BUILD)/cab_part_1g/place.def --out $(CI_OUT)/cab_part_1g-early
 	@echo "ci: every check passed"
 
 FORCE:

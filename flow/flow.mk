@@ -4,25 +4,35 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR ?= openroad
 PNR_THREADS ?= 4
 OPENROAD ?= openroad
-FLOW_LEVELS = cab_part cab_top
+FLOW_LEVELS = cab_part cab_top cab_part_1g cab_top_1g
 
 # Settings and scripts that every stage reads
 FLOW_COMMON = flow/flow.mk flow/common.tcl
 FLOW_BLOCK = flow/$1/setup.tcl
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/$1/floorplan.tcl flow/$1/grid.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/$1/floorplan.tcl flow/$1/grid.tcl flow/kept_pins.tcl \
+  $(wildcard flow/$1/pins.tsv)
 PLACE_SCRIPTS = flow/place.tcl flow/picture.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
 FLOW_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # The netlist may be given from elsewhere while synthesis is not ready
 NETLIST_cab_part ?= $(BUILD)/cab_part/synth.v
 NETLIST_cab_top ?= $(BUILD)/cab_top/synth.v
+NETLIST_cab_part_1g ?= $(BUILD)/cab_part_1g/synth.v
+NETLIST_cab_top_1g ?= $(BUILD)/cab_top_1g/synth.v
+
+# The 1 GHz grade's levels read release 1.1's block scripts, which their
+# own files source before they change a setting
+FLOW_INHERITED_cab_part_1g = $(sort $(wildcard flow/cab_part/*.tcl))
+FLOW_INHERITED_cab_top_1g = $(sort $(wildcard flow/cab_top/*.tcl))
 
 # The top places the partition's abstract and timing views, which one rule
 # makes together
 FLOW_VIEWS_cab_part =
 FLOW_VIEWS_cab_top = $(BUILD)/cab_part/views/cab_part.lef
+FLOW_VIEWS_cab_top_1g = $(BUILD)/cab_part_1g/views/cab_part.lef
 FLOW_VIEW_FILES_cab_part =
 FLOW_VIEW_FILES_cab_top = $(addprefix $(BUILD)/cab_part/views/,cab_part.lef cab_part_SS.lib cab_part_TT.lib cab_part_FF.lib) $(BUILD)/cab_part/scan_chains.tsv
+FLOW_VIEW_FILES_cab_top_1g = $(addprefix $(BUILD)/cab_part_1g/views/,cab_part.lef cab_part_SS.lib cab_part_TT.lib cab_part_FF.lib) $(BUILD)/cab_part_1g/scan_chains.tsv
 
 # Run one stage of one level
 # Arguments: level, stage script, log name, further environment, threads
@@ -46,13 +56,13 @@ endef
 # Arguments: level
 define flow_level_rules
 $(BUILD)/$1/floorplan.stamp: $(NETLIST_$1) $(FLOW_VIEWS_$1) FORCE
-	$$(call update_stamp,$$@,version=$(FLOW_VERSION) netlist=$(NETLIST_$1),$(NETLIST_$1) $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call FLOORPLAN_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION) netlist=$(NETLIST_$1),$(NETLIST_$1) $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call FLOORPLAN_SCRIPTS,$1) $(FLOW_INHERITED_$1) $(FLOW_VIEW_FILES_$1))
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.stamp
 	$$(call flow_run,$1,floorplan,floorplan)
 
 $(BUILD)/$1/place.stamp: $(BUILD)/$1/floorplan.odb FORCE
-	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/floorplan.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(PLACE_SCRIPTS) $(FLOW_VIEW_FILES_$1))
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/floorplan.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(PLACE_SCRIPTS) $(FLOW_INHERITED_$1) $(FLOW_VIEW_FILES_$1))
 
 $(BUILD)/$1/place.odb: $(BUILD)/$1/place.stamp
 	$$(call flow_run,$1,place,place)
@@ -81,17 +91,23 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 # view holds its own corner's delays. They come from the routed partition;
 # PARTITION_VIEW_STAGE=place gives early views from the placement.
 PARTITION_VIEW_STAGE ?= final
-$(BUILD)/cab_part/views.stamp: $(BUILD)/cab_part/$(PARTITION_VIEW_STAGE).odb FORCE
-	$(call update_stamp,$@,version=$(FLOW_VERSION) stage=$(PARTITION_VIEW_STAGE),$(BUILD)/cab_part/$(PARTITION_VIEW_STAGE).odb $(SDC_cab_part) $(FLOW_COMMON) $(call FLOW_BLOCK,cab_part) flow/views.tcl)
 
-$(BUILD)/cab_part/views/cab_part.lef: $(BUILD)/cab_part/views.stamp
-	$(call flow_run,cab_part,views,views_slow,CORNER=slow VIEW_STAGE=$(PARTITION_VIEW_STAGE))
-	$(call flow_run,cab_part,views,views_typical,CORNER=typical VIEW_STAGE=$(PARTITION_VIEW_STAGE))
-	$(call flow_run,cab_part,views,views_fast,CORNER=fast VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+# Arguments: partition level
+define flow_view_rules
+$(BUILD)/$1/views.stamp: $(BUILD)/$1/$(PARTITION_VIEW_STAGE).odb FORCE
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION) stage=$(PARTITION_VIEW_STAGE),$(BUILD)/$1/$(PARTITION_VIEW_STAGE).odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(FLOW_INHERITED_$1) flow/views.tcl)
 
-views-cab_part: $(BUILD)/cab_part/views/cab_part.lef
+$(BUILD)/$1/views/cab_part.lef: $(BUILD)/$1/views.stamp
+	$$(call flow_run,$1,views,views_slow,CORNER=slow VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+	$$(call flow_run,$1,views,views_typical,CORNER=typical VIEW_STAGE=$(PARTITION_VIEW_STAGE))
+	$$(call flow_run,$1,views,views_fast,CORNER=fast VIEW_STAGE=$(PARTITION_VIEW_STAGE))
 
-.PHONY: views-cab_part
+views-$1: $(BUILD)/$1/views/cab_part.lef
+
+.PHONY: views-$1
+endef
+
+$(foreach level,cab_part cab_part_1g,$(eval $(call flow_view_rules,$(level))))
 
 # Clock tree, routing and finishing rules
 CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/$1/clock.tcl
@@ -102,30 +118,34 @@ KLAYOUT ?= klayout
 # Detailed routing of the top takes 8 threads
 ROUTE_THREADS_cab_part = $(PNR_THREADS)
 ROUTE_THREADS_cab_top = 8
+ROUTE_THREADS_cab_part_1g = $(PNR_THREADS)
+ROUTE_THREADS_cab_top_1g = 8
 
 # The top streams the partition's own layout into its GDS
 FINISH_BLOCK_GDS_cab_part =
 FINISH_BLOCK_GDS_cab_top = $(BUILD)/cab_part/final.gds
+FINISH_BLOCK_GDS_cab_part_1g =
+FINISH_BLOCK_GDS_cab_top_1g = $(BUILD)/cab_part_1g/final.gds
 
 # Stage rules after placement of one level
 # Arguments: level
 define flow_route_rules
 $(BUILD)/$1/cts.stamp: $(BUILD)/$1/place.odb FORCE
-	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/place.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call CTS_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/place.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call CTS_SCRIPTS,$1) $(FLOW_INHERITED_$1) $(FLOW_VIEW_FILES_$1))
 
 $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.stamp
 	$$(call flow_run,$1,cts,cts)
 	grep -E "^(slow|fast) " $(BUILD)/$1/reports/cts_corners.rpt
 
 $(BUILD)/$1/route.stamp: $(BUILD)/$1/cts.odb FORCE
-	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/cts.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call ROUTE_SCRIPTS,$1) $(FLOW_VIEW_FILES_$1))
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/cts.odb $$(SDC_$1) $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(call ROUTE_SCRIPTS,$1) $(FLOW_INHERITED_$1) $(FLOW_VIEW_FILES_$1))
 
 $(BUILD)/$1/route.odb: $(BUILD)/$1/route.stamp
 	$$(call flow_run,$1,route,route,,$(ROUTE_THREADS_$1))
 	cat $(BUILD)/$1/reports/route_summary.rpt
 
 $(BUILD)/$1/finish.stamp: $(BUILD)/$1/route.odb $(FINISH_BLOCK_GDS_$1) FORCE
-	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/route.odb $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(FINISH_SCRIPTS) $(FINISH_BLOCK_GDS_$1) $(FLOW_VIEW_FILES_$1))
+	$$(call update_stamp,$$@,version=$(FLOW_VERSION),$(BUILD)/$1/route.odb $(FLOW_COMMON) $(call FLOW_BLOCK,$1) $(FINISH_SCRIPTS) $(FLOW_INHERITED_$1) $(FINISH_BLOCK_GDS_$1) $(FLOW_VIEW_FILES_$1))
 
 $(BUILD)/$1/final.odb: $(BUILD)/$1/finish.stamp
 	$$(call flow_run,$1,finish,finish,KLAYOUT=$(KLAYOUT) BLOCK_GDS="$(FINISH_BLOCK_GDS_$1)")
@@ -145,6 +165,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
 
 # The top's chain check reads the partition's
 check-scan-cab_top: check-scan-cab_part
+check-scan-cab_top_1g: check-scan-cab_part_1g
 
 # Failure runs of the floorplan and chain checks
 # Each case in tests/cases edits the placed top in memory so that it breaks

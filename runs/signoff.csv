@@ -14,6 +14,21 @@ cab_part,setup_slack_ns,0.030017
 cab_part,synth_cells,15847
 cab_part,timed_endpoints,29106
 cab_part,wire_length_um,177495
+cab_part_1g,bench_latency_max_cycles,28
+cab_part_1g,bench_single_cycles_per_event,3
+cab_part_1g,bench_spread_cycles_per_event,2
+cab_part_1g,cell_area_um2,3273.3
+cab_part_1g,core_area_um2,17312.6
+cab_part_1g,die_area_um2,17906.6
+cab_part_1g,excepted_endpoints,0
+cab_part_1g,exceptions,2
+cab_part_1g,hold_slack_ns,0.012476
+cab_part_1g,period_ns,1
+cab_part_1g,power_mw,23.1885
+cab_part_1g,setup_slack_ns,0.02896
+cab_part_1g,synth_cells,16690
+cab_part_1g,timed_endpoints,29106
+cab_part_1g,wire_length_um,170988
 cab_top,bench_latency_max_cycles,28
 cab_top,bench_single_cycles_per_event,3
 cab_top,bench_spread_cycles_per_event,2

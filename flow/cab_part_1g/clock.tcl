@@ -1,0 +1,3 @@
+# Partition clock tree, 1 GHz grade
+
+source [file join $flow_dir cab_part clock.tcl]

@@ -1,0 +1,3 @@
+# Partition routed repair, 1 GHz grade
+
+source [file join $flow_dir cab_part eco.tcl]

@@ -1,0 +1,3 @@
+# Top routed repair, 1 GHz grade
+
+source [file join $flow_dir cab_top eco.tcl]

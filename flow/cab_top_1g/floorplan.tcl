@@ -1,0 +1,3 @@
+# Top floorplan, 1 GHz grade
+
+source [file join $flow_dir cab_top floorplan.tcl]

@@ -1,0 +1,3 @@
+# Top power grid, 1 GHz grade
+
+source [file join $flow_dir cab_top grid.tcl]
