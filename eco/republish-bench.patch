@@ -296,7 +296,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
          end
          finish_run();
        end
-@@ -1908,11 +1959,936 @@
+@@ -1908,11 +1959,955 @@
      check_all_registers();
    endtask
  
@@ -942,6 +942,17 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 +    wait_quiet();
 +  endtask
 +
++  // Cancel the resting orders on a range of order ids
++  task automatic free_ids(int first, int last);
++    for (int id = first; id <= last; id++) begin
++      if (model.entry_quantity[id] != 0) begin
++        queue_cancel(id);
++      end
++    end
++    wait_sent();
++    wait_quiet();
++  endtask
++
 +  // Republish against collar moves and in-flight counts
 +  task automatic run_republish_collar();
 +    bit [31:0] enable_mask;
@@ -953,6 +964,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 +
 +    // Republish an idle instrument, then move its collar
 +    $display("cycle %0d: republish of an idle instrument, then a collar move", cycle);
++    free_ids(962, 963);
 +    clear_book(9);
 +    enable_mask = 32'h0000_ffff;
 +    enable_mask[9] = 1'b0;
@@ -993,7 +1005,14 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 +    for (int variant = 0; variant < 2; variant++) begin
 +      $display("cycle %0d: base write while the last cancel waits, republish %s", cycle,
 +               variant == 0 ? "taken first" : "waiting");
++
++      // Free the fixed ids and empty the books that the adds must change.
++      // The random traffic can leave an order on one of these ids, or a
++      // book whose result an ask at offset 30 or 31 does not move.
++      free_ids(970, 976);
 +      clear_book(5);
++      clear_book(13);
++      clear_book(14);
 +      queue_add(970, 5, 1'b0, 40, 9);
 +      wait_sent();
 +      wait_quiet();
@@ -1233,7 +1252,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
      if (mode_name == "capture") begin
        test_mode = 1'b1;
      end
-@@ -1930,20 +2906,48 @@
+@@ -1930,20 +2925,48 @@
      reset_all();
      $display("cycle %0d: clearing done", cycle);
  

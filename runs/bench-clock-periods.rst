@@ -1,0 +1,156 @@
+Top testbench at other clock periods
+====================================
+
+The 1 GHz grade runs the release 1.1 top testbench, with the republish
+patch, at ``+period_ns=1.0``. Its run ``+test=collar,republish_collar``
+failed there with seed 1, while it passed at 1.176, 1.1 and 0.95 ns.
+This record gives the cause, the fix in ``eco/republish-bench.patch``
+and the runs at five clock periods with three seeds. The RTL, the model
+and the release 1.0 testbench are unchanged.
+
+Failing runs
+------------
+
+The test ``republish_collar`` checks that a ``BASE`` write is refused
+while the last cancel of instrument 5 waits behind ``msg_ready`` low, in
+two variants. Before the check, adds of instrument 14 (and 13 in the
+second variant) fill the message register and its spare, so that the
+result of the cancel must wait in the result queue. At 1.000 ns the
+simulator reported::
+
+  ERROR cycle 23995: cancel of instrument 5 made no waiting message
+  ERROR cycle 25477: setup: the adds made the wrong number of messages
+
+and at 1.05 ns::
+
+  ERROR cycle 23394: setup: the adds made the wrong number of messages
+  ERROR cycle 23832: register 0x015 read 0x00000bb8, expected 0x00000dac
+  ERROR cycle 23917: register 0x029 read 0x00000000, expected 0x00000001
+
+Cause
+-----
+
+The test's setup assumed an order table and books that the random
+traffic before it does not leave. The driver draws a random number in
+every idle core cycle, and a register access lasts a fixed time on
+``rclk``, which is a different number of core cycles at each period. The
+same seed therefore gives different traffic at each period, and the
+failures moved with the period and the seed.
+
+Two faults of the setup showed. A copy of the testbench that printed the
+model's order table and books at each step of the test gave the
+evidence.
+
+- At 1.000 ns, order id 970 rested as a bid of instrument 9 (quantity
+  700,920) from the traffic. The add of id 970 to instrument 5 was
+  rejected as an add to a used id, and the cancel of id 970 then removed
+  instrument 9's bid. Instrument 5 got no result, and the model owed it
+  only the republish.
+- An add that must fill the message register can leave the result
+  unchanged. At 1.05 ns instrument 14 held asks of 310 and 1,877 at
+  offsets 6 and 14 and a bid of 1,778 at offset 82, so the crossing stayed
+  at offset 14. The new ask at offset 30 lies above it and made no
+  message. The republish then took the message register and the cancel's
+  result the spare, so the cancel was compared and no longer in flight.
+  The design accepted the ``BASE[5]`` write, as the specification
+  gives once the in-flight count falls one cycle after the compare,
+  while the bench expected it to be refused. The read-back and ``REFUSED`` errors follow from this. At
+  1.000 ns the second variant failed the same way on instrument 13.
+
+The design behaved as the specification says in every failing run, and
+the model matched every message.
+
+Fix
+---
+
+The bench patch adds a task ``free_ids`` that cancels the resting orders
+on a range of order ids. At the start of each variant the test now frees
+ids 970 to 976 and empties the books of instruments 5, 13 and 14. An ask
+added to an empty book always changes the imbalance, so each add makes
+exactly one message. The first part of the test, which uses ids 962 and
+963 after random traffic, frees them too. No check was removed or
+changed. The patch still applies with no fuzz after the RTL patch.
+
+Results
+-------
+
+Each line of the patched ``design.json`` was run with the bench binary
+that ``make TOP_LEVEL=cab_top_eco bench`` builds, with its own ``+seed``
+removed and ``+seed=S +period_ns=P`` added, for seeds 1, 2 and 3 and the
+five periods below. That is 180 runs. Each cell gives seeds 1, 2 and 3,
+where P is BENCH PASS and F is BENCH FAIL.
+
+=================================================  ========  ========  ========  ========  ========
+Run                                                0.95 ns   1.000 ns  1.05 ns   1.1 ns    1.176 ns
+=================================================  ========  ========  ========  ========  ========
+``workload``                                       P P P     P P P     P P P     P P P     P P P
+``single,republish_single``                        P P P     P P P     P P P     P P P     P P P
+``latency,republish_idle``                         P P P     P P P     P F P     P P P     P P P
+``hazards,republish_offsets``                      P P P     P P P     P P P     P P P     P P P
+``collar,republish_collar``                        P P P     P P P     P P P     P P P     P P P
+``rejects``                                        P P P     P P P     P P P     P P P     P P P
+``regs``                                           P P P     P P P     P P P     P P P     P P P
+``backpressure,republish_stall``                   P P P     P P P     P P P     P P P     P P P
+``resets,republish_resets``                        P P P     P P P     P P P     P P P     P P P
+``sweep``                                          P P P     P P P     P P P     P P P     P P P
+``random,republish_spread``                        P P P     P P P     P P P     P P P     P P P
+``random,republish_ageing +mode=capture``          P P P     P P P     P P P     P P P     P P P
+=================================================  ========  ========  ========  ========  ========
+
+Before the fix the same 180 runs gave 7 failures. After it they give 1.
+
+====================================  ======================================  ==============
+Run, seed, period                     Before the fix                          After the fix
+====================================  ======================================  ==============
+``collar,republish_collar`` 1, 1.0    no waiting message, wrong add count     BENCH PASS
+``collar,republish_collar`` 1, 1.05   wrong add count, 0x015 and 0x029        BENCH PASS
+``collar,republish_collar`` 3, 1.05   wrong add count                         BENCH PASS
+``collar,republish_collar`` 2, 1.1    wrong add count                         BENCH PASS
+``collar,republish_collar`` 3, 1.1    wrong add count, 0x015 and 0x029        BENCH PASS
+``collar,republish_collar`` 2, 1.176  wrong add count, 0x015 and 0x029        BENCH PASS
+``latency,republish_idle`` 2, 1.05    47 isolated events made a message       unchanged
+====================================  ======================================  ==============
+
+At 1.176 ns with the plusargs of ``design.json`` (``make
+TOP_LEVEL=cab_top_eco bench``), all 12 runs passed before and after the
+fix, with the same figures:
+
+==============================================  ======  =====
+Figure                                          Before  After
+==============================================  ======  =====
+``spread_cycles_per_event``                     2.000   2.000
+``single_cycles_per_event``                     3.000   3.000
+``latency_max_cycles``                          28      28
+``republish_wait_max_slots``                    17      17
+``republish_result_extra_wait_max_cycles``      2       2
+==============================================  ======  =====
+
+The 15 runs of each line gave these same five figures at every period
+and seed.
+
+Open
+----
+
+The run ``latency,republish_idle`` fails with seed 2 at 1.05 ns::
+
+  ERROR cycle 16554: only 47 isolated events made a message
+
+The check lies in release 1.0's ``latency`` test, which the patch does
+not touch, and it requires 48 of the 96 random isolated events to make a
+message. Many such events leave the result unchanged (a lone bid, for
+example), so the count depends on the draw. The release 1.0 testbench
+alone fails the same way at the same cycle with ``+test=latency +seed=2
++period_ns=1.05``. Over the 15 pairs of seed and period it counted 47
+to 67 events with a message. Every isolated event measured took 28 cycles.
+``design.json`` runs this test with seed 1 only, which passes at every
+period. The test is locked, so it was left as it is.
+
+Not checked
+-----------
+
+- The bench was run on the RTL only, not on the ECO's netlist.
+- Periods other than the five above and seeds other than 1 to 3 were not
+  run.
+- ``republish_stall`` also adds orders on fixed ids (1100 to 1111) after
+  random traffic. No check there depends on those adds being accepted,
+  so it was left as it is.
