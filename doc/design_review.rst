@@ -295,3 +295,107 @@ netlist.
      - equivalence of the ECO's netlist with the patched RTL (``rtl`` and
        ``equiv`` on ``cab_top_eco``), and every republish run on the ECO's
        final netlist (``gatesim`` on ``cab_top_eco``)
+
+
+Cases found on the 1 GHz grade
+------------------------------
+
+The 1 GHz grade of release 1.2 was checked against the requirements, its
+limits and the figures of the release 1.1 run, by recomputing its
+budgets. The limits, the scan and shift figures and the grade's slack
+and IR arithmetic held. Five faults were shown with a failing case, and
+a sixth came from running the top testbench with the republish tests at
+other clock periods. The last column names the check or run of the
+grade that covers each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - Less insertion delay buys no slack on the message outputs. The
+       port budgets count from the mean register arrival, so a shorter
+       tree moves the launch and the budget together. It also moves the
+       arrival at which the chip clocks the neighbours. With 100 ps less
+       insertion at SS the FF arrival falls by about 62 ps, and at a
+       neighbour still clocked at release 1.1's arrival the message
+       outputs' hold falls from +57.5 to about -4.5 ps.
+     - serious
+     - Insertion is not spent on message slack. The port budgets count
+       from the grade's own mean arrival, which the integration notes
+       give per corner beside release 1.1's 415.1, 313.8 and 257.1 ps.
+     - port timing in sign-off of ``cab_top_1g`` in every mode, flat
+       timing of the ports, and the arrival table of the integration
+       notes from the grade's run
+   * - 23
+     - At 1 GHz and 1.25 times the workload one partition copy draws
+       about 30.3 mW (4.2 mW of logic, 14.3 mW of SRAM clock power from
+       the views and 11.8 mW of SRAM figures), an estimated 1.13% against
+       its 1% share. With no logic power at all it would still drop
+       0.97%, so VT, sizing and placement cannot bring it under.
+     - serious
+     - The partition's SRAM clocks are gated in cycles with no access to
+       that macro (about 0.80%), an RTL change with the IR report as its
+       reason, or its grid is strengthened at the SRAMs, tried first on
+       the release 1.1 partition at 1.176 times its power, or both. The
+       top's remaining 0.12 points are kept for the power that closure
+       adds.
+     - the IR check's functional case at 1 GHz, per level and summed,
+       and sign-off's ``ir`` on ``cab_part_1g`` and ``cab_top_1g``
+   * - 24
+     - The partition's kept outline, at most 17,975 um\ :sup:`2`, is at
+       53.2% utilization already. The 1.5 points that the layout check
+       allows are a tolerance, not area for upsizing and repair, and the
+       top's outline and pins are fixed, so neither level can grow.
+     - serious
+     - Timing closes at zero net area. VT swaps keep the footprint, and
+       downsizing off the critical paths pays for upsizing and repair.
+       A trial synthesis and placement at 1.000 ns sets an area budget
+       for each step.
+     - the layout check's utilization at each stage, and the area
+       column of ``runs/README.rst``
+   * - 25
+     - Release 1.1's skew is 85.3 ps over every clock pin but 59.8 ps
+       among registers alone. The difference is the early SRAM taps,
+       which the partitions use on purpose. Pulling them to the
+       registers' mean arrival takes up to about 25 ps from the SRAM
+       read paths, which start at about -146 ps at 1.000 ns.
+     - serious
+     - The SRAM taps keep their advance, register-to-register skew is
+       cut only on the critical paths, and the tree is judged by the
+       setup of the worst paths.
+     - flat timing (insertion, and skew with and without the SRAMs), and
+       the worst paths in ``runs/speed-grade-1g.rst``
+   * - 26
+     - An isolated event takes 28 cycles, and slot alignment under load
+       adds up to 4, which is exactly the bound of 32. One more register
+       stage gives 29 cycles isolated, which the testbench's latency
+       figure accepts, and 33 under load.
+     - serious
+     - No register stage is added between an event and its message.
+       Logic may move between the existing stages.
+     - ``FIGURE latency_max_cycles`` against its goal of 32, and the
+       latency table of the `Specification <spec.rst>`_ for each RTL
+       change
+   * - 27
+     - The testbench test ``republish_collar``, seed 1, passes at 1.176,
+       1.1 and 0.95 ns but fails at 1.000 ns ("cancel of instrument 5
+       made no waiting message") and at 1.05 ns ("setup: the adds made
+       the wrong number of messages", after which the refused base write
+       reads back wrong). At 1.000 ns the model owed instrument 5 a
+       republish but expected no message for the cancel. At 1.05 ns the
+       setup add of instrument 14 made no message. The test uses fixed
+       order ids (970 to 976) after random traffic that may leave them
+       resting, which would reject the adds. That cause is not confirmed.
+       The release 1.0 testbench passed every run at 1.000 ns.
+     - serious
+     - Find the cause, and fix the test's setup, or the design if the
+       fault lies there, without removing or loosening a check. The
+       republish tests join the grade's testbench after the fix.
+     - the whole top testbench at 0.95, 1.0, 1.05, 1.1 and 1.176 ns with
+       seeds 1 to 3, recorded in ``runs/bench-clock-periods.rst``

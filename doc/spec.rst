@@ -25,6 +25,11 @@ send the current published state of chosen instruments again (see
 `Republish request`_). It is built as an ECO on the release 1.0 layout,
 and the release 1.0 build stays available.
 
+Release 1.2 is a 1 GHz grade of release 1.1. It implements the same
+function again from synthesis, on the same outlines and top pins, so a
+chip can take its views in release 1.1's place (see `1 GHz grade`_).
+Releases 1.0 and 1.1 build unchanged beside it.
+
 You find the ports, the event and message formats and the registers in
 `Interface <interface.rst>`_, and the hook-up of clocks, resets, test
 port and power in `Integration notes <integration.rst>`_.
@@ -928,3 +933,236 @@ most 105,400 um\ :sup:`2`. Sign-off holds both die areas to these goals.
 Cell counts, flop counts, chain lengths and insertion delays that come
 from synthesis or placement are estimates of the final layout until
 routing, and the SRAM figures rest on the macros' abstracts.
+
+
+1 GHz grade
+-----------
+
+Release 1.2 runs release 1.1's function at a core clock of 1.000 ns. Its
+RTL is the frozen RTL with the republish patch, as the release 1.1 build
+patches it, and both levels are implemented again from synthesis to GDS.
+It is not an ECO. The outlines and the top's pins are those of release
+1.1, so the chip takes the grade's views in the same slot.
+
+Modules, instances, clocks, modes and ports keep release 1.1's names. At
+the top the partition is still the ``cab_part`` macro, read through the
+views and sign-off report of the 1 GHz partition. The grade's levels and
+files are these:
+
+============= ============================== ==============================
+Item          Partition                      Top
+============= ============================== ==============================
+Level         ``cab_part_1g``                ``cab_top_1g``
+Configuration ``signoff/cab_part_1g.toml``   ``signoff/cab_top_1g.toml``
+Build folder  ``build/cab_part_1g/``         ``build/cab_top_1g/``
+============= ============================== ==============================
+
+Each configuration includes the locked limits file of the same name, such
+as ``signoff/cab_top_1g.limits.toml``. Both levels use the constraints of
+release 1.1. They take the core period in picoseconds from the variable
+``CORE_PERIOD_PS``, which is 1176 when it is not set and 1000 for the
+grade.
+
+Targets
+~~~~~~~
+
+Only the core period changes. Every other target keeps the absolute value
+that the requirements give it, so the budgets that depend on the period
+get tighter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - 1 GHz grade
+   * - Core clock ``clk``, func and capture
+     - 1.000 ns at SS, 0.63 V and 100 C (1.176 ns in release 1.1)
+   * - Uncertainty and derates
+     - 35 ps setup, 8 ps hold, 5% OCV, hold at SS and FF
+   * - ``evt_*``, ``msg_*``
+     - 530 ps and 640 ps outside the block
+   * - ``reg_*``
+     - 4 ns each way, ``rclk`` at 100 MHz
+   * - Clock insertion and skew
+     - at most 600 ps and 100 ps through the hierarchy
+   * - Shift
+     - 100 MHz per group from the 500 MHz test clock, group edges 2.0 ns
+       apart within 150 ps at SS and FF
+   * - SLVT share
+     - at most 25% of the cells of each level
+   * - Partition utilization
+     - 53%, within the 1.5 points that ``make check-targets`` allows
+   * - Plain top channels
+     - at most 12 um
+   * - Scan
+     - 16 ``scan_in`` and 16 ``scan_out`` channels, at most 800 shift
+       cycles a load
+   * - Sustained rates
+     - 2.0 cycles per event spread, 4.0 on one instrument
+   * - Latency
+     - at most 32 cycles
+   * - Republish
+     - the k-th request of one write by read slot 17 + 2k, a result held
+       back at most 2 cycles at a time
+   * - Static IR drop
+     - see `Power at 1 GHz`_
+   * - Partition outline
+     - at most 17,975 um\ :sup:`2`
+   * - Top outline
+     - at most 105,400 um\ :sup:`2`, every pin on the same edge, in the
+       same order and at the same place as in release 1.1
+
+The partition's own pins may move.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Uncertainty and port delays are absolute, so a path of one full cycle
+loses all 176 ps by which the period shrinks. Taken from release 1.1, the
+worst paths start well below zero. The last column is derived, not
+measured.
+
+================================== ============= =========== ==============
+Path                               Run           Release 1.1 At 1.000 ns
+================================== ============= =========== ==============
+Partition, worst setup (sign-off)  release 1.1,  +30.0 ps    about -146 ps
+                                   b10a95d
+Top, worst setup (sign-off)        release 1.1,  +52.3 ps    about -124 ps
+                                   b10a95d
+Flat, worst setup                  release 1.1,  +26.5 ps    about -150 ps
+                                   b10a95d
+Message outputs, setup (flat)      release 1.0,  +212.2 ps   about +36 ps
+                                   84eb69c
+================================== ============= =========== ==============
+
+The port budgets follow from the period. Each counts from the mean clock
+arrival at the port registers and leaves 35 ps of uncertainty.
+
+================== ================== ==================================
+Ports              Outside the block  Inside, at 1.000 ns
+================== ================== ==================================
+``evt_*``          530 ps             1000 - 530 - 35 = 435 ps
+``msg_*``          640 ps             1000 - 640 - 35 = 325 ps
+``reg_*``          4 ns on ``rclk``   unchanged
+Partition ports    400 ps             1000 - 400 - 35 = 565 ps
+================== ================== ==================================
+
+The partition's constraints keep 40% of the period outside its ports for
+the top's spine register and wire, which is 400 ps at 1.000 ns (470 ps in
+release 1.1).
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The partition's kept outline is already at 53.2% utilization
+(``make check-targets``, 84eb69c), and the tolerance of the layout check
+is not area to spend. The top's outline and pins are fixed as well.
+Timing must therefore close at zero net area, by these means in this
+order:
+
+- VT swaps, which keep the footprint in ASAP7. SLVT goes on the critical
+  cones, up to 25% of each level's cells, LVT on the other paths and RVT
+  wherever slack allows.
+- Sizing. Downsizing off the critical paths pays for upsizing and for
+  timing and hold repair.
+- Placement of each bank's datapath against its macro's pins, with the
+  root and descent logic between the banks.
+
+A trial synthesis and placement at 1.000 ns comes first. It sorts the
+violating paths by class and sets an area budget for each step of the
+flow.
+
+Clock tree and port arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions tap each SRAM's clock above the registers' leaves on
+purpose, because the SRAM read paths set the partition's worst setup
+slack and the early clock gives them that slack. The grade keeps this
+advance. Register-to-register skew is cut only on the critical paths,
+and the tree is judged by the setup of the worst paths, not by the global
+skew, which stays at most 100 ps over every clock pin.
+
+The port budgets count from the block's mean clock arrival at its port
+registers, as in release 1.0. A shorter tree moves that arrival and the
+launch together, so less insertion delay buys no message slack, and it
+changes the arrival at which the chip must clock the neighbours. The
+grade's mean arrival at SS, TT and FF, measured on its final layout,
+goes into the integration notes beside release 1.1's (415.1, 313.8 and
+257.1 ps).
+
+Power at 1 GHz
+~~~~~~~~~~~~~~
+
+The static IR-drop limit stays 3% per rail at 1.25 times the power of the
+sustained workload, now run at 1 GHz. It is shared as 1% for the
+partition and 2% for the top, and sign-off measures 1.0 times the
+workload against 0.8% and 1.6%. Each shift group is checked alone as
+before. The SRAM figures scale with the clock:
+
+============ ========== ==========
+Macro        850 MHz    1 GHz
+============ ========== ==========
+256x128      2.0 mW     2.35 mW
+64x256       2.0 mW     2.35 mW
+2048x39      2.5 mW     2.94 mW
+32x46        0.5 mW     0.59 mW
+============ ========== ==========
+
+Scaled by 1.176 from release 1.1, one partition copy draws about 30.3 mW
+at 1.25 times the workload. The release 1.1 column gives the IR check's
+power for the partition, which release 1.1 kept (``runs/ir-drop.rst``),
+and the partition's drop in the release 1.1 run (b10a95d). The 1 GHz
+column is an estimate.
+
+================================== ============= ===============
+One partition copy, 1.25 times     Release 1.1   1 GHz
+================================== ============= ===============
+Logic cells                        3.6 mW        4.2 mW
+SRAM clock power of the views (4)  12.1 mW       14.3 mW
+SRAM figures above (4)             10.0 mW       11.8 mW
+Total                              25.7 mW       30.3 mW
+Partition drop (share 1%)          0.96%         about 1.13%
+================================== ============= ===============
+
+Even without any logic power the partition would drop 0.97%, because its
+worst drop lies at the SRAMs. The plan is one or both of the following:
+
+- Gate each SRAM's clock in cycles with no access to that macro. A bank
+  is accessed in about 3 cycles of 8 under the spread workload, which
+  brings the estimate to about 0.80%. This changes the RTL, with the IR
+  report as its reason.
+- Strengthen the partition's grid at its SRAMs. It is tried first on the
+  release 1.1 partition with its power scaled by 1.176, aiming at 0.9%.
+
+The trials decide which of them the grade takes. The top's estimate,
+release 1.1's grid drop scaled by 1.176, is 1.88% against its 2%, which
+leaves 0.12 points for the power that closure adds in sizing, the clock
+tree and hold buffers.
+
+RTL changes
+~~~~~~~~~~~
+
+The RTL changes only where a report gives the reason: a path that VT,
+sizing, placement and the clock tree cannot close, with its path report,
+or the SRAM clock gating, with the IR report.
+
+No register stage is added between an event and its message. An
+isolated event takes 28 cycles, and slot alignment under load adds up to
+4 (see `Throughput and latency`_), which makes exactly the 32-cycle
+bound. Logic may move between the existing stages. Every change keeps
+the one-cycle modify step, both sustained rates, the republish bounds
+and the register map, and the latency table must still hold after it.
+A change is a patch that the build applies to its copy of the sources
+after the republish patch, so releases 1.0 and 1.1 build unchanged. It
+is reviewed like any change of the plan, and the testbench must pass on
+it unchanged.
+
+The testbench, the reference model and the unit and shift benches run at
+the grade's period (``+period_ns=1.0``). The register port's crossing is
+then exercised at the new clock ratio, and the spread workload gives the
+activity for power at 1 GHz. The republish tests join them once the
+fault that the collar test shows at other periods is fixed (see `Design
+review <design_review.rst>`_). The project's own checks run on the 1 GHz
+top, and its hand-off views, with timing models of every mode at SS, TT
+and FF, are built in a folder of their own.
