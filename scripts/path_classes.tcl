@@ -6,6 +6,13 @@
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
 set stage $::env(STAGE)
+
+# Count paths within this margin of failing, so that a level that meets
+# timing still shows which classes bind
+set margin_ps 50
+if {[info exists ::env(CLASS_MARGIN_PS)]} {
+  set margin_ps $::env(CLASS_MARGIN_PS)
+}
 set report_file $report_dir/${stage}_classes.rpt
 if {[info exists ::env(CLASS_REPORT)]} {
   set report_file $::env(CLASS_REPORT)
@@ -65,20 +72,20 @@ proc path_class {rules start end} {
   return other
 }
 
-# Collect every failing endpoint once
+# Collect every endpoint within the margin once
 set totals [dict create]
 set count 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin_ps * 1e-12}]] -sort_by_slack] {
   set slack [expr {[$path_end slack] * 1e12}]
   set path [$path_end path]
   set start [get_full_name [[$path start_path] pin]]
   set end [get_full_name [$path_end pin]]
   set class [path_class $classes($design) $start $end]
   if {![dict exists $totals $class]} {
-    dict set totals $class [list 0 0.0 0.0 $start $end]
+    dict set totals $class [list 0 $slack 0.0 $start $end]
   }
   lassign [dict get $totals $class] endpoints worst total first_start first_end
-  dict set totals $class [list [expr {$endpoints + 1}] [expr {min($worst, $slack)}] [expr {$total + $slack}] $first_start $first_end]
+  dict set totals $class [list [expr {$endpoints + 1}] [expr {min($worst, $slack)}] [expr {$total + min(0.0, $slack)}] $first_start $first_end]
   incr count
 }
 
@@ -99,9 +106,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set channel [open $report_file w]
-puts $channel "$level $stage slow setup, [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps worst, $count failing endpoints"
+puts $channel "$level $stage slow setup, [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps worst, $count endpoints within $margin_ps ps"
 puts $channel [format "cells %d cell_area_um2 %.1f slvt_pct %.1f" $cells $cell_area [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
-puts $channel [format "%-24s %9s %9s %11s  %s" class endpoints wns_ps tns_ps "worst path"]
+puts $channel [format "%-24s %9s %9s %11s  %s" class endpoints worst_ps tns_ps "worst path"]
 foreach class [lsort [dict keys $totals]] {
   lassign [dict get $totals $class] endpoints worst total first_start first_end
   puts $channel [format "%-24s %9d %9.1f %11.1f  %s -> %s" $class $endpoints $worst $total $first_start $first_end]
