@@ -106,8 +106,9 @@ include eco/eco.mk
 # Top that the own checks judge
 # TOP_LEVEL=cab_top_eco runs them on the changed top with its patched
 # sources and its own scan description, and keeps their outputs in its
-# folder. TOP_DIR and CHECK_DIR point a run at another layout or another
-# output folder.
+# folder. TOP_LEVEL=cab_top_1g runs them on the 1 GHz grade's top with the
+# grade's partition, sources, period and SRAM power figures. TOP_DIR and
+# CHECK_DIR point a run at another layout or another output folder.
 TOP_LEVEL ?= cab_top
 TOP_DIR_cab_top = $(BUILD)/cab_top
 TOP_SOURCE_cab_top =
@@ -119,19 +120,63 @@ TOP_SOURCE_cab_top_eco = $(ECO_SOURCE)/
 TOP_SCAN_DOC_cab_top_eco = doc/scan-1.1
 TOP_CONFIG_cab_top_eco = signoff/cab_top_eco.toml
 CHECK_DIR_cab_top_eco = $(ECO_DIR)/checks
-$(if $(TOP_DIR_$(TOP_LEVEL)),,$(error TOP_LEVEL must be cab_top or cab_top_eco))
+TOP_DIR_cab_top_1g = $(BUILD)/cab_top_1g
+TOP_SOURCE_cab_top_1g = $(GRADE_SOURCE)/
+TOP_SCAN_DOC_cab_top_1g = doc/scan-1.2
+TOP_CONFIG_cab_top_1g = signoff/cab_top_1g.toml
+CHECK_DIR_cab_top_1g = $(BUILD)/cab_top_1g/checks
+$(if $(TOP_DIR_$(TOP_LEVEL)),,$(error TOP_LEVEL must be cab_top, cab_top_eco or cab_top_1g))
 TOP_DIR ?= $(TOP_DIR_$(TOP_LEVEL))
 TOP_SOURCE ?= $(TOP_SOURCE_$(TOP_LEVEL))
 TOP_SCAN_DOC ?= $(TOP_SCAN_DOC_$(TOP_LEVEL))
 TOP_CONFIG ?= $(TOP_CONFIG_$(TOP_LEVEL))
 CHECK_DIR ?= $(CHECK_DIR_$(TOP_LEVEL))
 
+# Partition level that each top places, and the flow level whose settings
+# a check of the top reads. The changed top is read with the released
+# top's settings, as its layout stage reads them.
+PART_LEVEL_cab_top = cab_part
+PART_LEVEL_cab_top_eco = cab_part
+PART_LEVEL_cab_top_1g = cab_part_1g
+TOP_FLOW_LEVEL_cab_top = cab_top
+TOP_FLOW_LEVEL_cab_top_eco = cab_top
+TOP_FLOW_LEVEL_cab_top_1g = cab_top_1g
+PART_LEVEL ?= $(PART_LEVEL_$(TOP_LEVEL))
+TOP_FLOW_LEVEL ?= $(TOP_FLOW_LEVEL_$(TOP_LEVEL))
+
+# Core period of each top in ps, where it is not the constraints' own
+# 1176, and the SRAM power of the specification's budget at that clock in
+# mW (the grade's figures are the 850 MHz ones scaled by 1.176)
+TOP_PERIOD_PS_cab_top =
+TOP_PERIOD_PS_cab_top_eco =
+TOP_PERIOD_PS_cab_top_1g = $(GRADE_PERIOD_PS)
+TOP_SRAM_MW_cab_top = fakeram7_64x256 2.0 fakeram_256x128 2.0 fakeram7_2048x39 2.5 fakeram_32x46 0.5
+TOP_SRAM_MW_cab_top_eco = $(TOP_SRAM_MW_cab_top)
+TOP_SRAM_MW_cab_top_1g = fakeram7_64x256 2.35 fakeram_256x128 2.35 fakeram7_2048x39 2.94 fakeram_32x46 0.59
+TOP_PERIOD_PS ?= $(TOP_PERIOD_PS_$(TOP_LEVEL))
+TOP_SRAM_MW ?= $(TOP_SRAM_MW_$(TOP_LEVEL))
+
+# Give the constraints the top's period, as grade/grade.mk gives it to the
+# grade's stages
+ifneq ($(TOP_PERIOD_PS),)
+export CORE_PERIOD_PS = $(TOP_PERIOD_PS)
+endif
+
+# Layout whose signal pins the top must keep: the 1 GHz grade drops into
+# release 1.1's slot
+TOP_KEPT_PINS_cab_top =
+TOP_KEPT_PINS_cab_top_eco =
+TOP_KEPT_PINS_cab_top_1g = $(ECO_DIR)/final.def
+TOP_KEPT_PINS ?= $(TOP_KEPT_PINS_$(TOP_LEVEL))
+
 # Make the patched copy before a check reads the changed top's sources
 TOP_SOURCES_READY = $(TOP_SOURCE)design.json
 
-# Layout folder of each level under check
-LEVEL_DIR_cab_part = $(BUILD)/cab_part
+# Layout folder and flow level of each level under check
+LEVEL_DIR_cab_part = $(BUILD)/$(PART_LEVEL)
 LEVEL_DIR_cab_top = $(TOP_DIR)
+FLOW_LEVEL_cab_part = $(PART_LEVEL)
+FLOW_LEVEL_cab_top = $(TOP_FLOW_LEVEL)
 
 # Testbench in Verilator
 # Files, top and runs come from design.json; each run must end in BENCH PASS.
@@ -173,13 +218,13 @@ include scripts/check_targets.mk
 include flow/handoff.mk
 
 # Sign-off of the whole design
-# Builds both levels to GDS with the partition's views and the changed top
-# from the released one, runs sign-off on the partition and then on both
-# tops, whose runs need the partition's, and runs the project's own checks
-# on the routed netlists of each top. Every step runs, and the target fails
+# Builds both levels to GDS with the partition's views, the changed top
+# from the released one and both levels of the 1 GHz grade, runs sign-off
+# on each partition and then on the tops, whose runs need their partition's,
+# and runs the project's own checks on the routed netlists of each top. Every step runs, and the target fails
 # at the end if any step failed.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_TOPS = cab_top cab_top_eco
+SIGNOFF_TOPS = cab_top cab_top_eco cab_top_1g
 SIGNOFF_OWN_CHECKS = xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault flat-timing flat-timing-fault \
   ir-drop ir-drop-fault check-targets check-targets-fault
 SIGNOFF_NETLISTS = XSIM_STAGE=final
@@ -188,12 +233,15 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) finish-cab_part views-cab_part finish-cab_top finish-cab_top_eco
+	$(MAKE) finish-cab_part_1g views-cab_part_1g finish-cab_top_1g
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/failed
 	@$(SIGNOFF) run signoff/cab_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_part || echo "signoff cab_part" >> $(SIGNOFF_OUT)/failed
 	@$(SIGNOFF) run signoff/cab_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top || echo "signoff cab_top" >> $(SIGNOFF_OUT)/failed
 	@$(SIGNOFF) run signoff/cab_top_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top_eco || \
 	  echo "signoff cab_top_eco" >> $(SIGNOFF_OUT)/failed
+	@$(SIGNOFF) run signoff/cab_part_1g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_part_1g || echo "signoff cab_part_1g" >> $(SIGNOFF_OUT)/failed
+	@$(SIGNOFF) run signoff/cab_top_1g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top_1g || echo "signoff cab_top_1g" >> $(SIGNOFF_OUT)/failed
 	@for top in $(SIGNOFF_TOPS); do \
 	  for check in $(SIGNOFF_OWN_CHECKS); do \
 	    echo "signoff: own check $$check on $$top"; \
@@ -201,7 +249,7 @@ signoff:
 	  done; \
 	done
 	@if [ -f $(SIGNOFF_OUT)/failed ]; then echo "signoff: FAILED: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
-	@echo "signoff: every level and every own check on both tops passed"
+	@echo "signoff: every level and every own check on every top passed"
 
 # Continuous integration
 # Sign-off's function checks at both levels and on the changed top's

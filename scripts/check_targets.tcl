@@ -116,11 +116,143 @@ proc description_table {path header columns} {
   return $rows
 }
 
+# Name the edge of the die that a pin box touches
+proc pin_edge {box die} {
+  lassign $box x1 y1 x2 y2
+  lassign $die die_x1 die_y1 die_x2 die_y2
+  if {$x1 == $die_x1} {
+    return west
+  } elseif {$x2 == $die_x2} {
+    return east
+  } elseif {$y1 == $die_y1} {
+    return south
+  } elseif {$y2 == $die_y2} {
+    return north
+  }
+  return inside
+}
+
+# Read the signal pins of a DEF: layer and box of each, in the layout's
+# database units, with the edge that it touches
+proc def_pins {path dbu} {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  set channel [open $path]
+  set units {}
+  set die {}
+  set inside 0
+  set name {}
+  set pins [dict create]
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+      regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> die_x1 die_y1 die_x2 die_y2
+      if {[regexp {^PINS \d+} $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[string match "END PINS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set special [string match "*+ SPECIAL*" $line]
+      set shape {}
+      continue
+    }
+    if {$name eq {} || $special} {
+      continue
+    }
+    if {$shape eq {} && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      set shape [list $layer $x1 $y1 $x2 $y2]
+    }
+    if {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+      if {$shape eq {} || $orient ne "N"} {
+        close $channel
+        error "$path: pin $name has no shape or is turned ($orient)"
+      }
+      lassign $shape layer x1 y1 x2 y2
+      dict set pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      set name {}
+    }
+  }
+  close $channel
+  if {$units eq {} || ![info exists die_x1] || [dict size $pins] == 0} {
+    error "$path holds no units, die area or signal pins"
+  }
+  set result [dict create]
+  set die [lmap value [list $die_x1 $die_y1 $die_x2 $die_y2] {expr {$value * $dbu / $units}}]
+  dict for {name pin} $pins {
+    set box [lmap value [lrange $pin 1 end] {expr {$value * $dbu / $units}}]
+    dict set result $name [list [lindex $pin 0] $box [pin_edge $box $die]]
+  }
+  return $result
+}
+
+# List the signal pins of the loaded layout like def_pins
+proc layout_pins {block} {
+  set die [corners [$block getDieArea]]
+  set result [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [corners $box]]
+      }
+    }
+    if {[llength $boxes] != 1} {
+      error "pin [$bterm getName] has [llength $boxes] shapes, one expected"
+    }
+    lassign [lindex $boxes 0] layer box
+    dict set result [$bterm getName] [list $layer $box [pin_edge $box $die]]
+  }
+  return $result
+}
+
+# Show the first few names of a list, in parentheses
+proc first_names {names} {
+  if {[llength $names] == 0} {
+    return ""
+  }
+  set more [expr {[llength $names] > 5 ? ", ..." : ""}]
+  return " ([join [lrange $names 0 4] {, }]$more)"
+}
+
+# Order the pins of each edge: west and east from south to north, south
+# and north from west to east
+proc edge_order {pins names} {
+  set order [dict create]
+  foreach edge {west east south north inside} {
+    set placed {}
+    foreach name $names {
+      lassign [dict get $pins $name] layer box pin_edge
+      if {$pin_edge eq $edge} {
+        lassign $box x1 y1 x2 y2
+        set along [expr {$edge in {west east} ? $y1 + $y2 : $x1 + $x2}]
+        lappend placed [list $along $name]
+      }
+    }
+    dict set order $edge [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
+  }
+  return $order
+}
+
 if {[catch {
   note "$level from $layout_file"
   lappend lines "$level layout $layout_file of [clock format [file mtime $layout_file] -format {%Y-%m-%d %H:%M}]"
   read_def $layout_file
   set block [ord::get_db_block]
+
+  # Edit the layout for a failure run
+  if {[info exists ::env(LAYOUT_EDIT)]} {
+    note "edit the layout with $::env(LAYOUT_EDIT)"
+    source $::env(LAYOUT_EDIT)
+  }
+
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set die [$block getDieArea]
@@ -341,6 +473,79 @@ if {[catch {
     set load [expr {$stitched_longest + $mask_cycles}]
     result shift_cycles [expr {$load <= $shift_max}] \
       "$load cycles a load ($stitched_longest for the longest stitched chain, $longest as described, and $mask_cycles for the masks), at most $shift_max"
+
+    # Signal pins kept from the released layout: names, layers, edges,
+    # order along each edge and places
+    if {[info exists ::env(KEPT_PINS_DEF)]} {
+      set kept_file $::env(KEPT_PINS_DEF)
+      lappend lines "$level kept pins of $kept_file of [clock format [file mtime $kept_file] -format {%Y-%m-%d %H:%M}]"
+      set kept [def_pins $kept_file $dbu]
+      set pins [layout_pins $block]
+      set common {}
+      set missing {}
+      set extra {}
+      foreach name [lsort [dict keys $kept]] {
+        if {[dict exists $pins $name]} {
+          lappend common $name
+        } else {
+          lappend missing $name
+        }
+      }
+      foreach name [lsort [dict keys $pins]] {
+        if {![dict exists $kept $name]} {
+          lappend extra $name
+        }
+      }
+      result kept_pin_names [expr {[llength $missing] == 0 && [llength $extra] == 0}] \
+        "[dict size $pins] signal pins, [dict size $kept] in $kept_file, missing [llength $missing][first_names $missing], added [llength $extra][first_names $extra]"
+      set layer_moves {}
+      set edge_moves {}
+      set place_moves {}
+      set departure 0
+      foreach name $common {
+        lassign [dict get $kept $name] kept_layer kept_box kept_edge
+        lassign [dict get $pins $name] layer box edge
+        if {$layer ne $kept_layer} {
+          lappend layer_moves "$name $kept_layer to $layer"
+        }
+        if {$edge ne $kept_edge} {
+          lappend edge_moves "$name $kept_edge to $edge"
+        }
+        if {$box ne $kept_box} {
+          lappend place_moves $name
+          foreach value $box kept_value $kept_box {
+            set departure [expr {max($departure, abs($value - $kept_value))}]
+          }
+        }
+      }
+      result kept_pin_layers [expr {[llength $layer_moves] == 0}] \
+        "[llength $layer_moves] of [llength $common] pins on another layer[first_names $layer_moves]"
+      result kept_pin_edges [expr {[llength $edge_moves] == 0}] \
+        "[llength $edge_moves] of [llength $common] pins on another edge[first_names $edge_moves]"
+      set kept_order [edge_order $kept $common]
+      set order [edge_order $pins $common]
+      set order_moves {}
+      set edge_counts {}
+      foreach edge {west east south north inside} {
+        set count [llength [dict get $order $edge]]
+        if {$count > 0} {
+          lappend edge_counts "$count $edge"
+        }
+        if {[dict get $order $edge] ne [dict get $kept_order $edge]} {
+          foreach name [dict get $order $edge] kept_name [dict get $kept_order $edge] {
+            if {$name ne $kept_name} {
+              lappend order_moves "$edge: $name where $kept_file has $kept_name"
+              break
+            }
+          }
+        }
+      }
+      result kept_pin_order [expr {[llength $order_moves] == 0}] \
+        "pins along each edge ([join $edge_counts {, }]) against $kept_file, edges in another order [llength $order_moves][first_names $order_moves]"
+      result kept_pin_places [expr {[llength $place_moves] == 0}] \
+        [format "%d of %d pins elsewhere or of another size%s, largest departure %.3f um" \
+          [llength $place_moves] [llength $common] [first_names $place_moves] [expr {$departure / double($dbu)}]]
+    }
   }
 } message]} {
   note "FAIL $message"

@@ -247,6 +247,7 @@ set stopped [catch {
     }
   }
   note clocks [dict keys $edges]
+  note clk_period_ps [format_ps [get_property [get_clocks clk] period]]
 
   # Setup and hold
   progress "timing setup and hold"

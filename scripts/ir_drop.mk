@@ -4,16 +4,19 @@ IR_DIR = $(CHECK_DIR)/irdrop
 IR_ACTIVITY_DIR = $(IR_DIR)/activity
 IR_FAULT_DIR = $(IR_DIR)/fault
 IR_THREADS ?= 3
-IR_LAYOUTS = $(BUILD)/cab_part/final.odb $(TOP_DIR)/final.odb
+IR_LAYOUTS = $(LEVEL_DIR_cab_part)/final.odb $(TOP_DIR)/final.odb
 
 .PHONY: ir-drop ir-drop-fault
 
 # Run one step of the check in OpenROAD on the level's final DEF, which
-# OpenROAD reads where the router's database is not readable
+# OpenROAD reads where the router's database is not readable. Each level
+# holds its power to sign-off's record of the level under check, and the
+# SRAMs draw the top's figures.
 # Arguments: level, step, output folder, further environment
 ir_drop_step = ( set -o pipefail; \
-  LEVEL=$1 BUILD_DIR=$(LEVEL_DIR_$1) SDC_FILE=$(SDC_$1) PLATFORM_DIR=$(PLATFORM_DIR) IR_STEP=$2 IR_DIR=$3 \
-  ACTIVITY_DIR=$(IR_ACTIVITY_DIR) TOP_RECORD=$(TOP_LEVEL) QT_QPA_PLATFORM=offscreen $4 $(OPENROAD) -no_init -threads $(IR_THREADS) -exit \
+  LEVEL=$(FLOW_LEVEL_$1) BUILD_DIR=$(LEVEL_DIR_$1) SDC_FILE=$(SDC_$1) PLATFORM_DIR=$(PLATFORM_DIR) IR_STEP=$2 IR_DIR=$3 \
+  ACTIVITY_DIR=$(IR_ACTIVITY_DIR) PART_RECORD=$(PART_LEVEL) TOP_RECORD=$(TOP_LEVEL) IR_SRAM_MW="$(TOP_SRAM_MW)" \
+  QT_QPA_PLATFORM=offscreen $4 $(OPENROAD) -no_init -threads $(IR_THREADS) -exit \
   scripts/ir_drop.tcl 2>&1 | tee $3/$1_$2.log | { grep --line-buffered "^ir_drop:" || true; } )
 
 # Workload activity: the bench's spread run, with toggles and time at one
@@ -36,7 +39,7 @@ $(IR_ACTIVITY_DIR)/run.log: $(DESIGN_JSON) $(BENCH_SOURCES) $(IR_ACTIVITY_BENCH)
 $(IR_ACTIVITY_DIR)/summary.tsv: $(IR_ACTIVITY_DIR)/run.log $(IR_LAYOUTS) scripts/activity.py
 	python3 scripts/activity.py --saif $(IR_ACTIVITY_DIR)/activity.saif --log $< \
 	  --scope cab_activity_tb/bench/dut \
-	  --level cab_part $(BUILD)/cab_part/final.def u_part0,u_part1,u_part2,u_part3 \
+	  --level cab_part $(LEVEL_DIR_cab_part)/final.def u_part0,u_part1,u_part2,u_part3 \
 	  --level cab_top $(TOP_DIR)/final.def . \
 	  --out-dir $(IR_ACTIVITY_DIR)
 
@@ -58,7 +61,7 @@ ir-drop: $(IR_ACTIVITY_DIR)/summary.tsv $(IR_LAYOUTS)
 
 # Feed the first partition at one join a rail: its own drop must miss
 IR_FAULT_SETTINGS = JOINS_FILE=tests/cases/ir_drop_one_join.tsv IR_INSTANCES=u_part0 IR_CASES=func
-ir-drop-fault: $(IR_ACTIVITY_DIR)/summary.tsv $(BUILD)/cab_part/final.odb
+ir-drop-fault: $(IR_ACTIVITY_DIR)/summary.tsv $(LEVEL_DIR_cab_part)/final.odb
 	@mkdir -p $(IR_FAULT_DIR)
 	@echo "ir_drop: u_part0 fed only at the joins of tests/cases/ir_drop_one_join.tsv"
 	@if $(call ir_drop_step,cab_part,drop,$(IR_FAULT_DIR),$(IR_FAULT_SETTINGS)); then \

@@ -26,14 +26,29 @@ set supply 0.7
 set limit_pct [dict create cab_top 2.0 cab_part 1.0 sum 3.0]
 
 # Functional case at 1.25 times the sustained workload. Each SRAM draws its
-# view's power with the specification's figure added, as sign-off counts it.
+# view's power with the specification's figure at the top's clock added
+# (IR_SRAM_MW, master and mW in turn), as sign-off counts it.
 set workload_scale 1.25
-set sram_mw [dict create fakeram7_64x256 2.0 fakeram_256x128 2.0 fakeram7_2048x39 2.5 fakeram_32x46 0.5]
+set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_2048x39 fakeram_32x46}
+if {![info exists ::env(IR_SRAM_MW)] || [catch {dict create {*}$::env(IR_SRAM_MW)} sram_mw]} {
+  puts "ir_drop: FAIL no SRAM power figures (IR_SRAM_MW)"
+  exit 1
+}
+foreach master $sram_masters {
+  if {![dict exists $sram_mw $master] || ![string is double -strict [dict get $sram_mw $master]]} {
+    puts "ir_drop: FAIL no SRAM power figure of $master in IR_SRAM_MW"
+    exit 1
+  }
+}
 
 # Sign-off's recorded workload power per level, which the functional case
-# must reach before its scale. The changed top reads its own row.
+# must reach before its scale. The changed top and the grade's levels read
+# their own rows.
 set signoff_record runs/signoff.csv
 set record_names [dict create cab_part cab_part cab_top cab_top]
+if {[info exists ::env(PART_RECORD)]} {
+  dict set record_names cab_part $::env(PART_RECORD)
+}
 if {[info exists ::env(TOP_RECORD)]} {
   dict set record_names cab_top $::env(TOP_RECORD)
 }
@@ -57,8 +72,8 @@ set join_size 0.5
 # Drop maps: the partition's cell rails in 2 um squares, and the top's M7
 # straps, which also reach down onto the partitions' pins, in squares a
 # little wider than their pitch
-set map_layer [dict get {cab_part M1 cab_top M7} $level]
-set map_square [dict get {cab_part 2 cab_top 12} $level]
+set map_layer [dict get {cab_part M1 cab_top M7} $design]
+set map_square [dict get {cab_part 2 cab_top 12} $design]
 
 proc note {text} {
   puts "ir_drop: $text"
@@ -344,12 +359,12 @@ proc total_power {totals} {
 # Draw the drop of the solved rail over the level's outline, when it is the
 # worst so far of this step
 proc draw_worst {net_name drop label} {
-  global ir_dir level map_layer map_square
+  global ir_dir design map_layer map_square
   if {[info exists ::drawn_drop] && $drop <= $::drawn_drop} {
     return
   }
   set ::drawn_drop $drop
-  set path $ir_dir/drop_map_$level.png
+  set path $ir_dir/drop_map_$design.png
   file delete $path
   gui::set_heatmap IRDrop Net $net_name
   gui::set_heatmap IRDrop Layer $map_layer
@@ -363,8 +378,8 @@ proc draw_worst {net_name drop label} {
   if {![file exists $path]} {
     error "no drop map written for $label"
   }
-  set channel [open $ir_dir/drop_map_$level.txt w]
-  puts $channel "drop_map_$level.png: $label, $map_layer nodes"
+  set channel [open $ir_dir/drop_map_$design.txt w]
+  puts $channel "drop_map_$design.png: $label, $map_layer nodes"
   close $channel
   note "drop map of $label in $path"
 }
@@ -807,7 +822,7 @@ if {[catch {
       set failures 0
     }
     drop {
-      if {$level eq "cab_part"} {
+      if {$design eq "cab_part"} {
         partition_drop
         set failures [partition_verdict]
       } else {

@@ -2,10 +2,16 @@
 
 # Take the folders from the stitching run or from the command line
 if {![info exists scan_build_dir]} {
-  lassign $argv scan_build_dir scan_doc_dir
+  lassign $argv scan_build_dir scan_doc_dir scan_part_level scan_top_level
+}
+if {![info exists scan_part_level] || $scan_part_level eq {}} {
+  set scan_part_level cab_part
+}
+if {![info exists scan_top_level] || $scan_top_level eq {}} {
+  set scan_top_level cab_top
 }
 if {$scan_build_dir eq {} || $scan_doc_dir eq {}} {
-  error "usage: tclsh scan_description.tcl BUILD_DIR DOC_DIR"
+  error "usage: tclsh scan_description.tcl BUILD_DIR DOC_DIR \[PART_LEVEL TOP_LEVEL\]"
 }
 file mkdir $scan_doc_dir
 
@@ -30,11 +36,18 @@ proc row {widths args} {
 }
 
 set chain_count 16
+
+# Capture clock of the grade, from the constraints' core period
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+set capture_mhz [format %.0f [expr {1e6 / $core_period}]]
 set shift_period_ns 10
 set group_step_ns 2
 
 # Partition chains
-set part_file $scan_build_dir/cab_part/scan_chains.tsv
+set part_file $scan_build_dir/$scan_part_level/scan_chains.tsv
 if {[file exists $part_file]} {
   set chains {}
   set part_left_out {}
@@ -93,7 +106,7 @@ if {[file exists $part_file]} {
 }
 
 # Top segments, with the partition's chains ahead of them
-set top_file $scan_build_dir/cab_top/scan_chains.tsv
+set top_file $scan_build_dir/$scan_top_level/scan_chains.tsv
 if {[file exists $top_file]} {
   if {![file exists $part_file]} {
     error "Top segments need the partition chains: $part_file"
@@ -175,7 +188,7 @@ if {[file exists $top_file]} {
   puts $channel "-------"
   puts $channel ""
   puts $channel "Hold test_mode high throughout. Shift with scan_en high, then give one or two"
-  puts $channel "capture pulses at 850 MHz with scan_en low, and shift the response out while the"
+  puts $channel "capture pulses at $capture_mhz MHz with scan_en low, and shift the response out while the"
   puts $channel "next load shifts in. Each read_hold flag (one in every partition, one in"
   puts $channel "u_order_table and one in u_egress) sets in every shift cycle and clears only at a"
   puts $channel "reset. While it is set, every flop that captures SRAM read data keeps its scan load"

@@ -6,7 +6,7 @@ SHIFT_TIMEOUT ?= 900
 # Netlists
 # The routed netlists are taken once they exist, else the stitched ones.
 SHIFT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/final.v) $(TOP_DIR)/scan.v)
-SHIFT_PART_NETLIST ?= $(firstword $(wildcard $(BUILD)/cab_part/final.v) $(BUILD)/cab_part/scan.v)
+SHIFT_PART_NETLIST ?= $(firstword $(wildcard $(LEVEL_DIR_cab_part)/final.v) $(LEVEL_DIR_cab_part)/scan.v)
 
 # Scan description that the netlists are held to
 SHIFT_DESCRIPTION ?= $(TOP_SCAN_DOC)

@@ -5,11 +5,13 @@ XSIM_TIMEOUT = 120
 
 # Netlists by level
 # XSIM_STAGE=final runs the same check on the routed netlists. The changed
-# top has only its routed netlist.
+# top has only its routed netlist, and the 1 GHz grade is judged on its
+# routed netlists.
 XSIM_STAGE_cab_top = scan
 XSIM_STAGE_cab_top_eco = final
+XSIM_STAGE_cab_top_1g = final
 XSIM_STAGE ?= $(XSIM_STAGE_$(TOP_LEVEL))
-XSIM_NETLIST_cab_part ?= $(BUILD)/cab_part/$(XSIM_STAGE).v
+XSIM_NETLIST_cab_part ?= $(LEVEL_DIR_cab_part)/$(XSIM_STAGE).v
 XSIM_NETLIST_cab_top ?= $(TOP_DIR)/$(XSIM_STAGE).v
 
 # Cell and memory models
