@@ -183,11 +183,15 @@ if {$mode ne "shift"} {
 # A chain that ends on an rclk flop reaches scan_out through its mask bit,
 # which reset clears and only shift loads. In func that path carries no
 # data, and the tester reads scan_out only in shift. A netlist before
-# scan stitching has no such chain end.
+# scan stitching has no such chain end, and a layout whose chains all end
+# on core flops has none either.
 set stitched [expr {[llength [get_pins -quiet -hierarchical */SI]] > 0}]
 if {$mode eq "func" && $mode_named && $stitched} {
-  # No data crosses from rclk to scan_out in func
-  set_false_path -from [get_clocks rclk] -to [get_ports scan_out*]
+  set rclk_chain_ends [find_timing_paths -path_delay max -from [get_clocks rclk] -to [get_ports scan_out*]]
+  if {[llength $rclk_chain_ends] > 0} {
+    # No data crosses from rclk to scan_out in func
+    set_false_path -from [get_clocks rclk] -to [get_ports scan_out*]
+  }
 }
 
 # Scan enable in the flow
