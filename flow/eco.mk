@@ -98,6 +98,11 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/finish.stamp
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 
+# Pictures of the changed top, the second with the cells that the ECO added
+# to the released top
+$(eval $(call flow_picture_rules,cab_top_eco))
+$(eval $(call flow_picture_rules,cab_top_eco,changes,PICTURE_REFERENCE=$(ECO_RELEASE_DIR)/final.def))
+
 eco-cab_top_eco: $(ECO_DIR)/eco.odb
 route-cab_top_eco: $(ECO_DIR)/route.odb
 finish-cab_top_eco: $(ECO_DIR)/final.odb

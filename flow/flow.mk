@@ -11,7 +11,7 @@ FLOW_COMMON = flow/flow.mk flow/common.tcl
 FLOW_BLOCK = flow/$1/setup.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/$1/floorplan.tcl flow/$1/grid.tcl flow/kept_pins.tcl \
   $(wildcard flow/$1/pins.tsv)
-PLACE_SCRIPTS = flow/place.tcl flow/picture.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
 FLOW_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # The netlist may be given from elsewhere while synthesis is not ready
@@ -45,11 +45,13 @@ define flow_run
 	  { echo "$1 $3: a constraint or query matches nothing"; exit 1; }
 endef
 
-# Draw a stage's layout from its DEF
-# Arguments: level, stage
+# Draw a stage's layout from its DEF, with one kind of cell highlighted
+# where a kind is named. The stamps leave flow/picture.tcl out, since a
+# picture changes no layout.
+# Arguments: level, stage, highlight kind, further environment
 define flow_picture
-	LEVEL=$1 BUILD_DIR=$(BUILD)/$1 STAGE=$2 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit -log $(BUILD)/$1/reports/$2_picture.log flow/picture.tcl > /dev/null
+	LEVEL=$1 BUILD_DIR=$(BUILD)/$1 STAGE=$2 PICTURE_HIGHLIGHT=$3 $4 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit -log $(BUILD)/$1/reports/$2$(if $3,_$3)_picture.log flow/picture.tcl > /dev/null
 endef
 
 # Stage rules of one level
@@ -112,7 +114,7 @@ $(foreach level,cab_part cab_part_1g,$(eval $(call flow_view_rules,$(level))))
 # Clock tree, routing and finishing rules
 CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/$1/clock.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/$1/clock.tcl flow/$1/eco.tcl
-FINISH_SCRIPTS = flow/finish.tcl flow/stream.py flow/picture.tcl
+FINISH_SCRIPTS = flow/finish.tcl flow/stream.py
 KLAYOUT ?= klayout
 
 # Detailed routing of the top takes 8 threads
@@ -162,6 +164,26 @@ finish-$1: $(BUILD)/$1/final.odb
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route_rules,$(level))))
+
+# Draw a level's final layout again and copy it into the documents
+# Arguments: level, highlight kind, further environment
+define flow_picture_rules
+pictures-$1$(if $2,-$2): $(BUILD)/$1/final.odb
+	$$(call flow_picture,$1,final,$2,$3)
+	mkdir -p doc/images
+	cp $(BUILD)/$1/reports/final$(if $2,_$2).png doc/images/$1_$(or $2,final).png
+
+pictures: pictures-$1$(if $2,-$2)
+
+.PHONY: pictures-$1$(if $2,-$2)
+endef
+
+# Every level's layout, and the 1 GHz grade's SLVT cells
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture_rules,$(level))))
+$(eval $(call flow_picture_rules,cab_part_1g,slvt))
+$(eval $(call flow_picture_rules,cab_top_1g,slvt))
+
+.PHONY: pictures
 
 # The top's chain check reads the partition's
 check-scan-cab_top: check-scan-cab_part
