@@ -217,6 +217,15 @@ include scripts/ir_drop.mk
 include scripts/check_targets.mk
 include flow/handoff.mk
 
+# Copy the 1 GHz grade's scan description into the documents
+# The grade's top writes it with the grade partition's chains, and the own
+# checks of the grade hold its layout to this copy.
+scan-doc-1g: finish-cab_top_1g
+	mkdir -p doc/scan-1.2
+	cp $(BUILD)/cab_top_1g/scan/*.txt doc/scan-1.2/
+
+.PHONY: scan-doc-1g
+
 # Sign-off of the whole design
 # Builds both levels to GDS with the partition's views, the changed top
 # from the released one and both levels of the 1 GHz grade, runs sign-off
