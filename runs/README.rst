@@ -35,6 +35,14 @@ eco-republish           0dd3e7c     top ECO   GDS, sign-off PASS     +52.3   0  
 release-1.1             b10a95d     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
 release-1.1             b10a95d     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
 release-1.1             b10a95d     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
+speed-grade-1g          4853c4f     part 1g   GDS, sign-off PASS     +29.0   0        +12.5      0         0    17,313
+speed-grade-1g          (note 5)    top 1g    routing, flow          -31.2   -431                0              103,366
+speed-grade-1g          (note 5)    top 1g    routing, flow          +14.1   0                   0              103,366
+speed-grade-1g          4853c4f     top 1g    GDS, sign-off (6)      +8.6    0        +16.8      0         0    103,366
+speed-grade-1g          0172806     part 1g   GDS, sign-off PASS     +9.8    0        +11.4      0         0    17,313
+speed-grade-1g          0172806     top 1g    GDS, sign-off PASS     +39.0   0        +17.7      0         0    103,366
+speed-grade-1g          2589341     part 1g   GDS, sign-off PASS     +10.3   0        +10.5      0         0    17,313
+speed-grade-1g          2589341     top 1g    GDS, sign-off (7)      +12.8   0        +16.4      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -48,6 +56,14 @@ Notes
    the last RTL change of the top.
 4. Every check of ``cab_top_eco`` passed but ``record``, which had no row of
    that configuration yet. The next run wrote it with ``--record``.
+5. Layouts of the 1 GHz top before commit 4853c4f: with release 1.1's
+   settings, and then with SLVT allowed in repair. Slack is the flow's
+   after routing, at the slow corner.
+6. Every check passed but ``exceptions``: a false path from ``rclk`` to
+   ``scan_out`` matched no path, fixed in commit 5bb4887.
+7. Every check passed but ``routing``: one V5 cut-spacing fault on
+   ``msg_ready``'s input net that the router did not report, listed in
+   ``signoff/pending``.
 
 Records
 -------
@@ -72,5 +88,10 @@ Records
   the top's stronger grid.
 - `release-1.0.rst`: the release run from a clean checkout, against the
   runs before it.
+- `bench-clock-periods.rst`: the top testbench with the republish
+  patch at clock periods from 0.95 to 1.176 ns, and the collar run's
+  setup fault that showed there.
+- `speed-grade-1g.rst`: the 1 GHz grade's trial with release 1.1's
+  settings, its failing paths by class and the closure steps.
 - `release-1.1.rst`: the release run of 1.1 from a clean checkout: both
   tops and the partition, their own checks and both hand-offs.

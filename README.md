@@ -117,6 +117,51 @@ of the ECO top is the new counter's carry chain, with 52.3 ps against
 85.0 ps before the change. Everything left open in release 1.0 is
 still open in 1.1.
 
+## Release 1.2: 1 GHz speed grade
+
+Release 1.2 is a faster grade of release 1.1 for the same slot: release
+1.1's function, built again from synthesis at a 1.000 ns core clock, on
+release 1.1's outlines and with its top pins at the same places. The
+levels are `cab_part_1g` and `cab_top_1g`, built from a patched copy of
+the sources into `build/cab_part_1g/` and `build/cab_top_1g/` with the
+settings in `flow/cab_part_1g/` and `flow/cab_top_1g/`; at the top the
+partition is still the `cab_part` macro. The configurations are
+`signoff/cab_part_1g.toml` and `signoff/cab_top_1g.toml`. The plan and
+targets are in the specification's section on the grade, and the closure
+in [runs/speed-grade-1g.rst](runs/speed-grade-1g.rst).
+
+![cab_top_1g routed](doc/images/cab_top_1g_final.png)
+![cab_top_1g SLVT cells](doc/images/cab_top_1g_slvt.png)
+
+| Figure | Limit or goal | 1 GHz grade | Run, commit |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition PASS; top FAIL on one V5 cut-spacing fault, all 29 other checks passed | `signoff run --record`, 2589341 layout |
+| Core clock | 1.000 ns at SS | 1.000 ns | same |
+| Setup, hold (sign-off) | not negative | partition +10.3 / +10.5 ps, top +12.8 / +16.4 ps | same |
+| Flat setup, hold | not negative | +4.3 ps (SS), +10.7 ps (FF) | `make flat-timing TOP_LEVEL=cab_top_1g`, 2589341 |
+| Insertion, skew | at most 600 ps, 100 ps | 457.9 ps, 72.7 ps (43.5 ps without SRAMs, SS) | same |
+| Shift group edges | within 150 ps | 56.8 ps (SS), 31.5 ps (FF) | same |
+| Mean clock arrival at SS, TT, FF | as stated for integration | 416.7, 315.4, 258.6 ps (1.1: 415.1, 313.8, 257.1) | sign-off, 2589341 |
+| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.33% (1.85% + 0.49%, VSS) | `make ir-drop TOP_LEVEL=cab_top_1g`, 2589341 |
+| IR drop, each shift group | 3% per rail | at most 1.83% | same |
+| IR drop at 1.0x (sign-off) | 1.6% top, 0.8% partition | 1.12%, 0.23% | sign-off, 2589341 |
+| Rates, latency | 2.0, 4.0 cycles per event, 32 cycles | 2.000, 3.000, 28 | testbench at 1.0 ns, sign-off, 2589341 |
+| Republish wait, result's extra wait | 17 + 2k read slots, 2 cycles | 17 slots for k = 0, 2 cycles | same |
+| Die areas | at most 17,975 and 105,400 um2 | 17,907 and 104,845 um2 | same |
+| Top pins | release 1.1's names, edges, order and places | equal (sign-off's `frozen`) | same |
+
+The grade is not signed off. The top's sign-off failed one check,
+`routing`, on a single V5 cut-spacing fault that the router left on
+`msg_ready`'s input net; it is listed in `signoff/pending`, and a reroute
+of that net on the routed top is the next step. The SLVT share and the
+layout and scan targets passed on the layout of commit 0172806, and the
+shift simulation and the four-state reset check on that of step 3 of the
+closure record; none of these has run on the last layout yet. The release run (one clean checkout through
+`make ci`, `make signoff` for all five configurations with the release
+bars, and `make handoff` with the grade's views) has not been made, and
+the grade's hand-off views are not built. Flat setup slack is thin
+(+4.3 ps), on the top's port paths.
+
 ## Building and testing
 
 You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
