@@ -149,14 +149,17 @@ in [runs/speed-grade-1g.rst](runs/speed-grade-1g.rst).
 | Republish wait, result's extra wait | 17 + 2k read slots, 2 cycles | 17 slots for k = 0, 2 cycles | same |
 | Die areas | at most 17,975 and 105,400 um2 | 17,907 and 104,845 um2 | same |
 | Top pins | release 1.1's names, edges, order and places | equal (sign-off's `frozen`) | same |
+| SLVT share, partition utilization | at most 25%, 53% | 6.0% and 5.4%, 53.3% | `make check-targets TOP_LEVEL=cab_top_1g`, 2589341 |
+| Shift length, scan shift | at most 800 cycles, every chain whole | 361 + 4; 64 chains, 0 errors | `make shift-sim` and `check-targets`, 2589341 |
 
 The grade is not signed off. The top's sign-off failed one check,
 `routing`, on a single V5 cut-spacing fault that the router left on
 `msg_ready`'s input net; it is listed in `signoff/pending`, and a reroute
-of that net on the routed top is the next step. The SLVT share and the
-layout and scan targets passed on the layout of commit 0172806, and the
-shift simulation and the four-state reset check on that of step 3 of the
-closure record; none of these has run on the last layout yet. The release run (one clean checkout through
+of that net on the routed top is the next step. Every own check passed on
+the last layout: flat timing, IR, the four-state reset check, the shift
+simulation (64 chains, 80 loads, 0 errors, no unknown after one or two
+capture pulses) and the layout and scan targets (SLVT 6.0% and 5.4%,
+partition utilization 53.3%, 361 + 4 shift cycles). The release run (one clean checkout through
 `make ci`, `make signoff` for all five configurations with the release
 bars, and `make handoff` with the grade's views) has not been made, and
 the grade's hand-off views are not built. Flat setup slack is thin
