@@ -192,8 +192,11 @@ failure runs, and sign-off's early checks run on both placed layouts, the
 top's with the partition's views from the same placement. For release
 1.1 it also runs the function checks of `signoff/cab_top_eco.toml` on
 the patched sources and proves the patched synthesis equal to the
-patched RTL. On 15 cores it took 8.2 minutes in the release 1.0 run and
-9.9 minutes in the release 1.1 run.
+patched RTL. For the 1 GHz grade it runs the function checks of both
+grade configurations at 1.0 ns, and places the grade's partition with the
+same floorplan and chain checks and sign-off's early checks. On 15 cores
+it took 8.2 minutes in the release 1.0 run and 9.9 minutes in the release
+1.1 run; the grade's steps are not yet timed in a clean run.
 
     make signoff
 
@@ -207,13 +210,15 @@ bad input. It also builds the ECO top (`finish-cab_top_eco`), runs
 `signoff` on `signoff/cab_top_eco.toml` and the same own checks on it
 (`TOP_LEVEL=cab_top_eco` selects the ECO top for any of them). In the
 release 1.0 run it took 50 minutes and in the release 1.1 run, with the
-ECO top and its checks, 116 minutes. It needs up to 36 GB.
+ECO top and its checks, 116 minutes. It now also builds both levels of
+the 1 GHz grade, runs `signoff` on both and the own checks on the grade's
+top (`TOP_LEVEL=cab_top_1g`). It needs up to 36 GB.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
 changes. After a placement, run `make scan-doc` to copy the new scan
 description into `doc/scan`, and after an ECO run `make scan-doc-eco` to
-copy it into `doc/scan-1.1`, since the shift simulation and the targets
+copy it into `doc/scan-1.1` (`make scan-doc-1g` into `doc/scan-1.2` for the grade), since the shift simulation and the targets
 check hold the layout to it.
 
     make handoff
