@@ -33,16 +33,25 @@ Ports       Budget outside the block      Clock
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps. The
 neighbours on ``evt_*`` and ``msg_*`` must receive ``clk`` at the block's
 mean register arrival, at each corner, and the register port's neighbour
-must receive ``rclk`` the same way. The arrivals below were measured on
-the final layout by ``make handoff`` (release run, 84eb69c) and
-stand in the headers of the hand-off constraints.
+must receive ``rclk`` the same way. The arrivals of releases 1.0 and 1.1
+below were measured on the final layout by ``make handoff`` (release run,
+84eb69c) and stand in the headers of the hand-off constraints. Those of
+the 1 GHz grade are sign-off's on the grade's last layout (2589341); the
+grade is not released yet, and its hand-off will state its own.
 
-========= ============== ============== ==============
-Clock     SS             TT             FF
-========= ============== ============== ==============
-``clk``   415.1 ps       313.8 ps       257.1 ps
-``rclk``  176.7 ps       129.5 ps       103.5 ps
-========= ============== ============== ==============
+========= ============== ============== ============== ============
+Clock     SS             TT             FF             Release
+========= ============== ============== ============== ============
+``clk``   415.1 ps       313.8 ps       257.1 ps       1.0, 1.1
+``rclk``  176.7 ps       129.5 ps       103.5 ps       1.0, 1.1
+``clk``   416.7 ps       315.4 ps       258.6 ps       1.2 (1 GHz)
+``rclk``  175.8 ps       130.4 ps       105.2 ps       1.2 (1 GHz)
+========= ============== ============== ============== ============
+
+The grade's ``clk`` arrives within 1.6 ps of release 1.1's at every
+corner, so the neighbours can keep their clock when the grade replaces
+release 1.1. Because the port budgets count from this arrival, a shorter
+tree would not give the messages more time.
 
 
 Resets
