@@ -203,26 +203,30 @@ each level's worst case.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both releases from their final
+``make handoff`` builds the views of every release from their final
 layouts, reads each back with a tool, and lists every file with its
-checksum in ``MANIFEST.txt``. ``make handoff-1.0`` and ``make
-handoff-1.1`` build one release each. ``README.txt`` in each folder says
-what each view covers in detail. Both releases carry the same partition,
-built in ``build/cab_part/``.
+checksum in ``MANIFEST.txt``. ``make handoff-1.0``, ``make handoff-1.1``
+and ``make handoff-1.2`` build one release each. ``README.txt`` in each
+folder says what each view covers in detail. Releases 1.0 and 1.1 carry
+the same partition. Release 1.2, the 1 GHz grade, carries a partition and
+a top of its own, which keep the names ``cab_part`` and ``cab_top``, so
+its files are named as in release 1.1 and you can swap the folders.
 
-======= ======================== ======================== ====================
-Release Views                    Top layout               Scan description
-======= ======================== ======================== ====================
-1.0     ``build/handoff/``       ``build/cab_top/``       ``doc/scan/``
-1.1     ``build/handoff-1.1/``   ``build/cab_top_eco/``   ``doc/scan-1.1/``
-======= ======================== ======================== ====================
+======= ======================== ======================== ======================== ==================== ==========
+Release Views                    Partition layout         Top layout               Scan description     Core clock
+======= ======================== ======================== ======================== ==================== ==========
+1.0     ``build/handoff/``       ``build/cab_part/``      ``build/cab_top/``       ``doc/scan/``        1.176 ns
+1.1     ``build/handoff-1.1/``   ``build/cab_part/``      ``build/cab_top_eco/``   ``doc/scan-1.1/``    1.176 ns
+1.2     ``build/handoff-1.2/``   ``build/cab_part_1g/``   ``build/cab_top_1g/``    ``doc/scan-1.2/``    1.000 ns
+======= ======================== ======================== ======================== ==================== ==========
 
 The folders are set by the variables ``HANDOFF_DIR_<release>``,
-``HANDOFF_TOP_<release>`` and ``HANDOFF_SCAN_<release>`` of
-``flow/handoff.mk``. Each release carries the IR-drop results of its own
-top, and the hand-off fails if they were computed on another layout or if
-its scan description does not equal the one made again from the chains of
-its final layouts.
+``HANDOFF_PART_<release>``, ``HANDOFF_TOP_<release>`` and
+``HANDOFF_SCAN_<release>`` of ``flow/handoff.mk``. Each release runs the
+IR-drop check on its own layouts and carries the results, and the
+hand-off fails if they were computed on another layout or if its scan
+description does not equal the one made again from the chains of its
+final layouts.
 
 =============== ======================================= =====================================
 View            Files                                   Content
@@ -265,6 +269,12 @@ arc. Do not derate them again with ``-cell_check``.
 
 The partition's models come from the layout flow and time the functional
 and scan paths at the core clock.
+
+The models and constraints of release 1.2 are written at its 1.000 ns
+core clock. The grade's constraints take that period from
+``CORE_PERIOD_PS=1000``, which the headers of the grade's constraint
+files and of its top's models name. The shift test clock stays at 2 ns
+and the register port at 10 ns.
 
 Each model was compared with flat timing of both netlists with the same
 parasitics and the signed-off constraints of its mode. Both sides gave

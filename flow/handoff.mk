@@ -2,31 +2,41 @@
 
 # Releases
 # 1.0 is the signed-off top and 1.1 the top after the republish ECO. Both
-# carry the released partition. Each release's make runs with the own
-# checks pointed at its top (TOP_LEVEL), so that it carries that top's IR
-# results, and takes its level folders, constraints and scan description
-# from the variables below.
-HANDOFF_RELEASES = 1.0 1.1
+# carry the released partition. 1.2 is the 1 GHz grade, with a partition
+# and top of its own. Each release's make runs with the own checks pointed
+# at its top (TOP_LEVEL), so that it carries that top's IR results, and
+# takes its level folders, constraints and scan description from the
+# variables below.
+HANDOFF_RELEASES = 1.0 1.1 1.2
 HANDOFF_TOP_LEVEL_1.0 = cab_top
 HANDOFF_TOP_LEVEL_1.1 = cab_top_eco
+HANDOFF_TOP_LEVEL_1.2 = cab_top_1g
 HANDOFF_DIR_1.0 ?= $(BUILD)/handoff
 HANDOFF_DIR_1.1 ?= $(BUILD)/handoff-1.1
+HANDOFF_DIR_1.2 ?= $(BUILD)/handoff-1.2
 HANDOFF_PART_1.0 ?= $(BUILD)/cab_part
 HANDOFF_PART_1.1 ?= $(BUILD)/cab_part
+HANDOFF_PART_1.2 ?= $(BUILD)/cab_part_1g
 HANDOFF_TOP_1.0 ?= $(BUILD)/cab_top
 HANDOFF_TOP_1.1 ?= $(or $(TOP_DIR_cab_top_eco),$(BUILD)/cab_top_eco)
+HANDOFF_TOP_1.2 ?= $(or $(TOP_DIR_cab_top_1g),$(BUILD)/cab_top_1g)
 HANDOFF_TOP_SDC_1.0 ?= $(SDC_cab_top)
 HANDOFF_TOP_SDC_1.1 ?= $(SDC_cab_top)
+HANDOFF_TOP_SDC_1.2 ?= $(SDC_cab_top_1g)
 HANDOFF_SCAN_1.0 ?= doc/scan
 HANDOFF_SCAN_1.1 ?= $(or $(TOP_SCAN_DOC_cab_top_eco),$(HANDOFF_TOP_1.1)/scan)
+HANDOFF_SCAN_1.2 ?= $(or $(TOP_SCAN_DOC_cab_top_1g),doc/scan-1.2)
 # Title line of each release's top description: the ECO's finish stage
 # (flow/eco.mk) names the ECO's chain extension in it
 HANDOFF_SCAN_TITLE_1.0 =
 HANDOFF_SCAN_TITLE_1.1 = sed -i '1s\#stitched at the first placement of cab_top\#stitched at the first placement of cab_top and flow/cab_top_eco/connect.tcl extended with the flops of the ECO\#'
+HANDOFF_SCAN_TITLE_1.2 =
 HANDOFF_IR_1.0 ?= $(IR_DIR)
 HANDOFF_IR_1.1 ?= $(IR_DIR)
+HANDOFF_IR_1.2 ?= $(IR_DIR)
 HANDOFF_IR_RUN_1.0 ?= ir-drop
 HANDOFF_IR_RUN_1.1 ?= ir-drop
+HANDOFF_IR_RUN_1.2 ?= ir-drop
 
 # The release that the rules below build, in a make of its own
 HANDOFF_RELEASE ?= 1.0
@@ -39,6 +49,16 @@ HANDOFF_SDC_cab_top = $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE))
 HANDOFF_SCAN = $(HANDOFF_SCAN_$(HANDOFF_RELEASE))
 HANDOFF_IR = $(HANDOFF_IR_$(HANDOFF_RELEASE))
 HANDOFF_IR_RUN = $(HANDOFF_IR_RUN_$(HANDOFF_RELEASE))
+
+# Flow levels whose settings the sessions read, and the core period, from
+# the settings of the release's top in the Makefile. A top without a
+# period of its own runs at the constraints' 1176 ps, and only a period of
+# its own is named to the constraints.
+HANDOFF_TOP_LEVEL = $(HANDOFF_TOP_LEVEL_$(HANDOFF_RELEASE))
+HANDOFF_FLOW_cab_part = $(PART_LEVEL_$(HANDOFF_TOP_LEVEL))
+HANDOFF_FLOW_cab_top = $(TOP_FLOW_LEVEL_$(HANDOFF_TOP_LEVEL))
+HANDOFF_PERIOD_PS = $(or $(TOP_PERIOD_PS_$(HANDOFF_TOP_LEVEL)),1176)
+HANDOFF_SDC_SETTINGS = $(addprefix CORE_PERIOD_PS=,$(TOP_PERIOD_PS_$(HANDOFF_TOP_LEVEL)))
 
 HANDOFF_LEVELS = cab_part cab_top
 HANDOFF_CORNERS = SS TT FF
@@ -61,23 +81,27 @@ HANDOFF_IR_FILES = summary.txt ir_drop.csv drop_map_cab_part.png drop_map_cab_to
 .PHONY: handoff handoff-release $(addprefix handoff-,$(HANDOFF_RELEASES))
 
 # Build each release in a make of its own, so that one set of rules serves
-# both level folders. The releases run one after the other, because both
-# makes would otherwise rewrite the partition's stage stamps at once.
+# every release's level folders. The releases run one after the other,
+# because two makes would otherwise rewrite the partition's stage stamps at
+# once.
 handoff:
 	$(MAKE) --no-print-directory handoff-1.0
 	$(MAKE) --no-print-directory handoff-1.1
+	$(MAKE) --no-print-directory handoff-1.2
 
 $(addprefix handoff-,$(HANDOFF_RELEASES)): handoff-%:
 	$(MAKE) --no-print-directory HANDOFF_RELEASE=$* TOP_LEVEL=$(HANDOFF_TOP_LEVEL_$*) handoff-release
 
 # Run one session in OpenROAD, or in the timer given, showing its progress
-# lines, and stop on a name that matches nothing
+# lines, and stop on a name that matches nothing. The session reads the
+# settings of the level's flow level and the release's period.
 # Arguments: level, script, log, further environment, program
 define handoff_session
 	@mkdir -p $(dir $3)
 	@echo "handoff $(HANDOFF_RELEASE): $2 for $1, log $3"
-	@( set -o pipefail; LEVEL=$1 BUILD_DIR=$(HANDOFF_FOLDER_$1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_INPUTS=$(HANDOFF_INPUTS) \
-	  SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER) $4 \
+	@( set -o pipefail; LEVEL=$(HANDOFF_FLOW_$1) BUILD_DIR=$(HANDOFF_FOLDER_$1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HANDOFF_INPUTS=$(HANDOFF_INPUTS) SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER) HANDOFF_PERIOD_PS=$(HANDOFF_PERIOD_PS) \
+	  $(HANDOFF_SDC_SETTINGS) $4 \
 	  $(or $5,$(OPENROAD)) -no_init -threads $(HANDOFF_THREADS) -exit $2 2>&1 | tee $3 | { grep --line-buffered "^handoff:" || true; } ) || \
 	  { tail -20 $3; echo "handoff: $2 for $1 FAILED"; exit 1; }
 	@! grep -E "not found|does nothing|no valid objects" $3 || \
@@ -136,7 +160,8 @@ $(HANDOFF_DIR)/lib/cab_top_$1_%.lib: $(HANDOFF_WORK)/sdc/cab_top_$1_%.figures $(
 	  HANDOFF_CHECKS=$(HANDOFF_WORK)/models/cab_top_$1_$$*_checks.tsv)
 	$(PYTHON) flow/handoff_liberty.py --model $(HANDOFF_WORK)/models/cab_top_$1_$$*.lib \
 	  --early $(HANDOFF_WORK)/models/cab_top_$1_$$*_early.tsv --checks $(HANDOFF_WORK)/models/cab_top_$1_$$*_checks.tsv \
-	  --out $$@ --level cab_top --corner $$* --mode $1 --source $(HANDOFF_SDC_cab_top)
+	  --out $$@ --level cab_top --corner $$* --mode $1 --source $(HANDOFF_SDC_cab_top) \
+	  $$(addprefix --setting ,$$(HANDOFF_SDC_SETTINGS))
 
 endef
 
@@ -178,7 +203,8 @@ $(HANDOFF_DIR)/sdc/$1_$2.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK
   flow/handoff_constraints.py
 	@mkdir -p $$(dir $$@)
 	$(PYTHON) flow/handoff_constraints.py write --level $1 --mode $2 --source $(HANDOFF_SDC_$1) \
-	  --body $(HANDOFF_WORK)/sdc/$1_$2.sdc --figures $$(filter %.figures,$$^) --out $$@
+	  --body $(HANDOFF_WORK)/sdc/$1_$2.sdc --figures $$(filter %.figures,$$^) --out $$@ \
+	  $$(addprefix --setting ,$$(HANDOFF_SDC_SETTINGS))
 
 $(HANDOFF_WORK)/sdc/$1_$2_check.figures: $(HANDOFF_DIR)/sdc/$1_$2.sdc
 	$$(call handoff_session,$1,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$1_$2_check.log,\
@@ -197,21 +223,25 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 $(HANDOFF_WORK)/scan.txt: $(HANDOFF_LAYOUTS) $(wildcard $(HANDOFF_SCAN)/*.txt) scripts/check_scan.tcl \
   scripts/scan_description.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/levels
-	@rm -f $@
+	@rm -f $@ $@.new
 	@for level in $(HANDOFF_LEVELS); do \
-	  case $$level in cab_part) folder=$(HANDOFF_FOLDER_cab_part);; cab_top) folder=$(HANDOFF_FOLDER_cab_top);; esac; \
+	  case $$level in \
+	    cab_part) folder=$(HANDOFF_FOLDER_cab_part); flow_level=$(HANDOFF_FLOW_cab_part);; \
+	    cab_top) folder=$(HANDOFF_FOLDER_cab_top); flow_level=$(HANDOFF_FLOW_cab_top);; \
+	  esac; \
 	  log=$(HANDOFF_WORK)/logs/check_scan_$$level.log; \
 	  echo "handoff $(HANDOFF_RELEASE): chains of the final $$level in $$folder, log $$log"; \
-	  LEVEL=$$level BUILD_DIR=$$folder STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL=$$flow_level BUILD_DIR=$$folder STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SCAN_REPORT=$(HANDOFF_WORK)/check_scan_$$level.rpt \
 	    $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/check_scan.tcl > $$log 2>&1 || \
 	    { tail -20 $$log; echo "handoff: the chains of the final $$level fail their check"; exit 1; }; \
-	  grep "^check_scan: $$level passed" $$log >> $@.new || { echo "handoff: no verdict in $$log"; exit 1; }; \
+	  grep "^check_scan: $$flow_level passed" $$log >> $@.new || { echo "handoff: no verdict in $$log"; exit 1; }; \
 	  ln -sfn $$(realpath $$folder) $(HANDOFF_WORK)/levels/$$level; \
 	done
 	rm -rf $(HANDOFF_WORK)/scan $(HANDOFF_DIR)/scan
-	tclsh scripts/scan_description.tcl $(HANDOFF_WORK)/levels $(HANDOFF_WORK)/scan
+	$(HANDOFF_SDC_SETTINGS) tclsh scripts/scan_description.tcl $(HANDOFF_WORK)/levels $(HANDOFF_WORK)/scan
 	$(if $(HANDOFF_SCAN_TITLE_$(HANDOFF_RELEASE)),$(HANDOFF_SCAN_TITLE_$(HANDOFF_RELEASE)) $(HANDOFF_WORK)/scan/cab_top_segments.txt)
+	@test -n "$(wildcard $(HANDOFF_SCAN)/*.txt)" || { echo "handoff: FAIL $(HANDOFF_SCAN) holds no scan description"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/scan
 	cp $(HANDOFF_SCAN)/*.txt $(HANDOFF_DIR)/scan/
 	@for file in $(HANDOFF_WORK)/scan/*.txt $(HANDOFF_DIR)/scan/*.txt; do \
@@ -287,6 +317,7 @@ HANDOFF_CHECKS = $(addprefix $(HANDOFF_WORK)/,gds.txt spef.txt scan.txt ir.txt \
 # Manifest and notes, written last
 handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/handoff_manifest.py
 	$(PYTHON) flow/handoff_manifest.py --release $(HANDOFF_RELEASE) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-	  --part $(HANDOFF_FOLDER_cab_part) --top $(HANDOFF_FOLDER_cab_top) --scan $(HANDOFF_SCAN) --ir $(HANDOFF_IR)
+	  --part $(HANDOFF_FOLDER_cab_part) --top $(HANDOFF_FOLDER_cab_top) --scan $(HANDOFF_SCAN) --ir $(HANDOFF_IR) \
+	  --part-level $(HANDOFF_FLOW_cab_part) --period-ps $(HANDOFF_PERIOD_PS)
 	@cat $(HANDOFF_WORK)/comparison.txt
 	@echo "handoff $(HANDOFF_RELEASE): $(HANDOFF_DIR) holds every view, listed in $(HANDOFF_DIR)/MANIFEST.txt"

@@ -86,6 +86,7 @@ def write(arguments):
         "# write_sdc, in an OpenROAD session on the final layout with its parasitics",
         f"# at SS and propagated clocks (make handoff, commit {commit()}). The file",
         "# sources no script. Times are in ps and capacitances in fF.",
+        *[f"# The constraints were read with {setting} as well." for setting in arguments.setting],
         "#",
         "# Port budgets count from the mean arrival of the clock at the block's",
         "# registers, not from the clock pin. Each input and output delay names the",
@@ -157,6 +158,8 @@ def main():
     writer.add_argument("--body", required=True)
     writer.add_argument("--figures", nargs="+", required=True)
     writer.add_argument("--out", required=True)
+    writer.add_argument("--setting", action="append", default=[],
+                        help="a setting besides the mode that the constraints were read with, NAME=VALUE")
     checker = commands.add_parser("check")
     checker.add_argument("--expected", required=True)
     checker.add_argument("--actual", required=True)

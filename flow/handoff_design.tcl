@@ -18,22 +18,23 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   }
 }
 
-# Find this level's parasitics at this corner
+# Find this design's parasitics at this corner. The hand-off names each
+# level by its design, whichever flow level built it.
 set spef {}
 set channel [open $::env(HANDOFF_INPUTS)]
 foreach line [split [read $channel] \n] {
   set fields [split $line \t]
-  if {[lindex $fields 0] eq $level && [lindex $fields 1] eq $corner_tag} {
+  if {[lindex $fields 0] eq $design && [lindex $fields 1] eq $corner_tag} {
     set spef [lindex $fields 3]
   }
 }
 close $channel
 if {$spef eq {}} {
-  error "no parasitics of $level at $corner_tag in $::env(HANDOFF_INPUTS)"
+  error "no parasitics of $design at $corner_tag in $::env(HANDOFF_INPUTS)"
 }
 
 # Read them with '|' as the divider, so that every slash stays in its name
-puts "handoff: $level at $corner_tag with $spef"
+puts "handoff: $design at $corner_tag with $spef"
 sta::set_path_divider |
 read_spef $spef
 sta::set_path_divider /

@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--source", required=True)
+    parser.add_argument("--setting", action="append", default=[],
+                        help="a setting besides the mode that the constraints were read with, NAME=VALUE")
     arguments = parser.parse_args()
     shifts = read_early(arguments.early)
     check_shifts = read_checks(arguments.checks)
@@ -130,6 +132,7 @@ def main():
         "   own delays without derates, and the clock pins take an ideal edge.\n",
         "   Setup and hold arcs hold the block's own derates (late data against an\n",
         "   early clock), since a timer derates no check arc.\n",
+        *[f"   The constraints were read with {setting} as well.\n" for setting in arguments.setting],
         "   Early times stand in the groups with an sdf_cond. Each is its late\n",
         "   group moved by the difference between the early and the late arrival\n",
         "   at the port without load. README.txt lists the pins that the model\n",

@@ -178,11 +178,11 @@ def maker(relative, spef_origins, arguments):
     if folder == "netlist":
         return f"final layout, copied from {sources[stem]}/final.v"
     if relative == "lef/cab_part.lef":
-        return f"partition views (make views-cab_part), copied from {arguments.part}/views"
+        return f"partition views (make views-{arguments.part_level}), copied from {arguments.part}/views"
     if relative == "lef/cab_top.lef":
         return f"make handoff (flow/handoff_abstract.tcl) from {arguments.top}/final.def"
     if folder == "lib" and stem.startswith("cab_part"):
-        return f"partition views (make views-cab_part), copied from {arguments.part}/views"
+        return f"partition views (make views-{arguments.part_level}), copied from {arguments.part}/views"
     if folder == "lib":
         return f"make handoff (flow/handoff_model.tcl, flow/handoff_liberty.py) from {arguments.top}/final.def"
     if folder == "spef":
@@ -226,6 +226,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--scan", required=True)
     parser.add_argument("--ir", required=True)
+    parser.add_argument("--part-level", required=True, help="the flow level that built the partition")
+    parser.add_argument("--period-ps", type=int, required=True, help="the release's core clock period")
     arguments = parser.parse_args()
     handoff = arguments.handoff
     work = arguments.work
@@ -327,10 +329,10 @@ def main():
     add("paths, and counts no driver on its inputs and no load on its outputs.")
     add("")
     add("cab_part_*.lib are the partition's views from the layout flow (make")
-    add("views-cab_part, flow/views.tcl), written from the routed partition with")
+    add(f"views-{arguments.part_level}, flow/views.tcl), written from the routed partition with")
     add("constraints/cab_part.sdc in the flow's own mode, in which scan_en is left free")
     add("and test_mode is unused. They time the functional and the scan paths at the")
-    add("1.176 ns core clock, and give early times in groups with an sdf_cond.")
+    add(f"{arguments.period_ps / 1000:.3f} ns core clock, and give early times in groups with an sdf_cond.")
     add("")
     add("cab_top_<mode>_<corner>.lib are written by OpenSTA's write_timing_model from the")
     add("top's final layout and parasitics, one for each mode (func, shift, capture) and")

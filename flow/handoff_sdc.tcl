@@ -54,7 +54,7 @@ if {[dict size $references] == 0} {
 # Record the mean arrival, the reference register's and the register
 # nearest the mean at this corner, and the worst slacks
 set figures [open $::env(HANDOFF_FIGURES) w]
-puts $figures "level $level"
+puts $figures "level $design"
 puts $figures "mode $mode"
 puts $figures "corner $corner_tag"
 puts $figures "constraints [file normalize $::env(HANDOFF_SDC)]"
@@ -73,7 +73,7 @@ foreach {check side} {setup max hold min} {
     error "no $check slack: $text"
   }
   puts $figures "${check}_slack_ps $slack"
-  puts "handoff: $level $mode $corner_tag worst $check slack $slack ps"
+  puts "handoff: $design $mode $corner_tag worst $check slack $slack ps"
 }
 close $figures
 

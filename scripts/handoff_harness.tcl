@@ -8,9 +8,10 @@ set report_lines {}
 suppress_message STA 1212
 source [file join [file dirname [file normalize [info script]]] handoff_ports.tcl]
 
-# Clock periods of the top's constraints in each mode, and the driver and
-# load that they put on every port
-set clock_periods [dict create func {clk 1176 rclk 10000} capture {clk 1176} shift {clk 2000}]
+# Clock periods of the top's constraints in each mode, with the release's
+# core period, and the driver and load that they put on every port
+set core_period $::env(HANDOFF_PERIOD_PS)
+set clock_periods [dict create func [list clk $core_period rclk 10000] capture [list clk $core_period] shift {clk 2000}]
 set port_driver BUFx4_ASAP7_75t_R
 set output_load 10
 

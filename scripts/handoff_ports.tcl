@@ -98,6 +98,12 @@ proc worst_figure {arguments pick expression} {
 proc port_figures {mode} {
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   set lines {}
+
+  # Time the whole design before the first report from one port. That
+  # report, started without arrivals, searched for hours in the 1 GHz
+  # top's capture mode at FF, and took well under a second once every
+  # arrival was known.
+  sta::find_timing
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
