@@ -133,6 +133,9 @@ in [runs/speed-grade-1g.rst](runs/speed-grade-1g.rst).
 ![cab_top_1g routed](doc/images/cab_top_1g_final.png)
 ![cab_top_1g SLVT cells](doc/images/cab_top_1g_slvt.png)
 
+The pictures show the top of commit 2589341's layout, drawn by `make
+pictures`: the routed top, and its SLVT cells in green.
+
 | Figure | Limit or goal | 1 GHz grade | Run, commit |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels, all modes | partition PASS; top FAIL on one V5 cut-spacing fault, all 29 other checks passed | `signoff run --record`, 2589341 layout |
