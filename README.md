@@ -199,7 +199,7 @@ patched RTL. For the 1 GHz grade it runs the function checks of both
 grade configurations at 1.0 ns, and places the grade's partition with the
 same floorplan and chain checks and sign-off's early checks. On 15 cores
 it took 8.2 minutes in the release 1.0 run and 9.9 minutes in the release
-1.1 run; the grade's steps are not yet timed in a clean run.
+1.1 run, and 18.4 minutes with the grade's steps on a clean clone of 96bf3bb.
 
     make signoff
 
