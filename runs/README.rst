@@ -43,6 +43,7 @@ speed-grade-1g          0172806     part 1g   GDS, sign-off PASS     +9.8    0  
 speed-grade-1g          0172806     top 1g    GDS, sign-off PASS     +39.0   0        +17.7      0         0    103,366
 speed-grade-1g          2589341     part 1g   GDS, sign-off PASS     +10.3   0        +10.5      0         0    17,313
 speed-grade-1g          2589341     top 1g    GDS, sign-off (7)      +12.8   0        +16.4      0         0    103,366
+speed-grade-1g          b484031     top 1g    GDS, sign-off (8)      +13.2   0        +16.4      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -62,8 +63,12 @@ Notes
 6. Every check passed but ``exceptions``: a false path from ``rclk`` to
    ``scan_out`` matched no path, fixed in commit 5bb4887.
 7. Every check passed but ``routing``: one V5 cut-spacing fault on
-   ``msg_ready``'s input net that the router did not report, listed in
-   ``signoff/pending``.
+   ``msg_ready``'s input net, listed in ``signoff/pending``. The router
+   had reported it, but the routing stage does not stop on a router
+   fault.
+8. The fault rerouted by the grade top's routed repair. Every check
+   passed, ``routing`` too, but the run failed on the pending row, which
+   then held nothing; commit cde10da drops it.
 
 Records
 -------
@@ -92,6 +97,7 @@ Records
   patch at clock periods from 0.95 to 1.176 ns, and the collar run's
   setup fault that showed there.
 - `speed-grade-1g.rst`: the 1 GHz grade's trial with release 1.1's
-  settings, its failing paths by class and the closure steps.
+  settings, its failing paths by class, the closure steps, the grid trial
+  and the routing fault's reroute.
 - `release-1.1.rst`: the release run of 1.1 from a clean checkout: both
   tops and the partition, their own checks and both hand-offs.

@@ -108,9 +108,29 @@ arrivals 416.7, 315.4 and 258.6 ps)::
 
   fail rules/Lef58CutSpacingTable/V5: 1 in .../routing/violations.txt: net5370 at 435.756 117.680 um
 
-The router left two VIA56 cuts of ``msg_ready``'s input net 64 nm apart
-and did not count them. The fault stands in ``signoff/pending``, and a
-reroute of that net on the routed top is the next step. Flat timing of
+The router had changed ``msg_ready``'s buffered net from one M6 track to
+the next, over ``u_publish_a``'s SRAM where only M5 to M7 are free, by an
+M5 jog between two VIA56 cuts 64 nm apart. It reported the fault in its
+own report (``router_violations 1`` in the route summary) but found no
+other track, and the routing stage does not stop on a router fault, so
+only sign-off stopped it. The grade top's routed repair
+(``flow/cab_top_1g/eco.tcl``, commit b484031) now reroutes each net of
+each cut-spacing fault in the router's report with the metal under the
+cut closed in a box around the fault, up to four rounds, and then opens
+the metal again. A first box of one cut's size only moved the jog
+0.34 um west; the box now spans three M6 tracks either way. One round
+rerouted the net with no fault; no other net's wiring changed. Sign-off
+of that layout (commit b484031) passed ``routing`` and every other check,
+and failed only on the pending row, which had nothing left to hold:
+setup +13.2 ps (capture, SS), hold +16.4 ps (FF), IR 1.12%, 117.29 mW.
+Commit cde10da drops the row.
+The own checks on the same layout (``make TOP_LEVEL=cab_top_1g``) all
+passed again with the figures below, since only that net's wiring
+changed: flat setup +4.3 ps (SS), hold +10.7 ps (FF), insertion 457.9 ps,
+skew 72.7 ps; IR func 2.334% summed (VSS); shift simulation 64 chains, 80
+loads, 0 errors; targets as below. Each failure run failed.
+
+Flat timing of
 this layout passed every mode: setup +4.3 ps (SS), hold +10.7 ps (FF),
 insertion 457.9 ps, skew 72.7 ps (43.5 ps without SRAMs), shift edges
 within 56.8 ps (SS) and 31.5 ps (FF). The IR check passed: func 1.847%
@@ -182,7 +202,7 @@ What stays open
 - The flat setup slack (+4.3 ps) and the partition's sign-off setup
   (+10.3 ps) are thin. The top's worst paths are ``scan_in`` broadcast and
   ``msg_ready`` port paths.
-- ``cab_top_1g`` has one routing fault (above), so the grade is not
-  signed off.
+- The routing stage counts the router's faults but does not stop on
+  them; sign-off is the first to stop such a layout.
 - The release run from a clean checkout and the grade's hand-off views
   have not been made.
