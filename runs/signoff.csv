@@ -59,10 +59,10 @@ cab_top_1g,hold_slack_ns,0.016439
 cab_top_1g,max_delays_ns,1
 cab_top_1g,period_ns,1
 cab_top_1g,power_mw,117.287
-cab_top_1g,setup_slack_ns,0.012819
+cab_top_1g,setup_slack_ns,0.013198
 cab_top_1g,synth_cells,16350
 cab_top_1g,timed_endpoints,30267
-cab_top_1g,wire_length_um,227626
+cab_top_1g,wire_length_um,227631
 cab_top_eco,bench_latency_max_cycles,28
 cab_top_eco,bench_republish_result_extra_wait_max_cycles,2
 cab_top_eco,bench_republish_wait_max_slots,17
