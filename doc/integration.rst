@@ -36,8 +36,8 @@ mean register arrival, at each corner, and the register port's neighbour
 must receive ``rclk`` the same way. The arrivals of releases 1.0 and 1.1
 below were measured on the final layout by ``make handoff`` (release run,
 84eb69c) and stand in the headers of the hand-off constraints. Those of
-the 1 GHz grade are sign-off's on the grade's last layout (2589341); the
-grade is not released yet, and its hand-off will state its own.
+the 1 GHz grade were measured the same way in its release run (cde10da)
+and equal sign-off's.
 
 ========= ============== ============== ============== ============
 Clock     SS             TT             FF             Release

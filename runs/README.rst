@@ -44,6 +44,11 @@ speed-grade-1g          0172806     top 1g    GDS, sign-off PASS     +39.0   0  
 speed-grade-1g          2589341     part 1g   GDS, sign-off PASS     +10.3   0        +10.5      0         0    17,313
 speed-grade-1g          2589341     top 1g    GDS, sign-off (7)      +12.8   0        +16.4      0         0    103,366
 speed-grade-1g          b484031     top 1g    GDS, sign-off (8)      +13.2   0        +16.4      0         0    103,366
+release-1.2             cde10da     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+release-1.2             cde10da     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
+release-1.2             cde10da     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
+release-1.2             cde10da     part 1g   GDS, sign-off PASS     +10.3   0        +10.5      0         0    17,313
+release-1.2             cde10da     top 1g    GDS, sign-off PASS     +13.2   0        +16.4      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -101,3 +106,6 @@ Records
   and the routing fault's reroute.
 - `release-1.1.rst`: the release run of 1.1 from a clean checkout: both
   tops and the partition, their own checks and both hand-offs.
+- `release-1.2.rst`: the release run of 1.2 from a clean checkout: all
+  five configurations with the release bars, the own checks on three tops
+  and three hand-offs.

@@ -133,40 +133,46 @@ in [runs/speed-grade-1g.rst](runs/speed-grade-1g.rst).
 ![cab_top_1g routed](doc/images/cab_top_1g_final.png)
 ![cab_top_1g SLVT cells](doc/images/cab_top_1g_slvt.png)
 
-The pictures show the top of commit 2589341's layout, drawn by `make
+The pictures show the top of commit b484031's layout, drawn by `make
 pictures`: the routed top, and its SLVT cells in green.
 
 | Figure | Limit or goal | 1 GHz grade | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition PASS; top FAIL on one V5 cut-spacing fault, all 29 other checks passed | `signoff run --record`, 2589341 layout |
+| Sign-off | SIGNOFF PASS at both levels, all modes | PASS, PASS, with the release bars | release run, cde10da |
 | Core clock | 1.000 ns at SS | 1.000 ns | same |
-| Setup, hold (sign-off) | not negative | partition +10.3 / +10.5 ps, top +12.8 / +16.4 ps | same |
-| Flat setup, hold | not negative | +4.3 ps (SS), +10.7 ps (FF) | `make flat-timing TOP_LEVEL=cab_top_1g`, 2589341 |
+| Setup, hold (sign-off) | not negative | partition +10.3 / +10.5 ps, top +13.2 / +16.4 ps | same |
+| Flat setup, hold | not negative | +4.3 ps (SS), +10.7 ps (FF) | `make flat-timing TOP_LEVEL=cab_top_1g`, same |
 | Insertion, skew | at most 600 ps, 100 ps | 457.9 ps, 72.7 ps (43.5 ps without SRAMs, SS) | same |
 | Shift group edges | within 150 ps | 56.8 ps (SS), 31.5 ps (FF) | same |
-| Mean clock arrival at SS, TT, FF | as stated for integration | 416.7, 315.4, 258.6 ps (1.1: 415.1, 313.8, 257.1) | sign-off, 2589341 |
-| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.33% (1.85% + 0.49%, VSS) | `make ir-drop TOP_LEVEL=cab_top_1g`, 2589341 |
+| Mean clock arrival at SS, TT, FF | as stated for integration | 416.7, 315.4, 258.6 ps (1.1: 415.1, 313.8, 257.1) | sign-off, same |
+| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.33% (1.85% + 0.49%, VSS) | `make ir-drop TOP_LEVEL=cab_top_1g`, same |
 | IR drop, each shift group | 3% per rail | at most 1.83% | same |
-| IR drop at 1.0x (sign-off) | 1.6% top, 0.8% partition | 1.12%, 0.23% | sign-off, 2589341 |
-| Rates, latency | 2.0, 4.0 cycles per event, 32 cycles | 2.000, 3.000, 28 | testbench at 1.0 ns, sign-off, 2589341 |
+| IR drop at 1.0x (sign-off) | 1.6% top, 0.8% partition | 1.12%, 0.23% | sign-off, same |
+| Rates, latency | 2.0, 4.0 cycles per event, 32 cycles | 2.000, 3.000, 28 | testbench at 1.0 ns, sign-off, same |
 | Republish wait, result's extra wait | 17 + 2k read slots, 2 cycles | 17 slots for k = 0, 2 cycles | same |
 | Die areas | at most 17,975 and 105,400 um2 | 17,907 and 104,845 um2 | same |
-| Top pins | release 1.1's names, edges, order and places | equal (sign-off's `frozen`) | same |
-| SLVT share, partition utilization | at most 25%, 53% | 6.0% and 5.4%, 53.3% | `make check-targets TOP_LEVEL=cab_top_1g`, 2589341 |
-| Shift length, scan shift | at most 800 cycles, every chain whole | 361 + 4; 64 chains, 0 errors | `make shift-sim` and `check-targets`, 2589341 |
+| Top pins | release 1.1's names, edges, order and places | equal (sign-off's `frozen`, and the targets) | same |
+| SLVT share, partition utilization | at most 25%, 53% | 6.0% and 5.4%, 53.3% | `make check-targets TOP_LEVEL=cab_top_1g`, same |
+| Shift length, scan shift | at most 800 cycles, every chain whole | 361 + 4; 64 chains, 0 errors | `make shift-sim` and `check-targets`, same |
 
-The grade is not signed off. The top's sign-off failed one check,
-`routing`, on a single V5 cut-spacing fault that the router left on
-`msg_ready`'s input net; it is listed in `signoff/pending`, and a reroute
-of that net on the routed top is the next step. Every own check passed on
-the last layout: flat timing, IR, the four-state reset check, the shift
-simulation (64 chains, 80 loads, 0 errors, no unknown after one or two
-capture pulses) and the layout and scan targets (SLVT 6.0% and 5.4%,
-partition utilization 53.3%, 361 + 4 shift cycles). The release run (one clean checkout through
-`make ci`, `make signoff` for all five configurations with the release
-bars, and `make handoff` with the grade's views) has not been made, and
-the grade's hand-off views are not built. Flat setup slack is thin
-(+4.3 ps), on the top's port paths.
+Release 1.2 is commit cde10da, and the grade is signed off. A clean
+checkout of that commit with an empty `build/` passed `make ci`; `make
+signoff` with the release bars (`SIGNOFF_FLAGS=--release`) gave SIGNOFF
+PASS for all five configurations (`cab_part`, `cab_top`, `cab_top_eco`,
+`cab_part_1g`, `cab_top_1g`), and every own check passed on all three
+tops, each failure run failing; `make handoff` built the hand-off of every release, the grade's in
+`build/handoff-1.2/`, with its timing models within 7.7 ps of flat timing in every mode at SS, TT and FF. Releases 1.0
+and 1.1, built again in the same run, gave every figure of their own
+release runs. The run is recorded in
+[runs/release-1.2.rst](runs/release-1.2.rst). The last fault to close
+was a V5 cut-spacing fault that the router left on `msg_ready`'s input
+net over a publish SRAM; the top's routed repair reroutes it
+([runs/speed-grade-1g.rst](runs/speed-grade-1g.rst)). Open: flat setup
+slack is thin (+4.3 ps, on the top's port paths) and the partition's
+sign-off setup is +10.3 ps; the locked top bench's `latency` test misses
+its random threshold at seed 2 and 1.05 ns
+([runs/bench-clock-periods.rst](runs/bench-clock-periods.rst)); the
+routing stage does not stop on a router fault.
 
 ## Building and testing
 
