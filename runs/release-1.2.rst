@@ -108,6 +108,36 @@ and the mean ``rclk`` arrival as 175.8, 130.4 and 105.2 ps at SS, TT and
 FF, as sign-off measured, and its IR results are those of the own check
 above (func 2.306% on VDD and 2.334% on VSS, summed).
 
+Report excerpts
+---------------
+
+The verdicts of ``make signoff SIGNOFF_FLAGS=--release``::
+
+  SIGNOFF PASS cab_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cab_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cab_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS cab_part_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cab_top_1g: 31 passed; not applicable: antenna, rebuilt, faults
+  signoff: every level and every own check on every top passed
+
+Some checks of the ``cab_top_1g`` run::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 148 s
+  PASS  slack        42 of 42 items passed, 155 s
+  PASS  routing      5 of 5 items passed, 414 s
+  PASS  ir           2 of 2 items passed, 663 s
+  PASS  drc          3 of 3 items passed, 914 s
+  PASS  record       20 of 20 items passed, 0 s
+
+The grade's hand-off, with the largest gap between its models and flat
+timing::
+
+  handoff 1.2: the top's timing models in a harness, against flat timing (worst of each port group, ps)
+    mode     corner ports  figure             count    model     flat    gap  at
+    shift    FF     scan   setup                 18     95.5     95.4   +7.7  scan_in[2]
+  handoff 1.2: build/handoff-1.2 holds every view, listed in build/handoff-1.2/MANIFEST.txt
+
 Not checked
 -----------
 

@@ -160,10 +160,11 @@ checkout of that commit with an empty `build/` passed `make ci`; `make
 signoff` with the release bars (`SIGNOFF_FLAGS=--release`) gave SIGNOFF
 PASS for all five configurations (`cab_part`, `cab_top`, `cab_top_eco`,
 `cab_part_1g`, `cab_top_1g`), and every own check passed on all three
-tops, each failure run failing; `make handoff` built the hand-off of every release, the grade's in
-`build/handoff-1.2/`, with its timing models within 7.7 ps of flat timing in every mode at SS, TT and FF. Releases 1.0
-and 1.1, built again in the same run, gave every figure of their own
-release runs. The run is recorded in
+tops, each failure run failing; `make handoff` built the hand-off of
+every release, the grade's in `build/handoff-1.2/`, with its timing
+models within 7.7 ps of flat timing in every mode at SS, TT and FF.
+Releases 1.0 and 1.1, built again in the same run, gave every figure of
+their own release runs. The run is recorded in
 [runs/release-1.2.rst](runs/release-1.2.rst). The last fault to close
 was a V5 cut-spacing fault that the router left on `msg_ready`'s input
 net over a publish SRAM; the top's routed repair reroutes it
