@@ -11,7 +11,7 @@ FLOW_COMMON = flow/flow.mk flow/common.tcl
 FLOW_BLOCK = flow/$1/setup.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/$1/floorplan.tcl flow/$1/grid.tcl flow/kept_pins.tcl \
   $(wildcard flow/$1/pins.tsv)
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
 FLOW_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # The netlist may be given from elsewhere while synthesis is not ready

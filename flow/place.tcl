@@ -12,6 +12,12 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_l
 # Place and repair
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Fix the spare clusters on their grid before the chains are stitched, so
+# that their flops join the chains
+if {[info exists spare_pitch_um]} {
+  source $flow_dir/spares.tcl
+}
+
 # Stitch the scan chains by location, then place again around their wires
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
