@@ -113,7 +113,7 @@ $(foreach level,cab_part cab_part_1g,$(eval $(call flow_view_rules,$(level))))
 
 # Clock tree, routing and finishing rules
 CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/$1/clock.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/$1/clock.tcl flow/$1/eco.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/route_faults.tcl flow/corners.tcl flow/$1/clock.tcl flow/$1/eco.tcl
 FINISH_SCRIPTS = flow/finish.tcl flow/stream.py
 KLAYOUT ?= klayout
 

@@ -75,3 +75,7 @@ foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 puts "eco: [llength $obstructions] cut-spacing faults rerouted, [llength [drc_cut_faults $report_dir/route_drc.rpt]] left"
+
+# Stop on any router fault that the repair left
+source [file join $flow_dir route_faults.tcl]
+stop_on_router_faults $report_dir/route_drc.rpt
