@@ -142,7 +142,9 @@ Addresses are word addresses. ``i`` runs over the instruments 0 to 15.
 Address         Name                     Access Reset value  Content
 =============== ======================== ====== ============ ===========================================
 0x000           ``STATUS``               RO     see text     [0] ready (clearing done),
-                                                             [3:1] ``INSTR_PER_PART``, [31:4] 0
+                                                             [3:1] ``INSTR_PER_PART``,
+                                                             [4] ``RANGE_REFUSED`` (1.3),
+                                                             [31:5] 0
 0x001           ``ENABLE``               RW     0            [15:0] one bit per instrument
 0x002           ``REPUBLISH`` (1.1)      WO     \-           [15:0] one republish request per
                                                              instrument, reads 0
@@ -163,7 +165,9 @@ Address         Name                     Access Reset value  Content
 =============== ======================== ====== ============ ===========================================
 
 Registers marked (1.1) are added by release 1.1. In the release 1.0
-build their addresses are unmapped.
+build their addresses are unmapped. ``STATUS[4]`` (1.3) is added by the
+metal-only change of release 1.3 (``cab_top_1g_eco``) and reads 0 in
+every other build.
 
 Each counter from 0x020 to 0x02A is 32 bits and wraps. A rejected event
 increments one counter only, the first that applies in the order of the
@@ -172,7 +176,7 @@ addresses from 0x021 to 0x027. ``ENABLE`` bits at or above ``NUM_INSTR``
 ``NUM_INSTR``, ``BASE[i]`` and ``RESTING[i]`` read 0 and a write to
 ``BASE[i]`` is ignored without counting. Because an access waits for
 clearing, a read of ``STATUS`` returns ready = 1, and with 4 instruments
-per partition it reads 0x9.
+per partition it reads 0x9, or 0x19 after a refusal for range (1.3).
 
 ``ENABLE`` and ``BASE`` take effect at the core edge that performs the
 write. An event sees the new ``ENABLE`` value when that edge comes at or
@@ -187,6 +191,13 @@ resting orders, or had an event in flight in the core cycle before the
 write. The second is that the written word, read as a 32-bit unsigned
 number, is above 16128, so that base + 255 fits 14 bits.
 
+``STATUS[4]`` (1.3) gives the cause of the most recent refusal. A refused
+write sets it to 1 when its word is above 16128, whether or not the
+instrument was also in use, and to 0 when the instrument was in use and
+the word was in range. An accepted write leaves it as it is. The core
+reset clears it, and ``rrst_n`` alone does not. It changes at the core
+edge that performs the refused write, as ``REFUSED`` does.
+
 An event is in flight from one cycle after its accept decision is
 registered (edge 5 of the latency table for an uncontended event) until
 one cycle after its publish compare (edge 29). The refusal reads these
@@ -197,9 +208,11 @@ disabled instrument is accepted.
 To move a collar, you cancel the instrument's resting orders while it is
 enabled, clear its ``ENABLE`` bit and write ``BASE[i]``. The write is
 refused while the last cancels are still in flight, which you see as a
-rise of ``REFUSED``, and you then repeat it. Set the ``ENABLE`` bit again
-afterwards. A cancel of a disabled instrument's order is rejected like
-any other event for it.
+rise of ``REFUSED``, and you then repeat it. In the changed 1 GHz top
+(1.3), repeat it only while ``STATUS[4]`` reads 0, because a word above
+16128 is refused every time. Set the ``ENABLE`` bit again afterwards. A
+cancel of a disabled instrument's order is rejected like any other event
+for it.
 
 A write to ``REPUBLISH`` sets a republish request for each instrument
 whose bit in [15:0] is 1. A 0 bit leaves that instrument's request as it
@@ -371,6 +384,7 @@ Where requests meet
        most once and is not acknowledged. The port is usable once both
        resets have ended and clearing is done.
    * - ``BASE`` write above 16128
-     - Refused, no change, ``REFUSED`` + 1.
+     - Refused, no change, ``REFUSED`` + 1, and ``STATUS[4]`` (1.3) reads 1,
+       also when the instrument is in use.
    * - Write to a read-only or unmapped address
      - Ignored and acknowledged. Reads of an unmapped address return 0.

@@ -5,7 +5,8 @@ ECO_SOURCE = $(ECO_DIR)/src
 
 # Patches, applied in this order to a copy of the frozen sources
 ECO_PATCHES = eco/republish-rtl.patch eco/republish-bench.patch
-ECO_UNLISTED_PATCHES = $(filter-out $(ECO_PATCHES),$(wildcard eco/*.patch))
+# Patches of release 1.3's change (eco/eco_1g.mk) have their own copy
+ECO_UNLISTED_PATCHES = $(filter-out $(ECO_PATCHES) $(REFUSAL_PATCHES),$(wildcard eco/*.patch))
 
 # Frozen folders and files that the copy takes
 ECO_COPIED = rtl tb model sim design.json
@@ -48,7 +49,7 @@ endef
 # Patched copy of the release 1.1 sources
 $(ECO_SOURCE).stamp: FORCE
 	@test -z "$(ECO_UNLISTED_PATCHES)" || \
-	  { echo "eco: $(ECO_UNLISTED_PATCHES) not in ECO_PATCHES, so its place in the order is unknown"; exit 1; }
+	  { echo "eco: $(ECO_UNLISTED_PATCHES) not in ECO_PATCHES or REFUSAL_PATCHES, so its place in the order is unknown"; exit 1; }
 	$(call update_stamp,$@,patches=$(ECO_PATCHES) copied=$(ECO_COPIED),$(ECO_PATCHES) $(ECO_COPIED_FILES) eco/eco.mk)
 
 $(ECO_SOURCE)/design.json: $(ECO_SOURCE).stamp

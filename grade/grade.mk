@@ -41,26 +41,33 @@ $(GRADE_SOURCE).stamp: FORCE
 	$(call update_stamp,$@,patches=$(ECO_PATCHES) $(GRADE_PATCHES) copied=$(GRADE_COPIED) period=$(GRADE_PERIOD_NS),\
 	  $(ECO_PATCHES) $(GRADE_PATCHES) $(GRADE_COPIED_FILES) eco/eco.mk grade/grade.mk)
 
-$(GRADE_SOURCE)/design.json: $(GRADE_SOURCE).stamp
-	$(call patched_copy,$(GRADE_SOURCE),$(ECO_PATCHES) $(GRADE_PATCHES),$(GRADE_COPIED),design.json designs/cab_part.json)
+# Make a patched copy at the grade's period, with the synthesis sources of
+# each level in the copy
+# Arguments: copy folder, patches in order
+define grade_patched_copy
+	$(call patched_copy,$1,$2,$(GRADE_COPIED),design.json designs/cab_part.json)
 	@for design in design.json designs/cab_part.json; do \
 	  jq --argjson period $(GRADE_PERIOD_NS) --arg plusarg " +period_ns=$(GRADE_PERIOD_NS)" \
 	    '(.clocks[] | select(.port == "clk")) |= (.period_ns = $$period | .target_ns = $$period) | .bench.plusargs |= map(. + $$plusarg)' \
-	    $(GRADE_SOURCE)/$$design > $(GRADE_SOURCE)/$$design.new && mv $(GRADE_SOURCE)/$$design.new $(GRADE_SOURCE)/$$design || exit 1; \
+	    $1/$$design > $1/$$design.new && mv $1/$$design.new $1/$$design || exit 1; \
 	done
-	cd $(GRADE_SOURCE) && echo $(PACKAGE) $$(ls rtl/wrappers/*.sv | LC_ALL=C sort) \
-	  $$(ls rtl/part/*.sv | LC_ALL=C sort) | sed 's#[^ ]*#$(GRADE_SOURCE)/&#g' > $(abspath $(GRADE_SOURCE))/cab_part_sources.txt
-	cd $(GRADE_SOURCE) && echo $(PACKAGE) $$(ls rtl/wrappers/*.sv | LC_ALL=C sort) \
-	  $$(ls rtl/top/*.sv | LC_ALL=C sort) rtl/part/cab_part.sv | sed 's#[^ ]*#$(GRADE_SOURCE)/&#g' > $(abspath $(GRADE_SOURCE))/cab_top_sources.txt
+	cd $1 && echo $(PACKAGE) $$(ls rtl/wrappers/*.sv | LC_ALL=C sort) \
+	  $$(ls rtl/part/*.sv | LC_ALL=C sort) | sed 's#[^ ]*#$1/&#g' > $(abspath $1)/cab_part_sources.txt
+	cd $1 && echo $(PACKAGE) $$(ls rtl/wrappers/*.sv | LC_ALL=C sort) \
+	  $$(ls rtl/top/*.sv | LC_ALL=C sort) rtl/part/cab_part.sv | sed 's#[^ ]*#$1/&#g' > $(abspath $1)/cab_top_sources.txt
+endef
+
+$(GRADE_SOURCE)/design.json: $(GRADE_SOURCE).stamp
+	$(call grade_patched_copy,$(GRADE_SOURCE),$(ECO_PATCHES) $(GRADE_PATCHES))
 	@echo "grade: patched sources in $(GRADE_SOURCE)"
 
 grade-source: $(GRADE_SOURCE)/design.json
 
 # Synthesis and equivalence of each level at the grade's period
-# Arguments: level
+# Arguments: level, folder of its patched sources, name of those sources
 define grade_synth_rules
-$(BUILD)/$1/synth.stamp: $(GRADE_SOURCE)/design.json FORCE
-	$$(call update_stamp,$$@,$$(call synth_settings,$(GRADE_DESIGN_$1)) sdc=$$(SDC_$1) period=$(GRADE_PERIOD_PS) sources=grade,\
+$(BUILD)/$1/synth.stamp: $2/design.json FORCE
+	$$(call update_stamp,$$@,$$(call synth_settings,$(GRADE_DESIGN_$1)) sdc=$$(SDC_$1) period=$(GRADE_PERIOD_PS) sources=$3,\
 	  $$(GRADE_SOURCES_$1) $$(SDC_$1) $$(call synth_inputs,$(GRADE_DESIGN_$1)) scripts/count_cells.py)
 
 $(BUILD)/$1/synth.v: $(BUILD)/$1/synth.stamp
@@ -79,7 +86,7 @@ synth-$1: $(BUILD)/$1/synth.v
 equivalence-$1: $(BUILD)/$1/equivalence.pass
 endef
 
-$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_synth_rules,$(level))))
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_synth_rules,$(level),$(GRADE_SOURCE),grade)))
 
 # Pin table of the release 1.1 top, which the grade's top keeps. The table
 # is committed, so that the grade builds without the release 1.1 layout.
