@@ -836,19 +836,38 @@ module cab_tb;
     check_counters();
   endtask
 
+  // Draw an event of one instrument that changes its result
+  // Each draw is tried on a copy of the model, because many events (a bid
+  // below the collar, a modify to the same quantity) leave the result as it is.
+  function automatic bit [63:0] changing_event(int instrument);
+    cab_ref_model trial;
+    bit [63:0] data;
+    generator_instrument = instrument;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      data = generate_event();
+      trial = new model;
+      void'(trial.process_event(data));
+      if (trial.pending(instrument) > model.pending(instrument)) begin
+        return data;
+      end
+    end
+    fail($sformatf("no drawn event changes the result of instrument %0d", instrument));
+    return data;
+  endfunction
+
   // Isolated events, latency to the message
   task automatic run_latency();
     configure();
     ready_mode = 0;
     measure_latency = 1'b1;
     for (int n = 0; n < 96; n++) begin
-      start_traffic(1, n % 16);
+      push_event(changing_event(n % 16));
       wait_sent();
       wait_quiet(2000);
     end
     measure_latency = 1'b0;
-    if (latency_count < 48) begin
-      fail($sformatf("only %0d isolated events made a message", latency_count));
+    if (latency_count != 96) begin
+      fail($sformatf("%0d of 96 isolated events made a message", latency_count));
     end
     $display("FIGURE latency_max_cycles %0d", latency_max);
     check_counters();
