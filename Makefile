@@ -127,10 +127,15 @@ TOP_CONFIG_cab_top_eco = signoff/cab_top_eco.toml
 CHECK_DIR_cab_top_eco = $(ECO_DIR)/checks
 TOP_DIR_cab_top_1g = $(BUILD)/cab_top_1g
 TOP_SOURCE_cab_top_1g = $(GRADE_SOURCE)/
-TOP_SCAN_DOC_cab_top_1g = doc/scan-1.2
+TOP_SCAN_DOC_cab_top_1g = doc/scan-1.3
 TOP_CONFIG_cab_top_1g = signoff/cab_top_1g.toml
 CHECK_DIR_cab_top_1g = $(BUILD)/cab_top_1g/checks
-$(if $(TOP_DIR_$(TOP_LEVEL)),,$(error TOP_LEVEL must be cab_top, cab_top_eco or cab_top_1g))
+TOP_DIR_cab_top_1g_eco = $(ECO_1G_DIR)
+TOP_SOURCE_cab_top_1g_eco = $(ECO_1G_SOURCE)/
+TOP_SCAN_DOC_cab_top_1g_eco = $(TOP_SCAN_DOC_cab_top_1g)
+TOP_CONFIG_cab_top_1g_eco = signoff/cab_top_1g_eco.toml
+CHECK_DIR_cab_top_1g_eco = $(ECO_1G_DIR)/checks
+$(if $(TOP_DIR_$(TOP_LEVEL)),,$(error TOP_LEVEL must be cab_top, cab_top_eco, cab_top_1g or cab_top_1g_eco))
 TOP_DIR ?= $(TOP_DIR_$(TOP_LEVEL))
 TOP_SOURCE ?= $(TOP_SOURCE_$(TOP_LEVEL))
 TOP_SCAN_DOC ?= $(TOP_SCAN_DOC_$(TOP_LEVEL))
@@ -226,8 +231,8 @@ include flow/handoff.mk
 # The grade's top writes it with the grade partition's chains, and the own
 # checks of the grade hold its layout to this copy.
 scan-doc-1g: finish-cab_top_1g
-	mkdir -p doc/scan-1.2
-	cp $(BUILD)/cab_top_1g/scan/*.txt doc/scan-1.2/
+	mkdir -p doc/scan-1.3
+	cp $(BUILD)/cab_top_1g/scan/*.txt doc/scan-1.3/
 
 .PHONY: scan-doc-1g
 

@@ -111,3 +111,26 @@ $(foreach level,$(GRADE_LEVELS),$(eval path-classes-$(level): $(BUILD)/$(level)/
 $(foreach level,$(GRADE_LEVELS),$(eval path-classes-$(level): export CORE_PERIOD_PS = $(GRADE_PERIOD_PS)))
 
 .PHONY: $(addprefix path-classes-,$(GRADE_LEVELS))
+
+# Spare clusters of the grade's levels, and the check's failure run on the
+# placed partition, from which one cluster is removed
+SPARE_CHECK_STAGE ?= final
+SPARE_FAULT_DIR = $(BUILD)/cab_part_1g/faults
+
+$(foreach level,$(GRADE_LEVELS),$(eval check-spares-$(level): $(BUILD)/$(level)/$$(SPARE_CHECK_STAGE).odb ; \
+  LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) STAGE=$$(SPARE_CHECK_STAGE) PLATFORM_DIR=$$(PLATFORM_DIR) \
+    $$(OPENROAD) -no_init -threads $$(PNR_THREADS) -exit scripts/check_spares.tcl))
+
+check-spares-fault: $(BUILD)/cab_part_1g/place.odb
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@echo "check_spares: the placed partition with tests/cases/check_spares_removed_cluster.tcl"
+	@if LEVEL=cab_part_1g BUILD_DIR=$(BUILD)/cab_part_1g STAGE=place PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_EDIT=tests/cases/check_spares_removed_cluster.tcl \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit scripts/check_spares.tcl > $(SPARE_FAULT_DIR)/spares.log 2>&1; then \
+	  echo "check_spares: the check passed tests/cases/check_spares_removed_cluster.tcl"; exit 1; \
+	fi
+	@grep -q "^check_spares: FAIL reach" $(SPARE_FAULT_DIR)/spares.log || \
+	  { tail -5 $(SPARE_FAULT_DIR)/spares.log; echo "check_spares: the check did not fail on reach"; exit 1; }
+	@echo "check_spares: failed as it must: $$(grep -m 1 '^check_spares: FAIL reach' $(SPARE_FAULT_DIR)/spares.log)"
+
+.PHONY: $(addprefix check-spares-,$(GRADE_LEVELS)) check-spares-fault

@@ -25,4 +25,4 @@ set spare_pitch_um 40
 set spare_repair_reach_um 36
 set spare_clock_pin {u_clock_ctrl/u_group_gate0/u_cell GCLK}
 set spare_dense_cells {u_reg_core/*}
-set spare_dense_pitch_um 20
+set spare_dense_pitch_um 15
