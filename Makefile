@@ -112,7 +112,8 @@ include eco/eco_1g.mk
 # TOP_LEVEL=cab_top_eco runs them on the changed top with its patched
 # sources and its own scan description, and keeps their outputs in its
 # folder. TOP_LEVEL=cab_top_1g runs them on the 1 GHz grade's top with the
-# grade's partition, sources, period and SRAM power figures. TOP_DIR and
+# grade's partition, sources, period and SRAM power figures, and
+# TOP_LEVEL=cab_top_1g_eco on release 1.3's change of it. TOP_DIR and
 # CHECK_DIR point a run at another layout or another output folder.
 TOP_LEVEL ?= cab_top
 TOP_DIR_cab_top = $(BUILD)/cab_top
@@ -148,9 +149,11 @@ CHECK_DIR ?= $(CHECK_DIR_$(TOP_LEVEL))
 PART_LEVEL_cab_top = cab_part
 PART_LEVEL_cab_top_eco = cab_part
 PART_LEVEL_cab_top_1g = cab_part_1g
+PART_LEVEL_cab_top_1g_eco = cab_part_1g
 TOP_FLOW_LEVEL_cab_top = cab_top
 TOP_FLOW_LEVEL_cab_top_eco = cab_top
 TOP_FLOW_LEVEL_cab_top_1g = cab_top_1g
+TOP_FLOW_LEVEL_cab_top_1g_eco = cab_top_1g
 PART_LEVEL ?= $(PART_LEVEL_$(TOP_LEVEL))
 TOP_FLOW_LEVEL ?= $(TOP_FLOW_LEVEL_$(TOP_LEVEL))
 
@@ -160,9 +163,11 @@ TOP_FLOW_LEVEL ?= $(TOP_FLOW_LEVEL_$(TOP_LEVEL))
 TOP_PERIOD_PS_cab_top =
 TOP_PERIOD_PS_cab_top_eco =
 TOP_PERIOD_PS_cab_top_1g = $(GRADE_PERIOD_PS)
+TOP_PERIOD_PS_cab_top_1g_eco = $(GRADE_PERIOD_PS)
 TOP_SRAM_MW_cab_top = fakeram7_64x256 2.0 fakeram_256x128 2.0 fakeram7_2048x39 2.5 fakeram_32x46 0.5
 TOP_SRAM_MW_cab_top_eco = $(TOP_SRAM_MW_cab_top)
 TOP_SRAM_MW_cab_top_1g = fakeram7_64x256 2.35 fakeram_256x128 2.35 fakeram7_2048x39 2.94 fakeram_32x46 0.59
+TOP_SRAM_MW_cab_top_1g_eco = $(TOP_SRAM_MW_cab_top_1g)
 TOP_PERIOD_PS ?= $(TOP_PERIOD_PS_$(TOP_LEVEL))
 TOP_SRAM_MW ?= $(TOP_SRAM_MW_$(TOP_LEVEL))
 
@@ -177,6 +182,7 @@ endif
 TOP_KEPT_PINS_cab_top =
 TOP_KEPT_PINS_cab_top_eco =
 TOP_KEPT_PINS_cab_top_1g = $(ECO_DIR)/final.def
+TOP_KEPT_PINS_cab_top_1g_eco = $(ECO_DIR)/final.def
 TOP_KEPT_PINS ?= $(TOP_KEPT_PINS_$(TOP_LEVEL))
 
 # Make the patched copy before a check reads the changed top's sources
