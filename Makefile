@@ -243,38 +243,76 @@ scan-doc-1g: finish-cab_top_1g
 .PHONY: scan-doc-1g
 
 # Sign-off of the whole design
-# Builds both levels to GDS with the partition's views, the changed top
-# from the released one and both levels of the 1 GHz grade, runs sign-off
-# on each partition and then on the tops, whose runs need their partition's,
-# and runs the project's own checks on the routed netlists of each top. Every step runs, and the target fails
-# at the end if any step failed.
+# Two chains run side by side, each pinned to its own cores: the 850 MHz
+# product (partition, top and release 1.1's change) and the 1 GHz grade
+# (partition, base top and release 1.3's change). Each builds its levels
+# to GDS, signs them off one at a time, partition first, since a top's run
+# reads its partition's, and runs the project's own checks on its tops.
+# The grade's base top is signed off only once the release 1.1 top's final
+# DEF exists, which its [frozen] start and its kept-pin check read. Every
+# step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_TOPS = cab_top cab_top_eco cab_top_1g
 SIGNOFF_OWN_CHECKS = xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault flat-timing flat-timing-fault \
   ir-drop ir-drop-fault check-targets check-targets-fault
 SIGNOFF_NETLISTS = XSIM_STAGE=final
 ECO_SIGNOFF_VARS = -D eco_source=$(ECO_SOURCE)
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 
-signoff:
-	$(MAKE) finish-cab_part views-cab_part finish-cab_top finish-cab_top_eco
-	$(MAKE) finish-cab_part_1g views-cab_part_1g finish-cab_top_1g
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_part || echo "signoff cab_part" >> $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top || echo "signoff cab_top" >> $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_top_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top_eco || \
-	  echo "signoff cab_top_eco" >> $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_part_1g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_part_1g || echo "signoff cab_part_1g" >> $(SIGNOFF_OUT)/failed
-	@$(SIGNOFF) run signoff/cab_top_1g.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cab_top_1g || echo "signoff cab_top_1g" >> $(SIGNOFF_OUT)/failed
-	@for top in $(SIGNOFF_TOPS); do \
-	  for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "signoff: own check $$check on $$top"; \
-	    $(MAKE) TOP_LEVEL=$$top $(SIGNOFF_NETLISTS) $$check || echo "$$top $$check" >> $(SIGNOFF_OUT)/failed; \
+# Cores, layouts, levels in order, tops and layout checks of each chain
+SIGNOFF_CPUS_850 = 0-6
+SIGNOFF_CPUS_1g = 7-14
+SIGNOFF_LAYOUTS_850 = finish-cab_part views-cab_part finish-cab_top finish-cab_top_eco
+SIGNOFF_LAYOUTS_1g = finish-cab_part_1g views-cab_part_1g finish-cab_top_1g finish-cab_top_1g_eco synth-cab_top_1g_eco
+SIGNOFF_LEVELS_850 = cab_part cab_top cab_top_eco
+SIGNOFF_LEVELS_1g = cab_part_1g cab_top_1g cab_top_1g_eco
+SIGNOFF_TOPS_850 = cab_top cab_top_eco
+SIGNOFF_TOPS_1g = cab_top_1g cab_top_1g_eco
+SIGNOFF_LAYOUT_CHECKS_1g = check-spares-cab_part_1g check-spares-cab_top_1g check-spares-cab_top_1g_eco check-spares-fault \
+  taps-fault-cab_top_1g_eco
+SIGNOFF_VARS_cab_top_eco = $(ECO_SIGNOFF_VARS)
+
+# Run one step of a chain, pinned to its cores, and note it if it fails
+# Arguments: chain, command, name of the step
+signoff_step = taskset -c $(SIGNOFF_CPUS_$1) $2 || echo "$3" >> $(SIGNOFF_FAILED)
+
+# Layouts of each chain
+$(foreach chain,850 1g,$(eval signoff-layouts-$(chain): ; \
+  @$$(call signoff_step,$(chain),$$(MAKE) $$(SIGNOFF_LAYOUTS_$(chain)),layouts $(chain))))
+
+# Partition of each chain, then its tops with their own checks
+define signoff_chain_rules
+signoff-part-$1: signoff-layouts-$1
+	@$$(call signoff_step,$1,$$(SIGNOFF) run signoff/$$(firstword $$(SIGNOFF_LEVELS_$1)).toml $$(SIGNOFF_FLAGS) \
+	  --out $$(SIGNOFF_OUT)/$$(firstword $$(SIGNOFF_LEVELS_$1)),signoff $$(firstword $$(SIGNOFF_LEVELS_$1)))
+
+signoff-tops-$1: signoff-part-$1 $2
+	@for level in $$(wordlist 2,9,$$(SIGNOFF_LEVELS_$1)); do \
+	  $$(call signoff_step,$1,$$(SIGNOFF) run signoff/$$$$level.toml $$(SIGNOFF_VARS_$$$$level) $$(SIGNOFF_FLAGS) \
+	    --out $$(SIGNOFF_OUT)/$$$$level,signoff $$$$level); \
+	done
+	@for top in $$(SIGNOFF_TOPS_$1); do \
+	  for check in $$(SIGNOFF_OWN_CHECKS); do \
+	    echo "signoff: own check $$$$check on $$$$top"; \
+	    $$(call signoff_step,$1,$$(MAKE) TOP_LEVEL=$$$$top $$(SIGNOFF_NETLISTS) $$$$check,$$$$top $$$$check); \
 	  done; \
 	done
-	@if [ -f $(SIGNOFF_OUT)/failed ]; then echo "signoff: FAILED: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
+	@for check in $$(SIGNOFF_LAYOUT_CHECKS_$1); do \
+	  $$(call signoff_step,$1,$$(MAKE) $$$$check,$$$$check); \
+	done
+endef
+
+$(eval $(call signoff_chain_rules,850,))
+$(eval $(call signoff_chain_rules,1g,signoff-layouts-850))
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -j2 signoff-tops-850 signoff-tops-1g
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: FAILED: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: every level and every own check on every top passed"
+
+.PHONY: signoff $(foreach chain,850 1g,signoff-layouts-$(chain) signoff-part-$(chain) signoff-tops-$(chain))
 
 # Continuous integration
 # Sign-off's function checks at both levels and on the changed top's
