@@ -315,27 +315,39 @@ signoff:
 .PHONY: signoff $(foreach chain,850 1g,signoff-layouts-$(chain) signoff-part-$(chain) signoff-tops-$(chain))
 
 # Continuous integration
-# Sign-off's function checks at both levels and on the changed top's
-# patched sources, the unit benches and their failure checks, the partition
-# through placement with its floorplan and chain checks, equivalence of its
-# stitched netlist, the top through placement with the same checks and
-# their failure runs, the four-state reset check of both placed netlists
-# with its failure runs, sign-off's early checks of both placed levels, and
-# equivalence of the changed top's netlist with its patched RTL, and for
-# the 1 GHz grade the function checks of both levels and its partition
-# through placement with the same checks and sign-off's early checks. The
-# top is placed and judged with the partition's views from its placement.
+# Two parts run side by side once the patched sources exist. The first
+# runs sign-off's function checks on every configuration: both levels,
+# release 1.1's change on its patched sources, both levels of the 1 GHz
+# grade and release 1.3's change. The second runs the unit benches and
+# their failure checks, the partition through placement with its floorplan
+# and chain checks, equivalence of its stitched netlist, the top through
+# placement with the same checks and their failure runs, the four-state
+# reset check of both placed netlists with its failure runs, sign-off's
+# early checks of both placed levels, equivalence of release 1.1's changed
+# netlist with its patched RTL, and for the 1 GHz grade its partition
+# through placement with the same checks, the spare check and its failure
+# run, and sign-off's early checks. The top is placed and judged with the
+# partition's views from its placement.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 SIGNOFF ?= signoff
 
 ci:
 	mkdir -p $(CI_OUT)
+	$(MAKE) eco-source grade-source eco-1g-source
+	$(MAKE) -j2 ci-function ci-layout
+	@echo "ci: every check passed"
+
+ci-function:
 	$(SIGNOFF) run signoff/cab_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top-function
 	$(SIGNOFF) run signoff/cab_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part-function
-	$(MAKE) eco-source
 	$(SIGNOFF) run signoff/cab_top_eco.toml --only $(CI_FUNCTION_CHECKS) $(ECO_SIGNOFF_VARS) \
 	  --out $(CI_OUT)/cab_top_eco-function
+	$(SIGNOFF) run signoff/cab_part_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part_1g-function
+	$(SIGNOFF) run signoff/cab_top_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g-function
+	$(SIGNOFF) run signoff/cab_top_1g_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g_eco-function
+
+ci-layout:
 	$(MAKE) unit unit-faults
 	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
 	$(MAKE) equivalence-layout-cab_part
@@ -346,11 +358,10 @@ ci:
 	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/place.def -D part_views=$(BUILD)/cab_part/views \
 	  --out $(CI_OUT)/cab_top-early
 	$(MAKE) equivalence-cab_top_eco
-	$(MAKE) grade-source
-	$(SIGNOFF) run signoff/cab_part_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part_1g-function
-	$(SIGNOFF) run signoff/cab_top_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g-function
 	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part_1g check-floorplan-cab_part_1g check-scan-cab_part_1g
+	$(MAKE) SPARE_CHECK_STAGE=place check-spares-cab_part_1g check-spares-fault
 	$(SIGNOFF) run signoff/cab_part_1g.toml --early $(BUILD)/cab_part_1g/place.def --out $(CI_OUT)/cab_part_1g-early
-	@echo "ci: every check passed"
+
+.PHONY: ci ci-function ci-layout
 
 FORCE:
