@@ -420,7 +420,7 @@ foreach inst $cells {
       break
     }
     set driver_name [[$driver getMaster] getName]
-    if {[string match INV* $driver_name]} {
+    if {[string match INV* $driver_name] || [string match CKINV* $driver_name]} {
       incr inversions
     } elseif {![string match BUF* $driver_name]} {
       break
