@@ -315,10 +315,10 @@ signoff:
 .PHONY: signoff $(foreach chain,850 1g,signoff-layouts-$(chain) signoff-part-$(chain) signoff-tops-$(chain))
 
 # Continuous integration
-# Two parts run side by side once the patched sources exist. The first
-# runs sign-off's function checks on every configuration: both levels,
-# release 1.1's change on its patched sources, both levels of the 1 GHz
-# grade and release 1.3's change. The second runs the unit benches and
+# Three parts run side by side once the patched sources exist. The first
+# two run sign-off's function checks on every configuration: both levels
+# and release 1.1's change on its patched sources, and both levels of the
+# 1 GHz grade and release 1.3's change. The third runs the unit benches and
 # their failure checks, the partition through placement with its floorplan
 # and chain checks, equivalence of its stitched netlist, the top through
 # placement with the same checks and their failure runs, the four-state
@@ -335,14 +335,16 @@ SIGNOFF ?= signoff
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) eco-source grade-source eco-1g-source
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function-850 ci-function-1g ci-layout
 	@echo "ci: every check passed"
 
-ci-function:
+ci-function-850:
 	$(SIGNOFF) run signoff/cab_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top-function
 	$(SIGNOFF) run signoff/cab_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part-function
 	$(SIGNOFF) run signoff/cab_top_eco.toml --only $(CI_FUNCTION_CHECKS) $(ECO_SIGNOFF_VARS) \
 	  --out $(CI_OUT)/cab_top_eco-function
+
+ci-function-1g:
 	$(SIGNOFF) run signoff/cab_part_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part_1g-function
 	$(SIGNOFF) run signoff/cab_top_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g-function
 	$(SIGNOFF) run signoff/cab_top_1g_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g_eco-function
@@ -362,6 +364,6 @@ ci-layout:
 	$(MAKE) SPARE_CHECK_STAGE=place check-spares-cab_part_1g check-spares-fault
 	$(SIGNOFF) run signoff/cab_part_1g.toml --early $(BUILD)/cab_part_1g/place.def --out $(CI_OUT)/cab_part_1g-early
 
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function-850 ci-function-1g ci-layout
 
 FORCE:
