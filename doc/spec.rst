@@ -30,6 +30,10 @@ function again from synthesis, on the same outlines and top pins, so a
 chip can take its views in release 1.1's place (see `1 GHz grade`_).
 Releases 1.0 and 1.1 build unchanged beside it.
 
+Release 1.3 adds spare cells to both levels of the 1 GHz grade, so that
+a late function fix costs metal masks only, and proves that route with
+one change, ``STATUS[4]`` (see `Spare cells and the metal-only change`_).
+
 You find the ports, the event and message formats and the registers in
 `Interface <interface.rst>`_, and the hook-up of clocks, resets, test
 port and power in `Integration notes <integration.rst>`_.
@@ -710,6 +714,12 @@ chain flops with a reset, stitched into the shortest top segments. None
 of them captures SRAM read data, so none is on an X chain or under the
 read hold.
 
+In release 1.3 the spare flops of the 1 GHz grade are chain flops too,
+stitched by location with the others: 26 in the partition's plain
+chains and 84 in the top's segments. Their D input is tied low, so a
+capture loads 0, and a spare flop that a change puts to use stays on its
+chain. ``doc/scan-1.3`` lists them.
+
 Every chain flop is an SDFH cell, whose only output is the inverted QN,
 so every flop inverts the bit that it passes on. The parity of each
 chain and segment, which tells whether a bit leaves inverted, is listed
@@ -1166,3 +1176,85 @@ fault that the collar test shows at other periods is fixed (see `Design
 review <design_review.rst>`_). The project's own checks run on the 1 GHz
 top, and its hand-off views, with timing models of every mode at SS, TT
 and FF, are built in a folder of their own.
+
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The 1 GHz grade is the layout of the next tapeout. Release 1.3 puts spare
+cells into both of its levels, so that a function fix found after the
+base layers are made can be wired from them in metal alone. Spare cells
+are physical resources that the layout flow adds after synthesis, like
+tap and filler cells. They serve no function of the base, and every size
+figure gives them apart from the function's cells.
+
+Clusters
+~~~~~~~~
+
+Spare cells come in clusters of 15 cells, 2.7 um wide and three rows
+tall, in the level's most common threshold voltage (RVT at both levels):
+
+=========================== ===== ==========================================
+Cell                        Count Base connection
+=========================== ===== ==========================================
+``SDFHx1``                  2     clock, scan enable and chain as any flop,
+                                  D tied low
+``NAND2x1``                 2     inputs tied high, output open
+``NOR2x1``                  2     inputs tied low, output open
+``NAND4xp75``               1     inputs tied high, output open
+``NOR4xp75``                1     inputs tied low, output open
+``INVx1``                   2     input tied high, output open
+``AO22x1``                  1     inputs tied high, output open
+``XOR2x1``                  1     inputs tied low, output open
+``BUFx2``                   1     input tied low, output open
+``TIEHIx1``, ``TIELOx1``    2     the cluster's own ties
+=========================== ===== ==========================================
+
+The 4-input gates serve as 3-input gates with one input left on its tie.
+Gates and ties are ``dont_touch``, so that no repair sizes, moves or
+removes them. The flops are not, because the clock tree builder refuses a
+``dont_touch`` sink. They take the clock of the level's ungated
+registers, the partition's ``clk`` pin and at the top group 0's clock,
+so the tree balances them in the base and a change never touches a clock
+net. A used spare flop therefore runs on the core clock, stays on its
+scan chain and takes part in every shift and capture.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+Every placed standard cell of a level lies within 40 um (Manhattan) of
+the centre of a cluster. The flow (``flow/spares.tcl``) places clusters
+FIXED after the first global placement and before the chains are
+stitched. It puts one on each node of a grid of at most 40 um over the
+core that lies within 10 um of free rows, then adds one beside the row
+point farthest from any cluster until every row lies within 36 um. At
+the top a finer grid of 15 um covers the register bridge's core side
+(``u_reg_core``), where a change of the registers taps its write and read
+data. ``make check-spares-<level>`` counts the clusters and fails when a
+cell lies farther than 40 um from one.
+
+=================== ========= ============ ========= ============
+Level               Clusters  Spare cells  Area      Farthest cell
+=================== ========= ============ ========= ============
+``cab_part_1g``     13        195          26.5 um2  34.0 um
+``cab_top_1g``      42        630          85.7 um2  37.9 um
+=================== ========= ============ ========= ============
+
+The top needs more clusters than its area alone suggests, because its
+standard cells lie in a thin frame of columns, spine and channels around
+the four partitions. The four partition copies hold 780 spare cells.
+Spares count in utilization, in the SLVT share and in the shift length.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change is made on the routed base top (``cab_top_1g``) and built as
+the level ``cab_top_1g_eco``, whose patches are
+``eco/refusal-cause-rtl.patch`` and ``eco/refusal-cause-bench.patch``.
+No cell is added, removed, resized or moved. Spare cells near the logic
+that the change taps take their new connections in place of their ties
+(``flow/cab_top_1g_eco/gates.tcl``), only the nets whose pins change are
+routed again, and every other net keeps its wires. The layout stage
+writes the changed nets and the layers that changed, which are the
+masks that a tapeout of the change must make again.
+

@@ -100,3 +100,8 @@ check-spares-cab_top_1g_eco: $(ECO_1G_DIR)/final.odb
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit scripts/check_spares.tcl
 
 .PHONY: taps-fault-cab_top_1g_eco change-cab_top_1g_eco route-cab_top_1g_eco finish-cab_top_1g_eco check-scan-cab_top_1g_eco check-spares-cab_top_1g_eco
+
+# Pictures of release 1.3: the base top with its spare clusters, and the
+# changed top with the nets that the change routed
+$(eval $(call flow_picture_rules,cab_top_1g,spares))
+$(eval $(call flow_picture_rules,cab_top_1g_eco,nets,PICTURE_NETS=$(ECO_1G_DIR)/reports/nets_rerouted.txt))

@@ -43,6 +43,19 @@ switch $kind {
       }
     }
   }
+  spares {
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        lappend highlighted $inst
+      }
+    }
+  }
+  nets {
+    # Read the nets to draw, one name a line
+    set channel [open $::env(PICTURE_NETS)]
+    set highlighted_nets [lsearch -all -inline -not -exact [split [read $channel] "\n"] {}]
+    close $channel
+  }
   slvt {
     # Count logic cells only, since fill and taps come in SLVT too
     foreach inst [$block getInsts] {
@@ -56,7 +69,9 @@ switch $kind {
     error "picture: unknown highlight $kind"
   }
 }
-if {$kind ne {}} {
+if {$kind eq "nets"} {
+  puts "picture: [llength $highlighted_nets] nets highlighted"
+} elseif {$kind ne {}} {
   puts "picture: [llength $highlighted] of [llength [$block getInsts]] instances highlighted as $kind"
 }
 
@@ -82,6 +97,11 @@ gui::show {
     gui::set_display_controls Layers/* visible false
     foreach inst $highlighted {
       gui::highlight_inst [$inst getName] 0
+    }
+    if {$kind eq "nets"} {
+      foreach name $highlighted_nets {
+        gui::highlight_net $name 0
+      }
     }
   }
 

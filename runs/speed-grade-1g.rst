@@ -133,7 +133,7 @@ skew 72.7 ps; IR func 2.334% summed (VSS); shift simulation 64 chains, 80
 loads, 0 errors; targets as below. Each failure run failed.
 
 Flat timing of
-this layout passed every mode: setup +4.3 ps (SS), hold +10.7 ps (FF),
+the layout of commit 2589341 passed every mode: setup +4.3 ps (SS), hold +10.7 ps (FF),
 insertion 457.9 ps, skew 72.7 ps (43.5 ps without SRAMs), shift edges
 within 56.8 ps (SS) and 31.5 ps (FF). The IR check passed: func 1.847%
 top, 0.497% partition and 2.334% summed (VSS), and at most 1.834% for a
@@ -143,14 +143,16 @@ and the four-state reset check passed on the last layout (SLVT 6.0% and
 5.4%, utilization 53.3%, 361 + 4 shift cycles, 64 chains and 80 loads
 with 0 errors, no unknown control output after reset). Release 1.1's
 mean arrivals were 415.1, 313.8 and 257.1 ps, so the chip can clock the
-neighbours as before. Flat timing of the same layout (``make flat-timing
-TOP_LEVEL=cab_top_1g``) passed every mode at SS and FF: setup +8.8 ps,
-hold +11.3 ps, insertion 463.4 ps, skew 74.6 ps (36.5 ps without SRAMs,
-from ``u_publish_b``'s SRAM clock at 356.6 ps to the ring counter at
-431.1 ps), shift edges within 56.8 ps (SS) and 31.5 ps (FF). The layout
-and scan targets passed: SLVT 5.9% and 5.6%, partition utilization
-53.1%, channels at most 5.62 um, 362 + 4 shift cycles, and all 283
-signal pins at release 1.1's places.
+neighbours as before. On the earlier layout of commit 0172806, before
+the partition's row-end straps, flat timing (``make flat-timing
+TOP_LEVEL=cab_top_1g``) had passed every mode at SS and FF with setup
++8.8 ps, hold +11.3 ps, insertion 463.4 ps, skew 74.6 ps (36.5 ps without
+SRAMs, from ``u_publish_b``'s SRAM clock at 356.6 ps to the ring counter
+at 431.1 ps) and shift edges within 56.8 ps (SS) and 31.5 ps (FF), and
+the layout and scan targets with SLVT 5.9% and 5.6%, partition
+utilization 53.1%, channels at most 5.62 um, 362 + 4 shift cycles, and
+all 283 signal pins at release 1.1's places. The +4.3 ps above is the
+last layout's figure.
 
 IR drop
 -------

@@ -175,6 +175,54 @@ its random threshold at seed 2 and 1.05 ns
 ([runs/bench-clock-periods.rst](runs/bench-clock-periods.rst)); the
 routing stage does not stop on a router fault.
 
+## Release 1.3: spare cells and a metal-only change
+
+Release 1.3 puts spare cells into both levels of the 1 GHz grade, which
+is the layout of the next tapeout, and proves the metal-only route with
+one change request: `STATUS[4]` (`RANGE_REFUSED`) tells a refusal for a
+word above 16128 from one for a busy instrument. The grade's levels
+`cab_part_1g` and `cab_top_1g` keep their names and now carry the spares
+(the base); the change is the level `cab_top_1g_eco`, made on the base
+top's routed database from spare cells and wires alone
+(`flow/cab_top_1g_eco/`, `signoff/cab_top_1g_eco.toml`). The plan is in
+the specification's section on spare cells, the trial and the base's
+closure in [runs/spare-cells.rst](runs/spare-cells.rst), and the change
+in [runs/metal-eco.rst](runs/metal-eco.rst).
+
+![cab_top_1g spare clusters](doc/images/cab_top_1g_spares.png)
+![cab_top_1g_eco changed nets](doc/images/cab_top_1g_eco_nets.png)
+
+The pictures show the base top with its 42 spare clusters and the
+changed top with the 23 nets that the change routed, in green, from the
+layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
+
+| Figure | Limit or goal | Base `cab_top_1g` | Change `cab_top_1g_eco` | Run, commit |
+|---|---|---|---|---|
+| Sign-off, all modes | SIGNOFF PASS | every check but `record` and `levels` (see below) | the same | sign-off runs of 69f77a9 and aa8f8c1 layouts |
+| Setup, hold (sign-off) | not negative | partition +42.7 / +9.7 ps, top +24.3 / +17.6 ps | +21.9 / +17.6 ps | same |
+| Flat setup, hold | not negative | +28.9 ps (SS), +10.1 ps (FF) | not run yet | `make flat-timing TOP_LEVEL=cab_top_1g`, 69f77a9 |
+| Insertion, skew | at most 600 ps, 100 ps | 472.4 ps, 70.3 ps (41.1 ps without SRAMs) | not run yet | same |
+| Shift group edges | within 150 ps | 59.4 ps (SS), 35.2 ps (FF) | not run yet | same |
+| IR drop, functional at 1.25x | 3% per rail | 2.07% (1.59% + 0.49%, VSS) | not run yet | `make ir-drop`, same |
+| IR drop, each shift group | 3% per rail | at most 1.64% | not run yet | same |
+| IR drop at 1.0x (sign-off) | 1.6% top, 0.8% partition | 1.11%, 0.23% | 1.11% | sign-off, same |
+| SLVT share, partition utilization | at most 25%, 53% | 7.1% and 6.2%, 53.1% | same cells | `make check-targets`, 69f77a9 |
+| Shift length, scan shift | at most 800 cycles, every chain whole | 367 + 4; 64 chains, 80 loads, 0 errors | same chains | `make shift-sim`, `check-targets`, same |
+| Top pins | release 1.1's | equal | equal (`frozen`) | sign-off and targets, same |
+| Spare clusters, cells, area | every cell within 40 um | partition 13, 195, 26.5 um2 (34.0 um); top 42, 630, 85.7 um2 (37.9 um) | 9 cells used | `make check-spares-<level>`, same |
+| Function cells | about 24,000 and 14,000 | partition 19,186 placed, top 23,245 placed, without the spares | the same cells | sign-off's `placement`, same |
+| Change's size | only connections and wires | 0 cells added, removed, resized or moved | 23 nets rerouted (goal 23) | sign-off's `frozen`, aa8f8c1 |
+| Masks of the change | | | 11: M1 to M6 and V1 to V5 | `reports/eco_layers.rpt`, aa8f8c1 |
+| Top bench | passes | 15 runs of periods and seeds | passes with the `refusal` test | `runs/bench-clock-periods.rst` |
+
+Release 1.3 is not signed off yet. Every sign-off check of the three
+grade configurations passed on these layouts but `record`, whose rows
+in `runs/signoff.csv` are still release 1.2's figures (and for
+`cab_top_1g_eco` missing), and at the tops `levels`, which reads the
+partition's verdict and so follows `record`. The records are written by
+the release run (`--record`), which also runs the own checks on the
+changed top and builds the release's hand-off, and has not been made.
+
 ## Building and testing
 
 You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -203,33 +251,40 @@ top's with the partition's views from the same placement. For release
 1.1 it also runs the function checks of `signoff/cab_top_eco.toml` on
 the patched sources and proves the patched synthesis equal to the
 patched RTL. For the 1 GHz grade it runs the function checks of both
-grade configurations at 1.0 ns, and places the grade's partition with the
-same floorplan and chain checks and sign-off's early checks. On 15 cores
-it took 8.2 minutes in the release 1.0 run and 9.9 minutes in the release
-1.1 run, and 18.4 minutes with the grade's steps on a clean clone of 96bf3bb.
+grade configurations and of release 1.3's change at 1.0 ns, and places
+the grade's partition with the same floorplan and chain checks, the spare
+cluster check and its failure run, and sign-off's early checks. The
+function checks run beside the layout steps. On 15 cores it took 8.2
+minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
+and 18.4 minutes with the grade's steps on a clean clone of 96bf3bb.
 
     make signoff
 
-builds both levels to GDS from the committed files, runs `signoff` on the
-partition and then on the top, and runs the project's own checks on the
-routed netlists: the four-state reset check (`xsim`), the scan shift
+builds every level to GDS from the committed files, runs `signoff` on
+each partition and then on its tops, and runs the project's own checks on
+the routed netlists: the four-state reset check (`xsim`), the scan shift
 simulation with one and two capture pulses (`shift-sim`), flat timing
 across the hierarchy (`flat-timing`), the IR-drop cases (`ir-drop`) and the
 layout and scan targets (`check-targets`), each with its failure run on a
-bad input. It also builds the ECO top (`finish-cab_top_eco`), runs
-`signoff` on `signoff/cab_top_eco.toml` and the same own checks on it
-(`TOP_LEVEL=cab_top_eco` selects the ECO top for any of them). In the
-release 1.0 run it took 50 minutes and in the release 1.1 run, with the
-ECO top and its checks, 116 minutes. It now also builds both levels of
-the 1 GHz grade, runs `signoff` on both and the own checks on the grade's
-top (`TOP_LEVEL=cab_top_1g`). It needs up to 36 GB.
+bad input. `TOP_LEVEL` selects the top for any of them (`cab_top`,
+`cab_top_eco`, `cab_top_1g`, `cab_top_1g_eco`). Two chains run side by
+side on their own cores: the 850 MHz levels with release 1.1's change
+(`cab_part`, `cab_top`, `cab_top_eco`) and the 1 GHz grade with release
+1.3's change (`cab_part_1g`, `cab_top_1g`, `cab_top_1g_eco`), which also
+runs the spare cluster check and the tap finder's failure run. The
+grade's base top waits for the release 1.1 top's final DEF, whose pins it
+keeps. In the release 1.0 run it took 50 minutes, in the release 1.1 run
+116 minutes, and serially with the grade in the release 1.2 run 219
+minutes. Each chain runs one sign-off at a time, and a top's run needs up
+to 36 GB on its own.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
 changes. After a placement, run `make scan-doc` to copy the new scan
 description into `doc/scan`, and after an ECO run `make scan-doc-eco` to
-copy it into `doc/scan-1.1` (`make scan-doc-1g` into `doc/scan-1.2` for the grade), since the shift simulation and the targets
-check hold the layout to it.
+copy it into `doc/scan-1.1` (`make scan-doc-1g` into `doc/scan-1.3` for
+the grade), since the shift simulation and the targets check hold the
+layout to it.
 
     make handoff
 
