@@ -1240,7 +1240,8 @@ Level               Clusters  Spare cells  Area      Farthest cell
 ``cab_top_1g``      42        630          85.7 um2  37.9 um
 =================== ========= ============ ========= ============
 
-The top needs more clusters than its area alone suggests, because its
+The figures are those of the routed layouts of commit 69f77a9. The top
+needs more clusters than its area alone suggests, because its
 standard cells lie in a thin frame of columns, spine and channels around
 the four partitions. The four partition copies hold 780 spare cells.
 Spares count in utilization, in the SLVT share and in the shift length.
