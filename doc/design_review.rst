@@ -399,3 +399,72 @@ grade that covers each fault.
        republish tests join the grade's testbench after the fix.
      - the whole top testbench at 0.95, 1.0, 1.05, 1.1 and 1.176 ns with
        seeds 1 to 3, recorded in ``runs/bench-clock-periods.rst``
+
+Cases found on the spare cells and the metal-only change
+--------------------------------------------------------
+
+The plan for release 1.3 was checked by working the change request
+through the release 1.2 netlist, the flow's checks and the time of the
+release run. Five faults held up. Four are fixed in the plan; the fifth
+keeps it and gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - Beside ``cab_regs`` in the west column lie leaves of ``rclk``'s
+       tree and of the order table's gated clock. A spare flop joined to
+       the nearest leaf in metal would miss one-cycle ``base_refused``
+       pulses on ``rclk``, and the equivalence check would fail on its
+       clock.
+     - serious
+     - Spare flops take the level's ungated core clock in the base, so
+       the tree balances them and a change touches no clock net.
+       ``[frozen]`` keeps ``clock_tree``.
+     - sign-off's ``frozen``, ``equiv`` and ``crossings`` on
+       ``cab_top_1g_eco``, and flat skew
+   * - 29
+     - The range compare is no net of the base as a whole, so a change
+       might have to rebuild a 32-bit compare: about 31 two-input gates
+       over five or more clusters.
+     - serious
+     - Clusters carry 4-input gates, the change is tried on the base
+       netlist first, and the clusters around the register block are
+       made dense enough. The trial found three of the compare's terms
+       as nets, and the change takes 8 gates of one cluster.
+     - the trial in ``runs/spare-cells.rst``, the ``refusal`` test, and
+       sign-off's ``equiv``
+   * - 30
+     - Unclocked plain spare flops stop the placement stage's clock
+       check and fail the scan check, and a used spare off the chains
+       would hold an unknown state in capture and pass it through
+       ``ack_rdata[4]`` into a chain.
+     - serious
+     - Spare flops are ``SDFHx1``, clocked in the base with D tied, and
+       stitched into the chains, so a used spare stays scanned.
+     - the placement stage's clock check, the scan checks and the shift
+       simulation on both grade tops
+   * - 31
+     - The release 1.2 run took 344 minutes one step after another, and
+       release 1.3 adds a top configuration and a hand-off of two tops,
+       about 440 minutes, more than a session.
+     - serious
+     - ``make signoff`` runs the 850 MHz and 1 GHz chains side by side on
+       their own cores, with the one link between them, and an older
+       release's hand-off is built again only where a file it uses has
+       changed.
+     - the step times of the release record
+   * - 32
+     - About 15 clusters of 15 cells a level, 780 spare cells in the four
+       partition copies, serve no function of the base.
+     - medium
+     - Kept. Spare cells are physical resources that the layout flow
+       adds, like taps and fill, not logic added to reach a size. Every
+       size figure gives them apart from the function's cells.
+     - the cell counts in the README and the spare cluster check
