@@ -49,6 +49,10 @@ release-1.2             cde10da     cab_top   GDS, sign-off PASS     +85.0   0  
 release-1.2             cde10da     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
 release-1.2             cde10da     part 1g   GDS, sign-off PASS     +10.3   0        +10.5      0         0    17,313
 release-1.2             cde10da     top 1g    GDS, sign-off PASS     +13.2   0        +16.4      0         0    103,366
+spare-cells             af8b7fa     top 1g    GDS, sign-off (9)      +20.5   0        +15.5      0         0    103,366
+spare-cells             69f77a9     part 1g   GDS, sign-off (9)      +42.7   0        +9.7       0         0    17,313
+spare-cells             69f77a9     top 1g    GDS, sign-off (9)      +24.3   0        +17.6      0         0    103,366
+metal-eco               aa8f8c1     1g ECO    GDS, sign-off (9)      +21.9   0        +17.6      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -74,6 +78,11 @@ Notes
 8. The fault rerouted by the grade top's routed repair. Every check
    passed, ``routing`` too, but the run failed on the pending row, which
    then held nothing; commit cde10da drops it.
+9. Every check passed but ``record``, whose rows were release 1.2's (and
+   none for ``cab_top_1g_eco``), and at the tops ``levels``, which reads
+   the partition's verdict. The first top (af8b7fa) had the spare column
+   over the register bridge at 20 um, and its run read release 1.2's
+   partition report, so its power figure left out the partitions.
 
 Records
 -------
@@ -109,3 +118,7 @@ Records
 - `release-1.2.rst`: the release run of 1.2 from a clean checkout: all
   five configurations with the release bars, the own checks on three tops
   and three hand-offs.
+- `spare-cells.rst`: release 1.3's trial of the change on the release
+  1.2 top, the spare cluster plan and the base's closure against 1.2.
+- `metal-eco.rst`: the metal-only change from spare cells, its nets and
+  masks, the route and the checks.
