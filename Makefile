@@ -272,13 +272,17 @@ SIGNOFF_LAYOUT_CHECKS_1g = check-spares-cab_part_1g check-spares-cab_top_1g chec
   taps-fault-cab_top_1g_eco
 SIGNOFF_VARS_cab_top_eco = $(ECO_SIGNOFF_VARS)
 
-# Run one step of a chain, pinned to its cores, and note it if it fails
+# Run one step of a chain, pinned to its cores, and note it if it fails.
+# A chain's makes run one target at a time (-j1): the stage stamps do not
+# name every layout that a later stage reads, such as the released top's
+# chains that the ECO takes.
 # Arguments: chain, command, name of the step
 signoff_step = taskset -c $(SIGNOFF_CPUS_$1) $2 || echo "$3" >> $(SIGNOFF_FAILED)
+SIGNOFF_MAKE = $(MAKE) -j1
 
 # Layouts of each chain
 $(foreach chain,850 1g,$(eval signoff-layouts-$(chain): ; \
-  @$$(call signoff_step,$(chain),$$(MAKE) $$(SIGNOFF_LAYOUTS_$(chain)),layouts $(chain))))
+  @$$(call signoff_step,$(chain),$$(SIGNOFF_MAKE) $$(SIGNOFF_LAYOUTS_$(chain)),layouts $(chain))))
 
 # Partition of each chain, then its tops with their own checks
 define signoff_chain_rules
@@ -294,11 +298,11 @@ signoff-tops-$1: signoff-part-$1 $2
 	@for top in $$(SIGNOFF_TOPS_$1); do \
 	  for check in $$(SIGNOFF_OWN_CHECKS); do \
 	    echo "signoff: own check $$$$check on $$$$top"; \
-	    $$(call signoff_step,$1,$$(MAKE) TOP_LEVEL=$$$$top $$(SIGNOFF_NETLISTS) $$$$check,$$$$top $$$$check); \
+	    $$(call signoff_step,$1,$$(SIGNOFF_MAKE) TOP_LEVEL=$$$$top $$(SIGNOFF_NETLISTS) $$$$check,$$$$top $$$$check); \
 	  done; \
 	done
 	@for check in $$(SIGNOFF_LAYOUT_CHECKS_$1); do \
-	  $$(call signoff_step,$1,$$(MAKE) $$$$check,$$$$check); \
+	  $$(call signoff_step,$1,$$(SIGNOFF_MAKE) $$$$check,$$$$check); \
 	done
 endef
 
