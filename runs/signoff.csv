@@ -17,18 +17,18 @@ cab_part,wire_length_um,177495
 cab_part_1g,bench_latency_max_cycles,28
 cab_part_1g,bench_single_cycles_per_event,3
 cab_part_1g,bench_spread_cycles_per_event,2
-cab_part_1g,cell_area_um2,3231.77
+cab_part_1g,cell_area_um2,3193.11
 cab_part_1g,core_area_um2,17312.6
 cab_part_1g,die_area_um2,17906.6
 cab_part_1g,excepted_endpoints,0
 cab_part_1g,exceptions,2
-cab_part_1g,hold_slack_ns,0.010524
+cab_part_1g,hold_slack_ns,0.009692
 cab_part_1g,period_ns,1
-cab_part_1g,power_mw,23.3097
-cab_part_1g,setup_slack_ns,0.010273
+cab_part_1g,power_mw,23.2164
+cab_part_1g,setup_slack_ns,0.042736
 cab_part_1g,synth_cells,16690
-cab_part_1g,timed_endpoints,29106
-cab_part_1g,wire_length_um,159343
+cab_part_1g,timed_endpoints,29184
+cab_part_1g,wire_length_um,163389
 cab_top,bench_latency_max_cycles,28
 cab_top,bench_single_cycles_per_event,3
 cab_top,bench_spread_cycles_per_event,2
@@ -50,19 +50,37 @@ cab_top_1g,bench_republish_result_extra_wait_max_cycles,2
 cab_top_1g,bench_republish_wait_max_slots,17
 cab_top_1g,bench_single_cycles_per_event,3
 cab_top_1g,bench_spread_cycles_per_event,2
-cab_top_1g,cell_area_um2,3386.22
+cab_top_1g,cell_area_um2,3600.27
 cab_top_1g,core_area_um2,103366
 cab_top_1g,die_area_um2,104845
-cab_top_1g,excepted_endpoints,236
-cab_top_1g,exceptions,19
-cab_top_1g,hold_slack_ns,0.016439
+cab_top_1g,excepted_endpoints,240
+cab_top_1g,exceptions,20
+cab_top_1g,hold_slack_ns,0.017608
 cab_top_1g,max_delays_ns,1
 cab_top_1g,period_ns,1
-cab_top_1g,power_mw,117.287
-cab_top_1g,setup_slack_ns,0.013198
+cab_top_1g,power_mw,117.175
+cab_top_1g,setup_slack_ns,0.024277
 cab_top_1g,synth_cells,16350
-cab_top_1g,timed_endpoints,30267
-cab_top_1g,wire_length_um,227631
+cab_top_1g,timed_endpoints,30519
+cab_top_1g,wire_length_um,239156
+cab_top_1g_eco,bench_latency_max_cycles,28
+cab_top_1g_eco,bench_republish_result_extra_wait_max_cycles,2
+cab_top_1g_eco,bench_republish_wait_max_slots,17
+cab_top_1g_eco,bench_single_cycles_per_event,3
+cab_top_1g_eco,bench_spread_cycles_per_event,2
+cab_top_1g_eco,cell_area_um2,3600.27
+cab_top_1g_eco,core_area_um2,103366
+cab_top_1g_eco,die_area_um2,104845
+cab_top_1g_eco,excepted_endpoints,240
+cab_top_1g_eco,exceptions,20
+cab_top_1g_eco,hold_slack_ns,0.017608
+cab_top_1g_eco,max_delays_ns,1
+cab_top_1g_eco,period_ns,1
+cab_top_1g_eco,power_mw,117.176
+cab_top_1g_eco,setup_slack_ns,0.021907
+cab_top_1g_eco,synth_cells,15992
+cab_top_1g_eco,timed_endpoints,30522
+cab_top_1g_eco,wire_length_um,239369
 cab_top_eco,bench_latency_max_cycles,28
 cab_top_eco,bench_republish_result_extra_wait_max_cycles,2
 cab_top_eco,bench_republish_wait_max_slots,17
