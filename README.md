@@ -198,7 +198,7 @@ layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
 
 | Figure | Limit or goal | Base `cab_top_1g` | Change `cab_top_1g_eco` | Run, commit |
 |---|---|---|---|---|
-| Sign-off, all modes | SIGNOFF PASS | every check but `record` and `levels` (see below) | the same | sign-off runs of 69f77a9 and aa8f8c1 layouts |
+| Sign-off, all modes | SIGNOFF PASS | PASS, partition PASS | PASS | `make signoff SIGNOFF_FLAGS=--record`, clean clone of 88d97af |
 | Setup, hold (sign-off) | not negative | partition +42.7 / +9.7 ps, top +24.3 / +17.6 ps | +21.9 / +17.6 ps | same |
 | Flat setup, hold | not negative | +28.9 ps (SS), +10.1 ps (FF) | not run yet | `make flat-timing TOP_LEVEL=cab_top_1g`, 69f77a9 |
 | Insertion, skew | at most 600 ps, 100 ps | 472.4 ps, 70.3 ps (41.1 ps without SRAMs) | not run yet | same |
@@ -215,13 +215,13 @@ layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
 | Masks of the change | | | 11: M1 to M6 and V1 to V5 | `reports/eco_layers.rpt`, aa8f8c1 |
 | Top bench | passes | 15 runs of periods and seeds | passes with the `refusal` test | `runs/bench-clock-periods.rst` |
 
-Release 1.3 is not signed off yet. Every sign-off check of the three
-grade configurations passed on these layouts but `record`, whose rows
-in `runs/signoff.csv` are still release 1.2's figures (and for
-`cab_top_1g_eco` missing), and at the tops `levels`, which reads the
-partition's verdict and so follows `record`. The records are written by
-the release run (`--record`), which also runs the own checks on the
-changed top and builds the release's hand-off, and has not been made.
+Release 1.3 is not released yet. A clean clone of commit 88d97af gave
+SIGNOFF PASS for all six configurations in `make signoff` with
+`SIGNOFF_FLAGS=--record`, which wrote the grade's rows of
+`runs/signoff.csv` (the 850 MHz rows came out unchanged). The release
+run from one clean checkout, with the release bars, the own checks on
+both grade tops and the release's hand-off, has not been made; the own
+checks on the changed top are among what it still has to show.
 
 ## Building and testing
 
