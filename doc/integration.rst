@@ -203,30 +203,42 @@ each level's worst case.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of every release from their final
-layouts, reads each back with a tool, and lists every file with its
-checksum in ``MANIFEST.txt``. ``make handoff-1.0``, ``make handoff-1.1``
-and ``make handoff-1.2`` build one release each. ``README.txt`` in each
-folder says what each view covers in detail. Releases 1.0 and 1.1 carry
-the same partition. Release 1.2, the 1 GHz grade, carries a partition and
-a top of its own, which keep the names ``cab_part`` and ``cab_top``, so
-its files are named as in release 1.1 and you can swap the folders.
+``make handoff`` builds the views of each release from its final layouts,
+reads each back with a tool, and lists every file with its checksum in
+``MANIFEST.txt``. ``README.txt`` in each folder says what each view
+covers in detail. Releases 1.0 and 1.1 carry the same partition. Release
+1.3 hands off two tops of the 1 GHz grade with the grade's partition: the
+base top, which carries spare cells, and the top after the metal-only
+change, each in a folder of its own. The grade's levels keep the names
+``cab_part`` and ``cab_top``, so their files are named as in release 1.1
+and you can swap the folders.
 
-======= ======================== ======================== ======================== ==================== ==========
-Release Views                    Partition layout         Top layout               Scan description     Core clock
-======= ======================== ======================== ======================== ==================== ==========
-1.0     ``build/handoff/``       ``build/cab_part/``      ``build/cab_top/``       ``doc/scan/``        1.176 ns
-1.1     ``build/handoff-1.1/``   ``build/cab_part/``      ``build/cab_top_eco/``   ``doc/scan-1.1/``    1.176 ns
-1.2     ``build/handoff-1.2/``   ``build/cab_part_1g/``   ``build/cab_top_1g/``    ``doc/scan-1.2/``    1.000 ns
-======= ======================== ======================== ======================== ==================== ==========
+``make handoff-1.3`` builds both tops of release 1.3, and
+``make handoff-<release>`` builds one folder. ``make handoff`` builds
+release 1.3, and it builds releases 1.0 and 1.1 again only if a file that
+their layouts or views read has changed since the release run that last
+built them (cde10da). It prints its decision for each, with the files
+that changed. Release 1.3's base replaced release 1.2's layout, so the
+views of release 1.2 are built by ``make handoff-1.2`` in a checkout of
+its release commit, cde10da.
+
+=========== ============================== ======================== ============================ ==================== ==========
+Release     Views                          Partition layout         Top layout                   Scan description     Core clock
+=========== ============================== ======================== ============================ ==================== ==========
+1.0         ``build/handoff/``             ``build/cab_part/``      ``build/cab_top/``           ``doc/scan/``        1.176 ns
+1.1         ``build/handoff-1.1/``         ``build/cab_part/``      ``build/cab_top_eco/``       ``doc/scan-1.1/``    1.176 ns
+1.3-base    ``build/handoff-1.3/base/``    ``build/cab_part_1g/``   ``build/cab_top_1g/``        ``doc/scan-1.3/``    1.000 ns
+1.3-change  ``build/handoff-1.3/change/``  ``build/cab_part_1g/``   ``build/cab_top_1g_eco/``    ``doc/scan-1.3/``    1.000 ns
+=========== ============================== ======================== ============================ ==================== ==========
 
 The folders are set by the variables ``HANDOFF_DIR_<release>``,
 ``HANDOFF_PART_<release>``, ``HANDOFF_TOP_<release>`` and
-``HANDOFF_SCAN_<release>`` of ``flow/handoff.mk``. Each release runs the
-IR-drop check on its own layouts and carries the results, and the
-hand-off fails if they were computed on another layout or if its scan
-description does not equal the one made again from the chains of its
-final layouts.
+``HANDOFF_SCAN_<release>`` of ``flow/handoff.mk``. Each hand-off runs
+the IR-drop check on its own layouts and carries the results, and it
+fails if they were computed on another layout or if its scan description
+does not equal the one made again from the chains of its final layouts.
+The changed top keeps the base's scan chains, so both tops of release 1.3
+carry the same scan description.
 
 =============== ======================================= =====================================
 View            Files                                   Content
@@ -270,8 +282,8 @@ arc. Do not derate them again with ``-cell_check``.
 The partition's models come from the layout flow and time the functional
 and scan paths at the core clock.
 
-The models and constraints of release 1.2 are written at its 1.000 ns
-core clock. The grade's constraints take that period from
+The models and constraints of the 1 GHz grade are written at its
+1.000 ns core clock. The grade's constraints take that period from
 ``CORE_PERIOD_PS=1000``, which the headers of the grade's constraint
 files and of its top's models name. The shift test clock stays at 2 ns
 and the register port at 10 ns.

@@ -2,46 +2,89 @@
 
 # Releases
 # 1.0 is the signed-off top and 1.1 the top after the republish ECO. Both
-# carry the released partition. 1.2 is the 1 GHz grade, with a partition
-# and top of its own. Each release's make runs with the own checks pointed
-# at its top (TOP_LEVEL), so that it carries that top's IR results, and
-# takes its level folders, constraints and scan description from the
-# variables below.
-HANDOFF_RELEASES = 1.0 1.1 1.2
+# carry the released partition. Release 1.3 hands off two tops of the
+# 1 GHz grade, which carry spare cells, with the grade's partition: its
+# base (1.3-base) and its metal-only change (1.3-change), each in a folder
+# of its own. Release 1.3's base replaced release 1.2's layout, so
+# release 1.2's hand-off builds only from its release commit, cde10da.
+# Each release's make runs with the own checks pointed at its top
+# (TOP_LEVEL), so that it carries that top's IR results, and takes its
+# level folders, constraints and scan description from the variables
+# below.
+HANDOFF_RELEASES = 1.0 1.1 1.3-base 1.3-change
 HANDOFF_TOP_LEVEL_1.0 = cab_top
 HANDOFF_TOP_LEVEL_1.1 = cab_top_eco
-HANDOFF_TOP_LEVEL_1.2 = cab_top_1g
+HANDOFF_TOP_LEVEL_1.3-base = cab_top_1g
+HANDOFF_TOP_LEVEL_1.3-change = cab_top_1g_eco
+HANDOFF_TITLE_1.0 = 1.0
+HANDOFF_TITLE_1.1 = 1.1
+HANDOFF_TITLE_1.3-base = 1.3, base top
+HANDOFF_TITLE_1.3-change = 1.3, changed top
 HANDOFF_DIR_1.0 ?= $(BUILD)/handoff
 HANDOFF_DIR_1.1 ?= $(BUILD)/handoff-1.1
-HANDOFF_DIR_1.2 ?= $(BUILD)/handoff-1.2
+HANDOFF_DIR_1.3-base ?= $(BUILD)/handoff-1.3/base
+HANDOFF_DIR_1.3-change ?= $(BUILD)/handoff-1.3/change
+HANDOFF_WORK_1.0 ?= $(HANDOFF_DIR_1.0)_work
+HANDOFF_WORK_1.1 ?= $(HANDOFF_DIR_1.1)_work
+HANDOFF_WORK_1.3-base ?= $(BUILD)/handoff-1.3_work/base
+HANDOFF_WORK_1.3-change ?= $(BUILD)/handoff-1.3_work/change
 HANDOFF_PART_1.0 ?= $(BUILD)/cab_part
 HANDOFF_PART_1.1 ?= $(BUILD)/cab_part
-HANDOFF_PART_1.2 ?= $(BUILD)/cab_part_1g
+HANDOFF_PART_1.3-base ?= $(BUILD)/cab_part_1g
+HANDOFF_PART_1.3-change ?= $(BUILD)/cab_part_1g
 HANDOFF_TOP_1.0 ?= $(BUILD)/cab_top
 HANDOFF_TOP_1.1 ?= $(or $(TOP_DIR_cab_top_eco),$(BUILD)/cab_top_eco)
-HANDOFF_TOP_1.2 ?= $(or $(TOP_DIR_cab_top_1g),$(BUILD)/cab_top_1g)
+HANDOFF_TOP_1.3-base ?= $(or $(TOP_DIR_cab_top_1g),$(BUILD)/cab_top_1g)
+HANDOFF_TOP_1.3-change ?= $(or $(TOP_DIR_cab_top_1g_eco),$(BUILD)/cab_top_1g_eco)
 HANDOFF_TOP_SDC_1.0 ?= $(SDC_cab_top)
 HANDOFF_TOP_SDC_1.1 ?= $(SDC_cab_top)
-HANDOFF_TOP_SDC_1.2 ?= $(SDC_cab_top_1g)
+HANDOFF_TOP_SDC_1.3-base ?= $(SDC_cab_top_1g)
+HANDOFF_TOP_SDC_1.3-change ?= $(SDC_cab_top_1g_eco)
 HANDOFF_SCAN_1.0 ?= doc/scan
 HANDOFF_SCAN_1.1 ?= $(or $(TOP_SCAN_DOC_cab_top_eco),$(HANDOFF_TOP_1.1)/scan)
-HANDOFF_SCAN_1.2 ?= $(or $(TOP_SCAN_DOC_cab_top_1g),doc/scan-1.2)
+HANDOFF_SCAN_1.3-base ?= $(or $(TOP_SCAN_DOC_cab_top_1g),doc/scan-1.3)
+HANDOFF_SCAN_1.3-change ?= $(or $(TOP_SCAN_DOC_cab_top_1g_eco),doc/scan-1.3)
 # Title line of each release's top description: the ECO's finish stage
-# (flow/eco.mk) names the ECO's chain extension in it
+# (flow/eco.mk) names the ECO's chain extension in it. The metal-only
+# change keeps the base's chains and description.
 HANDOFF_SCAN_TITLE_1.0 =
 HANDOFF_SCAN_TITLE_1.1 = sed -i '1s\#stitched at the first placement of cab_top\#stitched at the first placement of cab_top and flow/cab_top_eco/connect.tcl extended with the flops of the ECO\#'
-HANDOFF_SCAN_TITLE_1.2 =
+HANDOFF_SCAN_TITLE_1.3-base =
+HANDOFF_SCAN_TITLE_1.3-change =
 HANDOFF_IR_1.0 ?= $(IR_DIR)
 HANDOFF_IR_1.1 ?= $(IR_DIR)
-HANDOFF_IR_1.2 ?= $(IR_DIR)
+HANDOFF_IR_1.3-base ?= $(IR_DIR)
+HANDOFF_IR_1.3-change ?= $(IR_DIR)
 HANDOFF_IR_RUN_1.0 ?= ir-drop
 HANDOFF_IR_RUN_1.1 ?= ir-drop
-HANDOFF_IR_RUN_1.2 ?= ir-drop
+HANDOFF_IR_RUN_1.3-base ?= ir-drop
+HANDOFF_IR_RUN_1.3-change ?= ir-drop
+
+# Files that the layouts and views of the older releases read, and the
+# commit of the release run that last built them. The lists follow the
+# inputs of the stage stamps (synthesis, flow/flow.mk, eco/eco.mk,
+# flow/eco.mk) and of the rules below, with the IR drop check and the
+# workload that it runs. Files that only the 1 GHz grade reads are left
+# out. So is the Makefile, because the stamps hold its settings rather
+# than the file and it changes with every release: after changing a
+# level's sources or synthesis settings there, run make handoff-1.0 and
+# make handoff-1.1.
+handoff_level_files = flow/$1 $(SDC_$1) $(call FLOORPLAN_SCRIPTS,$1) $(call CTS_SCRIPTS,$1) $(call ROUTE_SCRIPTS,$1)
+HANDOFF_SHARED_FILES = rtl constraints tools scripts/count_cells.py $(FLOW_COMMON) $(PLACE_SCRIPTS) flow/views.tcl \
+  $(FINISH_SCRIPTS) $(call handoff_level_files,cab_part) $(call handoff_level_files,cab_top) \
+  flow/handoff.mk $(wildcard flow/handoff_* scripts/handoff_*) scripts/unannotated_drivers.tcl scripts/check_scan.tcl \
+  scripts/ir_drop.mk scripts/ir_drop.tcl scripts/activity.py scripts/bump_sources.py design.json model sim \
+  tb/cab_tb.sv tb/activity
+HANDOFF_FILES_1.0 = $(HANDOFF_SHARED_FILES) $(HANDOFF_SCAN_1.0) $(TOP_CONFIG_cab_top)
+HANDOFF_FILES_1.1 = $(HANDOFF_SHARED_FILES) flow/eco.mk flow/cab_top_eco eco/eco.mk $(ECO_PATCHES) $(ECO_COPIED) \
+  $(HANDOFF_SCAN_1.1) $(TOP_CONFIG_cab_top_eco)
+HANDOFF_BUILT_AT_1.0 = cde10da
+HANDOFF_BUILT_AT_1.1 = cde10da
 
 # The release that the rules below build, in a make of its own
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_RELEASE))
-HANDOFF_WORK = $(HANDOFF_DIR)_work
+HANDOFF_WORK = $(HANDOFF_WORK_$(HANDOFF_RELEASE))
 HANDOFF_FOLDER_cab_part = $(HANDOFF_PART_$(HANDOFF_RELEASE))
 HANDOFF_FOLDER_cab_top = $(HANDOFF_TOP_$(HANDOFF_RELEASE))
 HANDOFF_SDC_cab_part = $(SDC_cab_part)
@@ -78,19 +121,57 @@ HANDOFF_CORNER_FF = fast
 # The IR drop run's results, which the hand-off carries
 HANDOFF_IR_FILES = summary.txt ir_drop.csv drop_map_cab_part.png drop_map_cab_top.png
 
-.PHONY: handoff handoff-release $(addprefix handoff-,$(HANDOFF_RELEASES))
+.PHONY: handoff handoff-release handoff-1.3 $(addprefix handoff-,$(HANDOFF_RELEASES)) \
+  $(addprefix handoff-if-changed-,$(HANDOFF_RELEASES))
 
 # Build each release in a make of its own, so that one set of rules serves
-# every release's level folders. The releases run one after the other,
-# because two makes would otherwise rewrite the partition's stage stamps at
-# once.
-handoff:
-	$(MAKE) --no-print-directory handoff-1.0
-	$(MAKE) --no-print-directory handoff-1.1
-	$(MAKE) --no-print-directory handoff-1.2
-
+# every release's level folders
 $(addprefix handoff-,$(HANDOFF_RELEASES)): handoff-%:
-	$(MAKE) --no-print-directory HANDOFF_RELEASE=$* TOP_LEVEL=$(HANDOFF_TOP_LEVEL_$*) handoff-release
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=$* TOP_LEVEL=$(HANDOFF_TOP_LEVEL_$*) handoff-release && \
+	  echo "handoff $*: built in $$(( $$(date +%s) - start )) s"
+
+# Both tops of release 1.3, the base first
+handoff-1.3:
+	$(MAKE) --no-print-directory handoff-1.3-base
+	$(MAKE) --no-print-directory handoff-1.3-change
+
+# Build a release that a release run built before only if a file of its
+# list differs from that run's commit, in the working tree or as a new
+# file. A commit that git does not know, or a git that fails, counts as a
+# change.
+$(addprefix handoff-if-changed-,$(HANDOFF_RELEASES)): handoff-if-changed-%:
+	@files="$(sort $(HANDOFF_FILES_$*))"; commit="$(HANDOFF_BUILT_AT_$*)"; \
+	if [ -z "$$commit" ]; then \
+	  echo "handoff $*: built, as no earlier release run built it"; \
+	elif ! git rev-parse --quiet --verify "$$commit^{commit}" > /dev/null; then \
+	  echo "handoff $*: built, as git does not know commit $$commit"; \
+	elif ! changed=$$(git diff --name-only $$commit -- $$files && git ls-files --others --exclude-standard -- $$files); then \
+	  echo "handoff $*: built, as git cannot compare its files with commit $$commit"; \
+	elif [ -n "$$changed" ]; then \
+	  echo "handoff $*: built, as files that it reads changed since $$commit:"; \
+	  echo "$$changed" | sed 's/^/  /'; \
+	else \
+	  echo "handoff $*: not built, as no file that it reads changed since $$commit"; \
+	  exit 0; \
+	fi; \
+	$(MAKE) --no-print-directory handoff-$*
+
+# Release run
+# make handoff runs two chains of hand-offs, side by side under make -j2:
+# the 1 GHz grade's (1.3-base, then 1.3-change, which is made from the
+# base's routed database) and the 850 MHz product's (1.0, then 1.1, each
+# only where its files changed). Within a chain the hand-offs run one
+# after the other, because each make brings the same partition's stage
+# stamps up to date, and in the grade the base top's as well. The chains
+# share no stamp. Without -j the grade's chain runs first.
+HANDOFF_AFTER_1.1 = 1.0
+HANDOFF_AFTER_1.3-change = 1.3-base
+
+handoff: handoff-if-changed-1.3-change handoff-if-changed-1.1
+
+$(foreach release,$(HANDOFF_RELEASES),$(eval handoff-if-changed-$(release): \
+  $(addprefix handoff-if-changed-,$(HANDOFF_AFTER_$(release)))))
 
 # Run one session in OpenROAD, or in the timer given, showing its progress
 # lines, and stop on a name that matches nothing. The session reads the
@@ -255,7 +336,8 @@ $(HANDOFF_WORK)/scan.txt: $(HANDOFF_LAYOUTS) $(wildcard $(HANDOFF_SCAN)/*.txt) s
 	@mv $@.new $@
 	@sed 's/^/handoff: /' $@
 
-# IR drop results of the release's layouts
+# IR drop results of the release's layouts. Results older than a layout's
+# DEF were computed on an earlier layout in the same folder.
 $(HANDOFF_WORK)/ir.txt: $(HANDOFF_IR_RUN) FORCE
 	rm -rf $(HANDOFF_DIR)/ir
 	mkdir -p $(HANDOFF_DIR)/ir $(HANDOFF_WORK)
@@ -266,6 +348,8 @@ $(HANDOFF_WORK)/ir.txt: $(HANDOFF_IR_RUN) FORCE
 	  named=$$(sed -n "s/^$${pair%%:*}: \(.*\) of .*/\1/p" $(HANDOFF_IR)/summary.txt); \
 	  test -n "$$named" && test "$$(realpath -m $$named)" = "$$(realpath -m $${pair#*:}/final.def)" || \
 	    { echo "handoff: FAIL $(HANDOFF_IR) is of $${named:-no layout}, not $${pair#*:}/final.def"; exit 1; }; \
+	  test $(HANDOFF_IR)/summary.txt -nt $${pair#*:}/final.def || \
+	    { echo "handoff: FAIL $(HANDOFF_IR) is older than $${pair#*:}/final.def"; exit 1; }; \
 	done
 	cp $(addprefix $(HANDOFF_IR)/,$(HANDOFF_IR_FILES)) $(wildcard $(HANDOFF_IR)/drop_map_*.txt) $(HANDOFF_DIR)/ir/
 	ls $(HANDOFF_DIR)/ir > $@
@@ -316,7 +400,7 @@ HANDOFF_CHECKS = $(addprefix $(HANDOFF_WORK)/,gds.txt spef.txt scan.txt ir.txt \
 
 # Manifest and notes, written last
 handoff-release: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/handoff_manifest.py
-	$(PYTHON) flow/handoff_manifest.py --release $(HANDOFF_RELEASE) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	$(PYTHON) flow/handoff_manifest.py --release "$(HANDOFF_TITLE_$(HANDOFF_RELEASE))" --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	  --part $(HANDOFF_FOLDER_cab_part) --top $(HANDOFF_FOLDER_cab_top) --scan $(HANDOFF_SCAN) --ir $(HANDOFF_IR) \
 	  --part-level $(HANDOFF_FLOW_cab_part) --period-ps $(HANDOFF_PERIOD_PS)
 	@cat $(HANDOFF_WORK)/comparison.txt
