@@ -37,7 +37,7 @@ help:
 	@echo "         check-floorplan-fault check-scan-fault"
 	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault"
 	@echo "         flat-timing flat-timing-fault ir-drop ir-drop-fault check-targets check-targets-fault"
-	@echo "         scan-doc signoff handoff (handoff-1.0 handoff-1.1 handoff-1.2) ci"
+	@echo "         scan-doc signoff handoff (handoff-1.0 handoff-1.1 handoff-1.3 handoff-1.3-base handoff-1.3-change) ci"
 	@echo "         (levels: cab_part cab_top)"
 	@echo "Release 1.1 change: eco-source synth-cab_top_eco equivalence-cab_top_eco finish-cab_top_eco scan-doc-eco"
 	@echo "         TOP_LEVEL=cab_top_eco runs the own checks (xsim, shift-sim, flat-timing, ir-drop,"

@@ -37,7 +37,8 @@ must receive ``rclk`` the same way. The arrivals of releases 1.0 and 1.1
 below were measured on the final layout by ``make handoff`` (release run,
 84eb69c) and stand in the headers of the hand-off constraints. Those of
 the 1 GHz grade were measured the same way in its release run (cde10da)
-and equal sign-off's.
+and equal sign-off's, and those of release 1.3, whose base and changed
+tops have the same tree, by the hand-off of commit b0b416d's layouts.
 
 ========= ============== ============== ============== ============
 Clock     SS             TT             FF             Release
@@ -46,11 +47,17 @@ Clock     SS             TT             FF             Release
 ``rclk``  176.7 ps       129.5 ps       103.5 ps       1.0, 1.1
 ``clk``   416.7 ps       315.4 ps       258.6 ps       1.2 (1 GHz)
 ``rclk``  175.8 ps       130.4 ps       105.2 ps       1.2 (1 GHz)
+``clk``   425.5 ps       323.7 ps       266.9 ps       1.3 (1 GHz)
+``rclk``  166.0 ps       123.3 ps       100.1 ps       1.3 (1 GHz)
 ========= ============== ============== ============== ============
 
-The grade's ``clk`` arrives within 1.6 ps of release 1.1's at every
-corner, so the neighbours can keep their clock when the grade replaces
-release 1.1. Because the port budgets count from this arrival, a shorter
+Release 1.2's ``clk`` arrives within 1.6 ps of release 1.1's at every
+corner. Release 1.3's arrives about 10 ps later than release 1.1's
+(10.4, 9.9 and 9.8 ps), because the tree of the base top was built again
+with the spare flops among its sinks, and its ``rclk`` about 10 ps
+earlier. A chip that takes release 1.3 in release 1.1's slot must clock
+the neighbours on ``evt_*``, ``msg_*`` and ``reg_*`` at these arrivals,
+or give up that much of their budgets. Because the port budgets count from this arrival, a shorter
 tree would not give the messages more time.
 
 

@@ -290,12 +290,17 @@ layout to it.
 
     make handoff
 
-builds the hand-off views of both releases from the signed-off layouts
-into `build/handoff/` and `build/handoff-1.1/` (`handoff-1.0` and
-`handoff-1.1` build one) (GDS, LEF, Liberty, netlists, SPEF, an SDC per mode, the
-scan description, the IR results and a manifest with checksums), reads the
-top's abstract and models back into the timer and compares them with flat
-timing. The views are described in
+builds the hand-off views from the signed-off layouts (GDS, LEF, Liberty,
+netlists, SPEF, an SDC per mode, the scan description, the IR results and
+a manifest with checksums), reads the top's abstract and models back into
+the timer and compares them with flat timing. It builds release 1.3's two
+tops into `build/handoff-1.3/base/` and `build/handoff-1.3/change/`, and
+releases 1.0 and 1.1 into `build/handoff/` and `build/handoff-1.1/` only
+where a file that they read has changed since the release run that last
+built them; run it with `-j2` to build both chains side by side.
+`handoff-1.0`, `handoff-1.1`, `handoff-1.3-base` and `handoff-1.3-change`
+build one folder each. Release 1.2's views build from its release commit,
+cde10da. The views are described in
 [doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
