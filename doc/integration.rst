@@ -53,9 +53,9 @@ Clock     SS             TT             FF             Release
 
 Release 1.2's ``clk`` arrives within 1.6 ps of release 1.1's at every
 corner. Release 1.3's arrives about 10 ps later than release 1.1's
-(10.4, 9.9 and 9.8 ps), because the tree of the base top was built again
-with the spare flops among its sinks, and its ``rclk`` about 10 ps
-earlier. A chip that takes release 1.3 in release 1.1's slot must clock
+(10.4, 9.9 and 9.8 ps), and its ``rclk`` about 10 ps earlier, since the
+base top's layout and tree were built again, now with the spare flops
+among the sinks. A chip that takes release 1.3 in release 1.1's slot must clock
 the neighbours on ``evt_*``, ``msg_*`` and ``reg_*`` at these arrivals,
 or give up that much of their budgets. Because the port budgets count from this arrival, a shorter
 tree would not give the messages more time.
