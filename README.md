@@ -200,11 +200,11 @@ layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
 |---|---|---|---|---|
 | Sign-off, all modes | SIGNOFF PASS | PASS, partition PASS | PASS | `make signoff SIGNOFF_FLAGS=--record`, clean clone of 88d97af |
 | Setup, hold (sign-off) | not negative | partition +42.7 / +9.7 ps, top +24.3 / +17.6 ps | +21.9 / +17.6 ps | same |
-| Flat setup, hold | not negative | +28.9 ps (SS), +10.1 ps (FF) | not run yet | `make flat-timing TOP_LEVEL=cab_top_1g`, 69f77a9 |
-| Insertion, skew | at most 600 ps, 100 ps | 472.4 ps, 70.3 ps (41.1 ps without SRAMs) | not run yet | same |
-| Shift group edges | within 150 ps | 59.4 ps (SS), 35.2 ps (FF) | not run yet | same |
-| IR drop, functional at 1.25x | 3% per rail | 2.07% (1.59% + 0.49%, VSS) | not run yet | `make ir-drop`, same |
-| IR drop, each shift group | 3% per rail | at most 1.64% | not run yet | same |
+| Flat setup, hold | not negative | +28.9 ps (SS), +10.1 ps (FF) | +28.1 ps (SS), +10.1 ps (FF) | `make flat-timing TOP_LEVEL=<top>`, 69f77a9 and the measured `make signoff` of 88d97af |
+| Insertion, skew | at most 600 ps, 100 ps | 472.4 ps, 70.3 ps (41.1 ps without SRAMs) | 472.4 ps, 70.3 ps | same |
+| Shift group edges | within 150 ps | 59.4 ps (SS), 35.2 ps (FF) | the same | same |
+| IR drop, functional at 1.25x | 3% per rail | 2.07% (1.59% + 0.49%, VSS) | 2.07% | `make ir-drop`, same |
+| IR drop, each shift group | 3% per rail | at most 1.64% | at most 1.64% | same |
 | IR drop at 1.0x (sign-off) | 1.6% top, 0.8% partition | 1.11%, 0.23% | 1.11% | sign-off, same |
 | SLVT share, partition utilization | at most 25%, 53% | 7.1% and 6.2%, 53.1% | same cells | `make check-targets`, 69f77a9 |
 | Shift length, scan shift | at most 800 cycles, every chain whole | 367 + 4; 64 chains, 80 loads, 0 errors | same chains | `make shift-sim`, `check-targets`, same |
@@ -220,8 +220,9 @@ SIGNOFF PASS for all six configurations in `make signoff` with
 `SIGNOFF_FLAGS=--record`, which wrote the grade's rows of
 `runs/signoff.csv` (the 850 MHz rows came out unchanged). The release
 run from one clean checkout, with the release bars, the own checks on
-both grade tops and the release's hand-off, has not been made; the own
-checks on the changed top are among what it still has to show.
+both grade tops and the release's hand-off, has not been made. The
+same `make signoff` ran every own check on all four tops, each with its
+failure run, and the spare and tap-finder checks, and passed.
 
 ## Building and testing
 
@@ -277,8 +278,10 @@ runs the spare cluster check and the tap finder's failure run. The
 grade's base top waits for the release 1.1 top's final DEF, whose pins it
 keeps. In the release 1.0 run it took 50 minutes, in the release 1.1 run
 116 minutes, and serially with the grade in the release 1.2 run 219
-minutes. Each chain runs one sign-off at a time, and a top's run needs up
-to 36 GB on its own.
+minutes. With the two chains and release 1.3's change it took 179
+minutes on a clean clone of 88d97af (the last sign-off after 70
+minutes), with at most 34.8 GB in use on the machine; a top's sign-off
+took up to 9.6 GB in its largest process.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
