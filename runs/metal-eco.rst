@@ -92,6 +92,17 @@ Its ``[frozen]`` table starts from the base top's final DEF and keeps
 synthesis of the patched RTL, and passed with the spare flop in place of
 the RTL's ``range_refused`` register.
 
+The measured ``make signoff`` on a clean clone of commit 88d97af (with
+``--record``, 10,745 s) gave SIGNOFF PASS for ``cab_top_1g_eco`` and ran
+the own checks on it, each with its failure run: no unknown control
+output after reset, the shift simulation through all 64 chains with 80
+loads and 0 errors, flat timing at +28.1 ps setup and +10.1 ps hold with
+472.4 ps insertion and 70.3 ps skew, IR 2.07% summed at 1.25 times the
+workload and at most 1.64% for a shift group, and the layout and scan
+targets (SLVT 6.2%, 367 + 4 shift cycles, 283 pins at release 1.1's
+places). Its hand-off (``build/handoff-1.3/change``) has top models
+within 6.4 ps of flat timing in every mode at SS, TT and FF.
+
 What failed on the way
 ----------------------
 
