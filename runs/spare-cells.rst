@@ -140,6 +140,17 @@ Spare clusters, cells                 none            42, 630
 Farthest cell from a cluster          -               37.9 um
 ===================================== =============== ===============
 
+The spare check on the routed levels (``make check-spares-<level>``)::
+
+  check_spares: PASS clusters: 13 clusters, 26.5 um2 of spare cells
+  check_spares: PASS reach: 21841 cells, farthest PHY_EDGE_ROW_123_1_Left_1248 at 34.0 um from a cluster, limit 40.0 um
+  check_spares: PASS clusters: 42 clusters, 85.7 um2 of spare cells
+  check_spares: PASS reach: 28487 cells, farthest PHY_EDGE_ROW_839_1_Left_1823 at 37.9 um from a cluster, limit 40.0 um
+
+and its failure run, with the partition's corner cluster removed::
+
+  check_spares: FAIL reach: 20676 cells, farthest PHY_EDGE_ROW_0_Left_1126 at 67.2 um from a cluster, limit 40.0 um
+
 The top's standard cells lie in a thin frame of west column, spine and
 east column around the four partitions, so it takes 42 clusters where
 its area alone would take about 15. Ten of them were added for reach.

@@ -212,17 +212,18 @@ layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
 | Spare clusters, cells, area | every cell within 40 um | partition 13, 195, 26.5 um2 (34.0 um); top 42, 630, 85.7 um2 (37.9 um) | 9 cells used | `make check-spares-<level>`, same |
 | Function cells | about 24,000 and 14,000 | partition 19,186 placed, top 23,245 placed, without the spares | the same cells | sign-off's `placement`, same |
 | Change's size | only connections and wires | 0 cells added, removed, resized or moved | 23 nets rerouted (goal 23) | sign-off's `frozen`, aa8f8c1 |
-| Masks of the change | | | 11: M1 to M6 and V1 to V5 | `reports/eco_layers.rpt`, aa8f8c1 |
-| Top bench | passes | 15 runs of periods and seeds | passes with the `refusal` test | `runs/bench-clock-periods.rst` |
+| Masks of the change | metal and via masks only | no base layer | 11: M1 to M6 and V1 to V5 | `build/cab_top_1g_eco/reports/eco_layers.rpt`, aa8f8c1 |
+| Top bench | passes at 0.95 to 1.176 ns, seeds 1 to 3 | 15 of 15 period and seed runs | 15 of 15, with the `refusal` test | `runs/bench-clock-periods.rst`, 3dce1be |
 
 Release 1.3 is not released yet. A clean clone of commit 88d97af gave
 SIGNOFF PASS for all six configurations in `make signoff` with
 `SIGNOFF_FLAGS=--record`, which wrote the grade's rows of
 `runs/signoff.csv` (the 850 MHz rows came out unchanged). The release
-run from one clean checkout, with the release bars, the own checks on
-both grade tops and the release's hand-off, has not been made. The
-same `make signoff` ran every own check on all four tops, each with its
-failure run, and the spare and tap-finder checks, and passed.
+same run passed every own check on all four tops, each with its failure
+run, and the spare and tap-finder checks. Open: the release run from one
+clean checkout, with the release bars (`--release`) and the release's
+hand-off in the same run, has not been made; the hand-offs were built
+apart, on the main build of commit b0b416d's rules.
 
 ## Building and testing
 
