@@ -334,6 +334,10 @@ signoff:
 # partition's views from its placement.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+# The layout part's makes run one target at a time, as the sign-off
+# chains' do, so that no job slot lets them build stages side by side
+CI_MAKE = $(MAKE) -j1
 SIGNOFF ?= signoff
 
 ci:
@@ -354,18 +358,18 @@ ci-function-1g:
 	$(SIGNOFF) run signoff/cab_top_1g_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g_eco-function
 
 ci-layout:
-	$(MAKE) unit unit-faults
-	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
-	$(MAKE) equivalence-layout-cab_part
-	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_top check-floorplan-cab_top check-scan-cab_top \
+	$(CI_MAKE) unit unit-faults
+	$(CI_MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
+	$(CI_MAKE) equivalence-layout-cab_part
+	$(CI_MAKE) PARTITION_VIEW_STAGE=place place-cab_top check-floorplan-cab_top check-scan-cab_top \
 	  check-floorplan-fault check-scan-fault
-	$(MAKE) xsim xsim-faults
+	$(CI_MAKE) xsim xsim-faults
 	$(SIGNOFF) run signoff/cab_part.toml --early $(BUILD)/cab_part/place.def --out $(CI_OUT)/cab_part-early
 	$(SIGNOFF) run signoff/cab_top.toml --early $(BUILD)/cab_top/place.def -D part_views=$(BUILD)/cab_part/views \
 	  --out $(CI_OUT)/cab_top-early
-	$(MAKE) equivalence-cab_top_eco
-	$(MAKE) PARTITION_VIEW_STAGE=place place-cab_part_1g check-floorplan-cab_part_1g check-scan-cab_part_1g
-	$(MAKE) SPARE_CHECK_STAGE=place check-spares-cab_part_1g check-spares-fault
+	$(CI_MAKE) equivalence-cab_top_eco
+	$(CI_MAKE) PARTITION_VIEW_STAGE=place place-cab_part_1g check-floorplan-cab_part_1g check-scan-cab_part_1g
+	$(CI_MAKE) SPARE_CHECK_STAGE=place check-spares-cab_part_1g check-spares-fault
 	$(SIGNOFF) run signoff/cab_part_1g.toml --early $(BUILD)/cab_part_1g/place.def --out $(CI_OUT)/cab_part_1g-early
 
 .PHONY: ci ci-function-850 ci-function-1g ci-layout
