@@ -258,9 +258,9 @@ the grade's partition with the same floorplan and chain checks, the spare
 cluster check and its failure run, and sign-off's early checks. The
 function checks run beside the layout steps. On 15 cores it took 8.2
 minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
-18.4 minutes with the grade's steps on a clean clone of 96bf3bb, and 10.4
+18.4 minutes with the grade's steps on a clean clone of 96bf3bb, and 7.5
 minutes with release 1.3's steps and the parallel parts on a clean clone
-of 6e7dd45.
+of 124960c.
 
     make signoff
 
