@@ -138,6 +138,7 @@ Shift group edges, SS and FF          56.8, 31.5 ps   59.4, 35.2 ps
 Shift cycles a load                   361 + 4         367 + 4
 Spare clusters, cells                 none            42, 630
 Farthest cell from a cluster          -               37.9 um
+Exceptions, excepted endpoints        19, 236         20, 240
 ===================================== =============== ===============
 
 The spare check on the routed levels (``make check-spares-<level>``)::
@@ -161,6 +162,16 @@ port registers moved 8 to 9 ps later, within the block's own timing, and
 the hand-off's constraints state the new arrivals. Setup improved at
 both levels, with a new placement of the same netlists; the records give
 no cause beyond that.
+
+The top's constraints did not change, yet sign-off counts one exception
+more. ``constraints/cab_top.sdc`` sets its false path from ``rclk`` to
+``scan_out`` only when a chain ends on a register-port flop. At release
+1.2 every chain of the grade's top ended on a core flop; with the spare
+flops in the segments, the stitching ends chain (0, 6) on
+``u_reg_port/req_addr[6]`` and chain (2, 0) on ``u_reg_port/req_wdata[29]``
+(``doc/scan-1.3/cab_top_segments.txt``), so the false path applies, as it
+does at the 850 MHz top (20 exceptions there since release 1.0). The
+excepted endpoints rose from 236 to 240 in the same change.
 
 What failed or stays open
 -------------------------
