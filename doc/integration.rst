@@ -38,7 +38,7 @@ below were measured on the final layout by ``make handoff`` (release run,
 84eb69c) and stand in the headers of the hand-off constraints. Those of
 the 1 GHz grade were measured the same way in its release run (cde10da)
 and equal sign-off's, and those of release 1.3, whose base and changed
-tops have the same tree, by the hand-off of commit b0b416d's layouts.
+tops have the same tree, the same way in its release run (5ab2455).
 
 ========= ============== ============== ============== ============
 Clock     SS             TT             FF             Release

@@ -53,6 +53,12 @@ spare-cells             af8b7fa     top 1g    GDS, sign-off (9)      +20.5   0  
 spare-cells             69f77a9     part 1g   GDS, sign-off (9)      +42.7   0        +9.7       0         0    17,313
 spare-cells             69f77a9     top 1g    GDS, sign-off (9)      +24.3   0        +17.6      0         0    103,366
 metal-eco               aa8f8c1     1g ECO    GDS, sign-off (9)      +21.9   0        +17.6      0         0    103,366
+release-1.3             5ab2455     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+release-1.3             5ab2455     cab_top   GDS, sign-off PASS     +85.0   0        +13.3      0         0    103,366
+release-1.3             5ab2455     top ECO   GDS, sign-off PASS     +52.3   0        +12.7      0         0    103,366
+release-1.3             5ab2455     part 1g   GDS, sign-off PASS     +42.7   0        +9.7       0         0    17,313
+release-1.3             5ab2455     top 1g    GDS, sign-off PASS     +24.3   0        +17.6      0         0    103,366
+release-1.3             5ab2455     1g ECO    GDS, sign-off PASS     +21.9   0        +17.6      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -122,3 +128,6 @@ Records
   1.2 top, the spare cluster plan and the base's closure against 1.2.
 - `metal-eco.rst`: the metal-only change from spare cells, its nets and
   masks, the route and the checks.
+- `release-1.3.rst`: the release run of 1.3 from a clean checkout: all
+  six configurations with the release bars, the own checks on four tops
+  and the hand-offs.

@@ -182,5 +182,6 @@ What failed or stays open
 - A first top run of sign-off read a partition report that another run
   was writing and failed ``power`` and ``ir``; sign-off of a top now
   follows its partition's in ``make signoff``, as before.
-- ``record`` fails on the grade's configurations until the release run
-  records their new figures.
+- ``record`` failed on the grade's configurations until their new
+  figures were recorded (99f2baa); it passed at all six configurations in
+  the release run of 5ab2455 (``release-1.3.rst``).

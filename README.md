@@ -198,32 +198,36 @@ layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
 
 | Figure | Limit or goal | Base `cab_top_1g` | Change `cab_top_1g_eco` | Run, commit |
 |---|---|---|---|---|
-| Sign-off, all modes | SIGNOFF PASS | PASS, partition PASS | PASS | `make signoff SIGNOFF_FLAGS=--record`, clean clone of 88d97af |
+| Sign-off, all modes | SIGNOFF PASS with the release bars | PASS, partition PASS | PASS | release run of 5ab2455 (`make signoff SIGNOFF_FLAGS=--release`) |
 | Setup, hold (sign-off) | not negative | partition +42.7 / +9.7 ps, top +24.3 / +17.6 ps | +21.9 / +17.6 ps | same |
-| Flat setup, hold | not negative | +28.9 ps (SS), +10.1 ps (FF) | +28.1 ps (SS), +10.1 ps (FF) | `make flat-timing TOP_LEVEL=<top>`, 69f77a9 and the measured `make signoff` of 88d97af |
+| Flat setup, hold | not negative | +28.9 ps (SS), +10.1 ps (FF) | +28.1 ps (SS), +10.1 ps (FF) | `make flat-timing TOP_LEVEL=<top>` in the release run of 5ab2455 |
 | Insertion, skew | at most 600 ps, 100 ps | 472.4 ps, 70.3 ps (41.1 ps without SRAMs) | 472.4 ps, 70.3 ps | same |
 | Shift group edges | within 150 ps | 59.4 ps (SS), 35.2 ps (FF) | the same | same |
 | IR drop, functional at 1.25x | 3% per rail | 2.07% (1.59% + 0.49%, VSS) | 2.07% | `make ir-drop`, same |
 | IR drop, each shift group | 3% per rail | at most 1.64% | at most 1.64% | same |
 | IR drop at 1.0x (sign-off) | 1.6% top, 0.8% partition | 1.11%, 0.23% | 1.11% | sign-off, same |
-| SLVT share, partition utilization | at most 25%, 53% | 7.1% and 6.2%, 53.1% | same cells | `make check-targets`, 69f77a9 |
+| SLVT share, partition utilization | at most 25%, 53% | 7.1% and 6.2%, 53.1% | same cells | `make check-targets`, same |
 | Shift length, scan shift | at most 800 cycles, every chain whole | 367 + 4; 64 chains, 80 loads, 0 errors | same chains | `make shift-sim`, `check-targets`, same |
 | Top pins | release 1.1's | equal | equal (`frozen`) | sign-off and targets, same |
 | Spare clusters, cells, area | every cell within 40 um | partition 13, 195, 26.5 um2 (34.0 um); top 42, 630, 85.7 um2 (37.9 um) | 9 cells used | `make check-spares-<level>`, same |
 | Function cells | about 24,000 and 14,000 | partition 19,186 placed, top 23,245 placed, without the spares | the same cells | sign-off's `placement`, same |
-| Change's size | only connections and wires | 0 cells added, removed, resized or moved | 23 nets rerouted (goal 23) | sign-off's `frozen`, aa8f8c1 |
-| Masks of the change | metal and via masks only | no base layer | 11: M1 to M6 and V1 to V5 | `build/cab_top_1g_eco/reports/eco_layers.rpt`, aa8f8c1 |
+| Change's size | only connections and wires | 0 cells added, removed, resized or moved | 23 nets rerouted (goal 23) | sign-off's `frozen` and `goals`, same |
+| Masks of the change | metal and via masks only | no base layer (`frozen`) | 11: M1 to M6 and V1 to V5 | `build/cab_top_1g_eco/reports/eco_layers.rpt`, release run of 5ab2455 |
 | Top bench | passes at 0.95 to 1.176 ns, seeds 1 to 3 | 15 of 15 period and seed runs | 15 of 15, with the `refusal` test | `runs/bench-clock-periods.rst`, 3dce1be |
 
-Release 1.3 is not released yet. A clean clone of commit 88d97af gave
-SIGNOFF PASS for all six configurations in `make signoff` with
-`SIGNOFF_FLAGS=--record`, which wrote the grade's rows of
-`runs/signoff.csv` (the 850 MHz rows came out unchanged). The release
-same run passed every own check on all four tops, each with its failure
-run, and the spare and tap-finder checks. Open: the release run from one
-clean checkout, with the release bars (`--release`) and the release's
-hand-off in the same run, has not been made; the hand-offs were built
-apart, on the main build of commit b0b416d's rules.
+Release 1.3 is signed off. Its release run, of commit 5ab2455 from one
+clean checkout, passed `make ci` (475 s), `make signoff
+SIGNOFF_FLAGS=--release` with SIGNOFF PASS for all six configurations
+and every own check on all four tops with its failure run (10,491 s),
+and `make -j2 handoff`, which built releases 1.0, 1.1 and 1.3's two
+tops with their models within 7.1 ps of flat timing (8,460 s)
+([runs/release-1.3.rst](runs/release-1.3.rst)). The figures above are
+that run's; they equal those of the measured run of 88d97af, which
+recorded the grade's rows of `runs/signoff.csv`. Open: the chip takes
+the new clock arrivals of [doc/integration.rst](doc/integration.rst)
+(`clk` about 9 ps later than release 1.2's); the tap finder and the
+change's routing script each repeat a few lines of another file; the
+picture rules of the change are inputs of its stage stamps.
 
 ## Building and testing
 
@@ -258,9 +262,9 @@ the grade's partition with the same floorplan and chain checks, the spare
 cluster check and its failure run, and sign-off's early checks. The
 function checks run beside the layout steps. On 15 cores it took 8.2
 minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
-18.4 minutes with the grade's steps on a clean clone of 96bf3bb, and 7.5
+18.4 minutes with the grade's steps on a clean clone of 96bf3bb, 7.5
 minutes with release 1.3's steps and the parallel parts on a clean clone
-of 124960c.
+of 124960c, and 7.9 minutes in the release 1.3 run.
 
     make signoff
 
@@ -281,8 +285,9 @@ keeps. In the release 1.0 run it took 50 minutes, in the release 1.1 run
 116 minutes, and serially with the grade in the release 1.2 run 219
 minutes. With the two chains and release 1.3's change it took 179
 minutes on a clean clone of 88d97af (the last sign-off after 70
-minutes), with at most 34.8 GB in use on the machine; a top's sign-off
-took up to 9.6 GB in its largest process.
+minutes), with at most 34.8 GB in use on the machine, and 175 minutes in
+the release 1.3 run (the last sign-off after 58 minutes); a top's
+sign-off took up to 9.6 GB in its largest process.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
