@@ -127,9 +127,8 @@ built again because files that they read changed since the release run
 of cde10da: ``flow/flow.mk``, ``flow/handoff.mk``, ``flow/place.tcl``,
 ``flow/route_faults.tcl``, ``flow/spares.tcl`` and ``tb/cab_tb.sv``, and
 for 1.1 also ``eco/eco.mk``. Each hand-off ran the IR check on its own
-layouts.
-Each folder holds every view listed in its ``MANIFEST.txt``, and in each
-the top's timing models agreed with flat timing in func, shift and
+layouts. Each folder holds every view listed in its ``MANIFEST.txt``,
+and in each the top's timing models agreed with flat timing in func, shift and
 capture at SS, TT and FF (nine comparisons, 144 port groups a hand-off).
 The largest differences:
 

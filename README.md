@@ -221,9 +221,11 @@ SIGNOFF_FLAGS=--release` with SIGNOFF PASS for all six configurations
 and every own check on all four tops with its failure run (10,491 s),
 and `make -j2 handoff`, which built releases 1.0, 1.1 and 1.3's two
 tops with their models within 7.1 ps of flat timing (8,460 s)
-([runs/release-1.3.rst](runs/release-1.3.rst)). The figures above but the
-bench's are that run's; they equal those of the measured run of 88d97af, which
-recorded the grade's rows of `runs/signoff.csv`. Open: the chip takes
+([runs/release-1.3.rst](runs/release-1.3.rst)). Every figure above but
+the bench's is that run's, and equals that of the measured run of
+88d97af, which recorded the grade's rows of `runs/signoff.csv`; the
+bench's runs are of 3dce1be, whose RTL, testbench and patches equal the
+release commit's. Open: the chip takes
 the new clock arrivals of [doc/integration.rst](doc/integration.rst)
 (`clk` about 9 ps later than release 1.2's); the tap finder and the
 change's routing script each repeat a few lines of another file; the
