@@ -8,7 +8,7 @@ diff -ruN a/design.json b/design.json
 -      "+test=regs",
 +      "+test=regs,refusal",
        "+test=backpressure,republish_stall",
-       "+test=resets,republish_resets",
+       "+test=resets,republish_resets,republish_held",
        "+test=sweep",
 diff -ruN a/model/cab_ref_model.sv b/model/cab_ref_model.sv
 --- a/model/cab_ref_model.sv
@@ -50,7 +50,7 @@ diff -ruN a/model/cab_ref_model.sv b/model/cab_ref_model.sv
 diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 --- a/tb/cab_tb.sv
 +++ b/tb/cab_tb.sv
-@@ -2901,6 +2901,184 @@
+@@ -3138,6 +3138,184 @@
      check_republish_counters();
    endtask
  
@@ -235,10 +235,10 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
    // Restart the core between the tests of one run
    task automatic restart_core();
      generator_remaining = 0;
-@@ -2983,6 +3161,7 @@
-         "republish_resets": run_republish_resets();
+@@ -3221,6 +3399,7 @@
          "republish_collar": run_republish_collar();
          "republish_ageing": run_republish_ageing();
+         "republish_held": run_republish_held();
 +        "refusal": run_refusal();
          default: fail($sformatf("unknown test %s", test_list[k]));
        endcase

@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -48,17 +48,17 @@
@@ -17,7 +18,7 @@
 -      "+test=backpressure",
 -      "+test=resets",
 +      "+test=backpressure,republish_stall",
-+      "+test=resets,republish_resets",
++      "+test=resets,republish_resets,republish_held",
        "+test=sweep",
 -      "+test=random +seed=1",
 -      "+test=random +seed=2 +mode=capture"
@@ -178,7 +179,7 @@ diff -ruN a/model/cab_ref_model.sv b/model/cab_ref_model.sv
 diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 --- a/tb/cab_tb.sv
 +++ b/tb/cab_tb.sv
-@@ -404,6 +404,32 @@
+@@ -405,6 +405,32 @@
    bit deferring = 1'b0;
    bit [95:0] deferred_messages[$];
  
@@ -211,7 +212,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
    // Take and check one cycle's message
    function automatic void monitor_step();
      longint event_edge;
-@@ -424,6 +450,9 @@
+@@ -425,6 +451,9 @@
        1: msg_ready = 1'b0;
        default: msg_ready = (next_random() % 100) >= stall_percent;
      endcase
@@ -220,8 +221,8 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 +    end
  
      // Check the reset window
-     if (core_reset_active && cycle - core_reset_fall > 5) begin
-@@ -452,7 +481,11 @@
+     if (core_reset_active && cycle - core_reset_fall >= 3) begin
+@@ -453,7 +482,11 @@
          if (problem != "") begin
            fail(problem);
          end
@@ -233,7 +234,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
            latency = message_first_seen - event_edge;
            if (measure_latency) begin
              latency_count++;
-@@ -573,6 +606,11 @@
+@@ -574,6 +607,11 @@
      bit completed;
      bit busy;
      busy = address[11:4] == 8'h01 && in_flight(address[3:0]);
@@ -245,7 +246,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
      reg_transfer(1'b1, address, data, read_data, completed);
      if (!completed) begin
        fail($sformatf("register write 0x%03x did not complete", address));
-@@ -581,7 +619,9 @@
+@@ -582,7 +620,9 @@
      if (read_data != 0) begin
        fail($sformatf("register write 0x%03x: reg_rdata 0x%08x, expected 0", address, read_data));
      end
@@ -256,7 +257,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
    endtask
  
    // Read a register and compare it with the model
-@@ -646,6 +686,13 @@
+@@ -647,6 +687,13 @@
        live_ids[i].delete();
        last_accept_edge[i] = -QUIET_CYCLES;
      end
@@ -270,7 +271,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
    endfunction
  
    // Hold rst_n low for a number of core cycles, starting between edges
-@@ -768,19 +815,23 @@
+@@ -769,19 +816,23 @@
      while (idle < QUIET_CYCLES) begin
        @(negedge clk);
        waited++;
@@ -296,7 +297,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
          end
          finish_run();
        end
-@@ -1908,11 +1959,955 @@
+@@ -2132,11 +2183,987 @@
      check_all_registers();
    endtask
  
@@ -779,6 +780,38 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 +    return sent;
 +  endfunction
 +
++  // REPUBLISH writes held across a core reset and its clearing
++  // Each write was acknowledged before the reset, which clears its requests,
++  // so it must send nothing after clearing.
++  task automatic run_republish_held();
++    bit [15:0] mask;
++    int sent;
++    configure();
++    ready_mode = 0;
++    start_traffic(300);
++    wait_sent();
++    wait_quiet();
++    for (int trial = 0; trial < 2; trial++) begin
++      $display("cycle %0d: REPUBLISH write held across a core reset", cycle);
++      mask = 16'hffff;
++      for (int i = 0; i < 16; i++) begin
++        model.republish_optional[i] = mask[i];
++      end
++      republish_after_reset = mask;
++      held_write_across_core_reset(12'h002, {16'h0, mask});
++      wait_cycles(300);
++      wait_quiet();
++      sent = republish_after_count(mask, "REPUBLISH write held across a core reset");
++      if (sent != 0) begin
++        fail($sformatf("REPUBLISH write acknowledged before the core reset sent %0d messages after clearing", sent));
++      end
++      clear_optional();
++      reg_check(12'h02a);
++      configure();
++    end
++    check_republish_counters();
++  endtask
++
 +  // Drop the requests that a cut write may have left allowed
 +  function automatic void clear_optional();
 +    republish_after_reset = '0;
@@ -1252,7 +1285,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
      if (mode_name == "capture") begin
        test_mode = 1'b1;
      end
-@@ -1930,20 +2925,48 @@
+@@ -2154,20 +3181,49 @@
      reset_all();
      $display("cycle %0d: clearing done", cycle);
  
@@ -1309,6 +1342,7 @@ diff -ruN a/tb/cab_tb.sv b/tb/cab_tb.sv
 +        "republish_resets": run_republish_resets();
 +        "republish_collar": run_republish_collar();
 +        "republish_ageing": run_republish_ageing();
++        "republish_held": run_republish_held();
 +        default: fail($sformatf("unknown test %s", test_list[k]));
 +      endcase
 +    end

@@ -20,7 +20,7 @@ diff -ruN a/rtl/cab_pkg.sv b/rtl/cab_pkg.sv
 diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
 --- a/rtl/top/cab_egress.sv
 +++ b/rtl/top/cab_egress.sv
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
    input  logic head_side,
    output logic dequeue,
    input  logic [15:0][13:0] base,
@@ -28,7 +28,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
    output logic publish_ce,
    output logic publish_we,
    output logic [4:0] publish_addr,
-@@ -26,7 +27,8 @@
+@@ -27,7 +28,8 @@
    output logic msg_valid,
    input  logic msg_ready,
    output logic [95:0] msg_data,
@@ -38,7 +38,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
  );
  
    logic [15:0][13:0] local_base;
-@@ -67,11 +69,27 @@
+@@ -68,11 +70,27 @@
    logic slot;
    logic clear_active;
    logic [4:0] clear_row;
@@ -66,7 +66,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
    logic compare_clock;
    logic read_hold;
    logic stored_clock;
-@@ -96,7 +114,9 @@
+@@ -97,7 +115,9 @@
    logic spare_load;
    logic spare_clock;
    message_t spare;
@@ -76,7 +76,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
  
    // Alternate store read and write slots, in step with the ingress
    always_ff @(posedge clk) begin
-@@ -122,11 +142,75 @@
+@@ -123,11 +143,75 @@
  
    assign clear_busy = clear_active;
  
@@ -155,7 +155,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
  
    // Drive the store
    // Reads take the cycles with the slot high and each write follows its read
-@@ -134,7 +218,7 @@
+@@ -135,7 +219,7 @@
    always_comb begin
      publish_ce = 1'b0;
      publish_we = 1'b0;
@@ -164,7 +164,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
      publish_wdata_a = {write_record.value.tick, write_record.value.volume};
      publish_wdata_b = {write_record.value.imbalance, write_record.value.side, write_record.value.found, write_record.serial};
      if (clear_active) begin
-@@ -147,29 +231,33 @@
+@@ -148,29 +232,33 @@
        publish_ce = 1'b1;
        publish_we = 1'b1;
        publish_addr = {1'b0, write_instr};
@@ -202,7 +202,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
      read_base <= local_base[head_instr];
    end
  
-@@ -186,8 +274,10 @@
+@@ -187,8 +275,10 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        compare_valid <= 1'b0;
@@ -213,7 +213,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
      end
    end
  
-@@ -237,12 +327,13 @@
+@@ -238,12 +328,13 @@
      stored <= forward ? write_record : read_record;
    end
  
@@ -232,7 +232,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
    assign publish_instr = compare_instr;
  
    // Store write, sampled in the cycle after the compare
-@@ -299,10 +390,12 @@
+@@ -308,10 +399,12 @@
  
    always_ff @(posedge output_clock) begin
      output_message <= spare_valid ? spare : message;
@@ -245,7 +245,7 @@ diff -ruN a/rtl/top/cab_egress.sv b/rtl/top/cab_egress.sv
    end
  
    assign msg_data = output_message;
-@@ -312,8 +405,10 @@
+@@ -321,8 +414,10 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        count_message <= 1'b0;
@@ -325,7 +325,7 @@ diff -ruN a/rtl/top/cab_regs.sv b/rtl/top/cab_regs.sv
 diff -ruN a/rtl/top/cab_top.sv b/rtl/top/cab_top.sv
 --- a/rtl/top/cab_top.sv
 +++ b/rtl/top/cab_top.sv
-@@ -75,6 +75,7 @@
+@@ -77,6 +77,7 @@
    logic count_accept;
    logic [6:0] count_reject;
    logic count_message;
@@ -333,7 +333,7 @@ diff -ruN a/rtl/top/cab_top.sv b/rtl/top/cab_top.sv
    logic resting_inc;
    logic resting_dec;
    logic [3:0] resting_instr;
-@@ -130,6 +131,7 @@
+@@ -132,6 +133,7 @@
    logic publish_clear_busy;
    logic publish_done;
    logic [3:0] publish_instr;
@@ -341,7 +341,7 @@ diff -ruN a/rtl/top/cab_top.sv b/rtl/top/cab_top.sv
  
    // Group clocks
    cab_clock_ctrl u_clock_ctrl (
-@@ -224,11 +226,13 @@
+@@ -229,11 +231,13 @@
      .count_accept(count_accept),
      .count_reject(count_reject),
      .count_message(count_message),
@@ -355,7 +355,7 @@ diff -ruN a/rtl/top/cab_top.sv b/rtl/top/cab_top.sv
      .base(base)
    );
  
-@@ -501,6 +505,7 @@
+@@ -508,6 +512,7 @@
      .head_side(head_side),
      .dequeue(dequeue),
      .base(base),
@@ -363,7 +363,7 @@ diff -ruN a/rtl/top/cab_top.sv b/rtl/top/cab_top.sv
      .publish_ce(publish_ce),
      .publish_we(publish_we),
      .publish_addr(publish_addr),
-@@ -514,7 +519,8 @@
+@@ -521,7 +526,8 @@
      .msg_valid(msg_valid),
      .msg_ready(msg_ready),
      .msg_data(msg_data),

@@ -74,6 +74,7 @@ module cab_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int PORT_RESET_CYCLES = 4;
   localparam int ISOLATED_LATENCY = 28;
+  localparam int READY_EDGE_AFTER_RELEASE = 2053;
 
   cab_ref_model model;
   longint cycle = 0;
@@ -426,7 +427,7 @@ module cab_tb;
     endcase
 
     // Check the reset window
-    if (core_reset_active && cycle - core_reset_fall > 5) begin
+    if (core_reset_active && cycle - core_reset_fall >= 3) begin
       if (msg_valid === 1'b1) begin
         fail("msg_valid high during core reset or clearing");
       end
@@ -707,9 +708,9 @@ module cab_tb;
     end
   end
 
-  // Check reg_ack low from the fourth edge of a port reset until it has passed the synchronizer
+  // Check reg_ack low from the third edge of a port reset until it has passed the synchronizer
   always @(negedge rclk) begin
-    if (port_edges_low >= 4 && port_edges_high <= 2 && reg_ack === 1'b1) begin
+    if (port_edges_low >= 3 && port_edges_high <= 2 && reg_ack === 1'b1) begin
       fail("reg_ack high during register port reset");
     end
   end
@@ -1769,6 +1770,210 @@ module cab_tb;
     ready_mode = 0;
     wait_quiet();
     check_all_registers();
+
+    // Handshakes at reset entry, and requests held across a core reset
+    run_reset_entry();
+    run_reset_request();
+  endtask
+
+  // Lower rst_n at a random phase between two clk edges for a number of cycles
+  // Edge n of the reset is then edge core_reset_fall + n.
+  task automatic pulse_core_reset_at_phase(int low_cycles);
+    @(posedge clk);
+    #(period_ns * real'(random_range(5, 95)) / 100.0);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_ready_seen = 1'b0;
+    core_reset_fall = cycle;
+    #(period_ns * real'(low_cycles));
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+    model_reset();
+    first_accept_after_reset = -1;
+  endtask
+
+  // Core resets at random phases with an event offered in every cycle
+  // The last event taken must be taken by edge 3 of the reset, at which the
+  // internal reset rises, and none after it until clearing ends.
+  task automatic core_reset_entry(int trials);
+    int first_index;
+    longint edge_number;
+    longint last_taken;
+    int taken_at_third = 0;
+    ready_mode = 0;
+    idle_percent = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      configure();
+      start_traffic(100000);
+      wait_cycles(random_range(200, 400));
+      first_index = accept_edges.size();
+      pulse_core_reset_at_phase(CORE_RESET_CYCLES);
+      wait_core_ready();
+      generator_remaining = 0;
+
+      // Count edges from the first that samples rst_n high, as edge 0
+      if (first_ready_edge - core_reset_rise - 1 != READY_EDGE_AFTER_RELEASE) begin
+        fail($sformatf("evt_ready rose at edge %0d after the core reset's release, expected %0d",
+                       first_ready_edge - core_reset_rise - 1, READY_EDGE_AFTER_RELEASE));
+      end
+
+      // Find the events taken in the reset and in clearing
+      last_taken = 0;
+      for (int k = first_index; k < accept_edges.size(); k++) begin
+        edge_number = accept_edges[k] - core_reset_fall;
+        if (accept_edges[k] > first_ready_edge) begin
+          break;
+        end
+        if (edge_number >= 4) begin
+          fail($sformatf("event taken at edge %0d of a core reset, before clearing ended", edge_number));
+        end
+        else begin
+          last_taken = edge_number;
+        end
+      end
+      if (last_taken < 2) begin
+        fail($sformatf("last event before the core reset taken at edge %0d, expected 2 or 3", last_taken));
+      end
+      if (last_taken == 3) begin
+        taken_at_third++;
+      end
+      wait_quiet();
+    end
+    $display("core reset entry: %0d of %0d resets took an event at edge 3", taken_at_third, trials);
+    if (taken_at_third == 0) begin
+      fail("no core reset met an event at edge 3");
+    end
+  endtask
+
+  // Read answers met by a port reset just before each of the four edges after the take
+  // Edge T takes reg_req and the answer would rise at edge T+3. reg_ack must
+  // be low from edge 3 of the reset, which the port reset check watches.
+  task automatic port_reset_entry(int trials);
+    int lead;
+    int low_cycles;
+    for (int trial = 0; trial < trials; trial++) begin
+      lead = trial % 4 + 1;
+      low_cycles = random_range(PORT_RESET_CYCLES, PORT_RESET_CYCLES + 2);
+      @(negedge rclk);
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack high before a read");
+      end
+      reg_we = 1'b0;
+      reg_addr = 12'h010 + 12'(trial % 16);
+      reg_req = 1'b1;
+
+      // Lower rrst_n just before edge T + lead
+      @(posedge rclk);
+      #(RCLK_PERIOD_NS * real'(lead) - 0.5);
+      fork
+        pulse_port_reset(low_cycles);
+        begin
+          @(negedge rclk);
+          reg_req = 1'b0;
+        end
+      join
+      wait_port_cycles(8);
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack high after a port reset");
+      end
+      reg_check(12'h010 + 12'(trial % 16));
+    end
+  endtask
+
+  // Wait a number of register clock cycles
+  task automatic wait_port_cycles(int count);
+    repeat (count) begin
+      @(negedge rclk);
+    end
+  endtask
+
+  // Handshake outputs at reset entry
+  task automatic run_reset_entry();
+    $display("cycle %0d: core resets with an event offered in every cycle", cycle);
+    core_reset_entry(12);
+    $display("cycle %0d: port resets before a read's answer", cycle);
+    port_reset_entry(64);
+    configure();
+    check_all_registers();
+  endtask
+
+  // Write a register and hold reg_req well past a core reset and its clearing
+  // The write was acknowledged before the reset, so the reset undoes it, and
+  // the core must not perform it again after clearing.
+  task automatic held_write_across_core_reset(bit [11:0] address, bit [31:0] data);
+    int waited;
+    int hold_cycles;
+    int reset_delay;
+    @(negedge rclk);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    // Wait for the acknowledge
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge rclk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("register write 0x%03x: no reg_ack", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+
+    // Reset the core while the request stays high
+    hold_cycles = random_range(300, 600);
+    reset_delay = random_range(1, 100);
+    fork
+      begin
+        repeat (reset_delay) begin
+          @(negedge clk);
+        end
+        pulse_core_reset(CORE_RESET_CYCLES);
+        wait_core_ready();
+      end
+      begin
+        repeat (hold_cycles) begin
+          @(negedge rclk);
+          if (reg_ack !== 1'b1) begin
+            fail("reg_ack fell while reg_req was held");
+          end
+        end
+      end
+    join
+    if (first_ready_edge >= cycle - 2) begin
+      fail("clearing did not end while reg_req was held");
+    end
+
+    // Drop the request and wait for the acknowledge to fall
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge rclk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("register write 0x%03x: reg_ack stays high", address));
+        return;
+      end
+    end
+  endtask
+
+  // Register requests held across a core reset
+  task automatic run_reset_request();
+    bit [31:0] value;
+    configure();
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("cycle %0d: ENABLE write held across a core reset", cycle);
+      reg_write(12'h001, 32'h0000_0000);
+      value = {16'h0, 16'(next_random() | 1)};
+      held_write_across_core_reset(12'h001, value);
+      reg_check(12'h001);
+      configure();
+    end
+    start_traffic(300);
+    wait_quiet();
+    check_all_registers();
   endtask
 
   // Register transfers cut by each reset in each of their cycles
@@ -1935,7 +2140,7 @@ module cab_tb;
     if (mode_name == "capture") begin
       test_mode = 1'b1;
     end
-    if (test_name == "sweep") begin
+    if (test_name == "sweep" || test_name == "resets") begin
       max_cycles = 300000;
     end
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 7);

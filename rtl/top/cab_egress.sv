@@ -2,6 +2,7 @@
 module cab_egress (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,
   input  logic test_mode,
   input  logic scan_en,
   input  logic head_valid,
@@ -273,12 +274,20 @@ module cab_egress (
   assign output_load = output_direct | output_shift;
   assign spare_load = change & !output_direct;
 
+  // The message offer falls at the edge at which rst rises, so no message
+  // is offered by logic in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_early) begin
       msg_valid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
       msg_valid <= output_load | (msg_valid & !output_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+    end else begin
       spare_valid <= spare_load | (spare_valid & !output_take);
     end
   end

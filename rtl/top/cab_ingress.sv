@@ -4,6 +4,7 @@ module cab_ingress #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,
   input  logic ready,
   input  logic evt_valid,
   output logic evt_ready,
@@ -61,8 +62,10 @@ module cab_ingress #(
 
   // Offer one acceptance per two cycles. The count is taken before this
   // edge's releases, which keeps the decision off the release paths.
+  // It falls at the edge at which rst rises, so no event is taken by
+  // logic in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_early) begin
       evt_ready <= 1'b0;
     end else begin
       evt_ready <= !slot & ready & (held < HOLD_BITS'(HOLD_LIMIT));

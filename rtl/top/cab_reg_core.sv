@@ -51,10 +51,12 @@ module cab_reg_core (
   end
 
   // Acknowledge level
+  // A core reset leaves it, so that a request performed before the reset is
+  // not started again after clearing while its level is still high. It
+  // falls only once the request is withdrawn, which the rclk side's reset
+  // does too.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_level <= 1'b0;
-    end else if (access_valid) begin
+    if (access_valid) begin
       ack_level <= 1'b1;
     end else if (!req_synced) begin
       ack_level <= 1'b0;

@@ -2,6 +2,7 @@
 module cab_reg_port (
   input  logic rclk,
   input  logic rrst,
+  input  logic rrst_early,
   input  logic reg_req,
   input  logic reg_we,
   input  logic [11:0] reg_addr,
@@ -58,9 +59,11 @@ module cab_reg_port (
     end
   end
 
-  // Acknowledge
+  // Acknowledge and read data
+  // Both clear at the edge at which rrst rises, so no answer leaves a port
+  // in reset.
   always_ff @(posedge rclk) begin
-    if (rrst) begin
+    if (rrst | rrst_early) begin
       reg_ack <= 1'b0;
     end else if (answer_take) begin
       reg_ack <= 1'b1;
@@ -71,7 +74,7 @@ module cab_reg_port (
 
   // Read data, zero for a write
   always_ff @(posedge rclk) begin
-    if (rrst) begin
+    if (rrst | rrst_early) begin
       reg_rdata <= '0;
     end else if (answer_take) begin
       reg_rdata <= req_we ? '0 : ack_rdata;

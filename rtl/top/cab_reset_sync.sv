@@ -2,6 +2,7 @@
 module cab_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  output logic rst_early,
   output logic rst
 );
 
@@ -21,5 +22,9 @@ module cab_reset_sync (
   always_ff @(posedge clk) begin
     rst <= reset_synced;
   end
+
+  // The second stage rises one edge before rst. The handshake outputs clear
+  // on it too, so that they are low from the edge at which rst rises.
+  assign rst_early = reset_synced;
 
 endmodule

@@ -32,7 +32,9 @@ module cab_top (
   logic core_clk;
   logic rclk_int;
   logic rst;
+  logic rst_early;
   logic rrst;
+  logic rrst_early;
   logic core_ready;
   logic [3:0] part_reset;
 
@@ -154,12 +156,14 @@ module cab_top (
   cab_reset_sync u_reset_sync (
     .clk(core_clk),
     .rst_n(rst_n),
+    .rst_early(rst_early),
     .rst(rst)
   );
 
   cab_reset_sync u_rreset_sync (
     .clk(rclk_int),
     .rst_n(rrst_n),
+    .rst_early(rrst_early),
     .rst(rrst)
   );
 
@@ -181,6 +185,7 @@ module cab_top (
   cab_reg_port u_reg_port (
     .rclk(rclk_int),
     .rrst(rrst),
+    .rrst_early(rrst_early),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
@@ -240,6 +245,7 @@ module cab_top (
   ) u_ingress (
     .clk(core_clk),
     .rst(rst),
+    .rst_early(rst_early),
     .ready(core_ready),
     .evt_valid(evt_valid),
     .evt_ready(evt_ready),
@@ -490,6 +496,7 @@ module cab_top (
   cab_egress u_egress (
     .clk(core_clk),
     .rst(rst),
+    .rst_early(rst_early),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .head_valid(head_valid),
