@@ -347,34 +347,43 @@ Where requests meet
        or sent twice. Once ``msg_ready`` rises, every pending request gives
        exactly one message.
    * - Events during reset and clearing
-     - ``evt_ready`` and ``msg_valid`` fall at the first ``clk`` edge after
-       the internal core reset rises, which is the fourth or fifth edge
-       after ``rst_n`` falls. ``evt_ready`` stays low until the order
-       table, the publish store and every tree are cleared. ``evt_valid``
-       may be high meanwhile.
+     - ``evt_ready`` and ``msg_valid`` fall at edge 3 of ``rst_n``, the
+       edge at which the internal core reset rises (the specification's
+       section Resets counts the edges). An event taken at edge 3 enters
+       logic that is not yet in reset, and the reset discards it. No event
+       is taken at edge 4 or later, and no message is offered after edge
+       3. ``evt_ready`` stays low until the order table, the publish store
+       and every tree are cleared. ``evt_valid`` may be high meanwhile.
    * - Register access during clearing
      - The access waits, and ``reg_ack`` rises after clearing.
    * - Register transfer across ``rst_n``
-     - The core holds no request in reset or clearing. A request that it
-       had not yet answered is performed after clearing, so a read returns
-       the value after the reset and a write takes effect after it. A
-       request whose acknowledge had reached the ``rclk`` side before the
-       reset completes with the data read before it, and a write's effect
-       is then undone by the reset. A request whose acknowledge had been
-       raised but not yet seen on the ``rclk`` side is performed again
-       after clearing, and you see only that second answer.
+     - The core performs no request after edge 4 of ``rst_n`` until
+       clearing is done, and performs each request once at most. A request
+       that the core performed before the reset is not performed again
+       after clearing, even while ``reg_req`` is still high. If its
+       acknowledge had not yet reached the ``rclk`` side, it is still
+       acknowledged, with the data read before the reset. The reset undoes
+       a write's effect, and a write that the core performs at edge 4 has
+       no effect at all, because the reset has priority. It is acknowledged
+       in the same way. A request that the ``rclk`` side had taken and the
+       core had not performed before the reset is performed once after
+       clearing, so a read returns the value after clearing and a write
+       takes effect then. A read therefore returns either the value before
+       the reset or the value after clearing.
    * - (1.1) Republish requests across ``rst_n``
      - Every pending request, including one still on its way to the
        egress, is cleared with ``REPUBLISHED``, and no message is sent for
        it. A ``REPUBLISH`` write that the core performs after clearing, as
        in the row above, sets its requests then.
    * - Register transfer across ``rrst_n``
-     - ``reg_ack`` falls and ``reg_rdata`` reads 0, and the requester gets
-       no acknowledge. A request that the ``rclk`` side had taken is
-       performed once in the core, and a write takes effect. The core
-       drops its acknowledge when it sees the request withdrawn. After
-       ``rrst_n`` ends, a request still or newly held high is taken as a
-       new request once the core's acknowledge, synchronized, is low.
+     - ``reg_ack`` falls and ``reg_rdata`` reads 0 at edge 3 of ``rrst_n``,
+       the ``rclk`` edge at which the ``rclk``-side reset rises. No
+       acknowledge rises at that edge or later during the reset, so a
+       request still open then gets none. A request that the ``rclk`` side
+       had taken is performed once in the core, and a write takes effect.
+       The core drops its acknowledge when it sees the request withdrawn.
+       After ``rrst_n`` ends, a request still or newly held high is taken
+       as a new request once the core's acknowledge, synchronized, is low.
    * - (1.1) Republish requests across ``rrst_n`` alone
      - Pending requests and ``REPUBLISHED`` are kept, because they are core
        state. A ``REPUBLISH`` write across the reset has the outcome of

@@ -559,11 +559,12 @@ Reset          Effect                                                        Min
 ============== ============================================================= ==========
 ``rst_n``      Resets every core register that has a reset, which covers     8 ``clk``
 alone          pipeline valid bits, queues, credits, counters, ``ENABLE``,
-               ``BASE``, the scan masks and the core side of the register
-               bridge. After the release the top clears the order table
-               (2048 cycles, both banks at once) and the publish store,
-               and each partition clears its tree. ``evt_ready`` stays
-               low and register accesses wait until clearing is done.
+               ``BASE``, the scan masks and the register bridge's core
+               side apart from its acknowledge level. After the release
+               the top clears the order table (2048 cycles, both banks at
+               once) and the publish store, and each partition clears its
+               tree. ``evt_ready`` stays low and register accesses wait
+               until clearing is done.
                (1.1) The republish request vector, the pending requests
                with their ages and ``aged_last`` are reset too.
 ``rrst_n``     Resets only the ``rclk`` side of the register bridge, so      4 ``rclk``
@@ -575,19 +576,34 @@ Both           Both effects. The register port is usable again once both     bot
 ============== ============================================================= ==========
 
 No port accepts a transfer while the logic behind it is in reset or
-clearing. ``evt_ready`` and ``msg_valid`` fall at the first ``clk`` edge
-after the internal core reset rises and stay low until clearing is done,
-and ``reg_ack`` is not raised.
+clearing. Count the edges of a reset's own clock from the fall of its
+pin, edge 1 being the first edge at or after the fall. The
+synchronizer's first stage takes the reset at edge 1 and its second
+stage at edge 2, and the internal reset rises at edge 3, so the top's
+registers of that domain take it from edge 4. When the fall meets edge
+1, the synchronizer can take it one edge later, and each of these edges
+is then one later. ``evt_ready`` and ``msg_valid`` are cleared by the
+second stage of the core synchronizer as well as by the internal reset,
+and ``reg_ack`` and ``reg_rdata`` by that of the ``rclk`` synchronizer.
+They therefore fall (``reg_rdata`` to 0) at edge 3 of their reset and
+stay low while it lasts, and ``evt_ready`` stays low until clearing is
+done. An event or a message can still be taken at edge 3, but no
+acknowledge rises at that edge.
 
-A register transfer that a reset meets is answered once at most. Across
-``rst_n``, the core performs a request after clearing unless its
-acknowledge had already reached the ``rclk`` side, so a read returns
-either the value before the reset or the value after clearing. The
-core's read-data holding register has no reset for that reason. Across
-``rrst_n``, a request already taken on the ``rclk`` side is performed
-once in the core but not acknowledged, and the ``rclk`` side takes no new
-request until the core's acknowledge, synchronized, is low. The
-interface description lists each case.
+A register transfer that a reset meets is answered once at most, and no
+request is performed twice. The core's acknowledge level takes no core
+reset. It rises when the core performs a request and falls only once the
+synchronized request level is low. A request that the core performed
+before a core reset is therefore not performed again after clearing, even
+while ``reg_req`` stays high, and its acknowledge carries the data read
+before the reset, because the core's read-data holding register has no
+reset either. A request that the ``rclk`` side had taken and the core had
+not performed is performed once after clearing. A read across ``rst_n``
+returns either the value before the reset or the value after clearing.
+Across ``rrst_n``, a request already taken on the ``rclk`` side is
+performed once in the core but not acknowledged, and the ``rclk`` side
+takes no new request until the core's acknowledge, synchronized, is low.
+The interface description lists each case.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
