@@ -70,9 +70,10 @@ their clocks must run while they are low.
 ========== ============== ===================================================
 Reset      Minimum low    After the release
 ========== ============== ===================================================
-``rst_n``  8 ``clk``      The block clears its memories for a little over
-           cycles         2048 ``clk`` cycles. ``evt_ready`` stays low and
-                          register accesses wait until then.
+``rst_n``  8 ``clk``      The block clears its memories. ``evt_ready``
+           cycles         stays low and register accesses wait until then.
+                          The specification, section Resets, gives the
+                          edge at which ``evt_ready`` rises.
 ``rrst_n`` 4 ``rclk``     The register port can take a new request at the
            cycles         fourth or fifth ``rclk`` edge after the release,
                           once the core has dropped the acknowledge of any
@@ -80,9 +81,9 @@ Reset      Minimum low    After the release
 ========== ============== ===================================================
 
 You may assert either reset alone or both together. After a core reset,
-every counter, ``ENABLE`` and every ``BASE`` are 0 and the scan masks
-observe nothing. Software must write the collar bases and then the
-enables before events are sent.
+every counter, ``ENABLE`` and every ``BASE`` are 0, and with
+``test_mode`` low the scan masks observe nothing. Software must write the
+collar bases and then the enables before events are sent.
 
 
 Test port
@@ -122,8 +123,9 @@ Step   Action
 
 The test inputs and outputs keep 40% of the ``clk`` period outside the
 block, counted from its mean clock arrival, which is 800 ps on the test
-clock. The masks hold through capture and later loads until ``scan_mask_en``
-rises again or the core is reset.
+clock. The masks hold through capture and later loads until
+``scan_mask_en`` rises again or a core reset with ``test_mode`` low
+clears them.
 
 After the last shift cycle, give one or two capture pulses at 850 MHz with
 ``scan_en`` low. A read hold flag in each partition, in the order table

@@ -81,9 +81,9 @@ Event and message handshakes
 The block takes an event at every rising edge of ``clk`` at which
 ``evt_valid`` and ``evt_ready`` are both high. ``evt_ready`` is high in at
 most one of any two consecutive cycles, on a fixed phase that the core
-reset sets, and does not depend on ``evt_valid``. It falls once 4 taken
-events wait for dispatch. You may change or withdraw an event that has
-not been taken.
+reset sets, and does not depend on ``evt_valid``. It is low while 4
+taken events are neither rejected nor dispatched. You may change or
+withdraw an event that has not been taken.
 
 A message is taken at every rising edge at which ``msg_valid`` and
 ``msg_ready`` are both high. Once ``msg_valid`` is high, ``msg_valid`` and
@@ -131,7 +131,12 @@ Acknowledge synchronizer on ``rclk``                     2 ``rclk`` edges
 ``reg_ack`` therefore rises at the third ``rclk`` edge after the edge
 that takes ``reg_req``. Counted from the rise of ``reg_req``, which the
 next ``rclk`` edge takes, that is 3 to 4 ``rclk`` cycles. It is later
-while the core is in reset or clearing.
+while the core is in reset or clearing. ``reg_ack`` falls at the third
+``rclk`` edge after the edge that samples ``reg_req`` low.
+
+This timing holds in functional mode. In capture mode the register port
+runs on group 0 of the core clock, and its timing is not specified
+there.
 
 Register map
 ~~~~~~~~~~~~
@@ -299,10 +304,10 @@ Where requests meet
        store. A republish taken after a result carries that result's
        values.
    * - (1.1) ``REPUBLISH`` write for an instrument whose request is pending
-     - One request remains, with its age unchanged, and one message is
-       sent. A request that reaches the egress in the cycle in which the
-       pending one is taken stays pending as a new request, and a second
-       message is sent.
+     - The write merges with the pending request unless that request is
+       taken first, in which case it sets a second request. The
+       specification's section Republish slots gives the cycles. Each
+       request gives one message.
    * - (1.1) Republish requests against waiting results, up to a full
        result queue
      - The read slots are shared by the rule in the specification's
@@ -333,15 +338,18 @@ Where requests meet
    * - Counter or ``RESTING`` read against its increment in the same core
        cycle
      - The read returns the value before the increment. The increment is
-       kept. ``MESSAGES`` and ``REPUBLISHED`` (1.1) count a message one
-       ``clk`` cycle after the transfer, so a read in the cycle of the
-       transfer or the next one returns the count without it.
+       kept. ``ACCEPTED``, the ``REJ_`` counters and ``RESTING[i]`` step at
+       edge 4 of the latency table in the specification, so a read performed
+       at edge 5 or later counts the event. ``MESSAGES`` and ``REPUBLISHED``
+       (1.1) count a message one ``clk`` cycle after the transfer, so a read
+       in the cycle of the transfer or the next one returns the count
+       without it.
    * - ``msg_ready`` held low
      - The message register and one spare hold messages. The result queue
        then fills, dispatch stops while the queue has no room for the
-       events on their way, and ``evt_ready`` falls once 4 taken events wait
-       for dispatch. No event or result is lost, and traffic resumes when
-       ``msg_ready`` rises.
+       events on their way, and ``evt_ready`` falls by the rule in `Event
+       and message handshakes`_. No event or result is lost, and traffic
+       resumes when ``msg_ready`` rises.
    * - (1.1) ``msg_ready`` held low with republish requests pending
      - The requests stay pending and go on ageing, and no message is lost
        or sent twice. Once ``msg_ready`` rises, every pending request gives
@@ -379,11 +387,14 @@ Where requests meet
      - ``reg_ack`` falls and ``reg_rdata`` reads 0 at edge 3 of ``rrst_n``,
        the ``rclk`` edge at which the ``rclk``-side reset rises. No
        acknowledge rises at that edge or later during the reset, so a
-       request still open then gets none. A request that the ``rclk`` side
-       had taken is performed once in the core, and a write takes effect.
-       The core drops its acknowledge when it sees the request withdrawn.
-       After ``rrst_n`` ends, a request still or newly held high is taken
-       as a new request once the core's acknowledge, synchronized, is low.
+       request not acknowledged before that edge gets none. A request that
+       the core has not started when ``rrst_n`` withdraws it, because the
+       core is in reset or clearing, is not performed. Any other request
+       that the ``rclk`` side had taken is performed once in the core, and a
+       write takes effect. The core drops its acknowledge when it sees the
+       request withdrawn. After ``rrst_n`` ends, a request still or newly
+       held high is taken as a new request once the core's acknowledge,
+       synchronized, is low.
    * - (1.1) Republish requests across ``rrst_n`` alone
      - Pending requests and ``REPUBLISHED`` are kept, because they are core
        state. A ``REPUBLISH`` write across the reset has the outcome of

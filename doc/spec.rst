@@ -177,9 +177,10 @@ Order table
 
 The ingress registers ``evt_data`` at the pins. It raises ``evt_ready``
 in at most one of two cycles, on a fixed phase that the egress shares, and
-lowers it once 4 accepted events wait for dispatch. The ingress counts an
-event's release by dispatch one cycle late, which can only hold
-``evt_ready`` low for one cycle more than needed.
+holds it low by the rule of `Interface <interface.rst>`_, section Event
+and message handshakes. The ingress counts an event's release by
+dispatch one cycle late, which can only hold ``evt_ready`` low for one
+cycle more than needed.
 
 The table is two 2048x39
 macros (bank = id bit 0), and the 2 cycles per event give one read slot
@@ -233,8 +234,8 @@ from several partitions that arrive together. The partitions never stall.
 
 The ingress's hold limit and the dispatch queue both count 4 events, so
 the queue never overflows. Events wait in it while a partition has no
-credit or the result queue has no room, and ``evt_ready`` falls when it
-is full.
+credit or the result queue has no room, and ``evt_ready`` is low while
+it is full.
 
 Dispatch also keeps an in-flight count per instrument for the ``BASE``
 write rule. The count rises one cycle after the registered accept pulse
@@ -371,14 +372,15 @@ register, its spare, the read stage and the compare stage hold a valid
 entry (``msg_valid + spare_valid + read_valid + compare_valid < 2``).
 Each pending request has its own age, which is 0 when the request is set
 and rises by 1 in every read slot in which the request stays pending, up
-to 16. A request of age 16 is aged. A request written for an instrument
-whose request is pending stays one request and keeps its age. One that
-reaches the pending flags in the cycle in which its instrument is taken
-stays pending as a new request of age 0. A result waits when the result queue
-is not empty. A read slot with room takes the first entry of the table
-below that applies, and sets or clears the flag ``aged_last`` as the
-table gives. A read slot without room takes nothing and leaves
-``aged_last`` as it is, while the ages go on rising.
+to 16. A request of age 16 is aged. A write performed at the edge that
+ends cycle W merges with its instrument's pending request when that
+request is still pending in cycle W+2, and the request keeps its age.
+When the pending request is taken in read slot W+1 or earlier, the write
+sets a new request of age 0, which gives a second message. A result
+waits when the result queue is not empty. A read slot with room takes
+the first entry of the table below that applies, and sets or clears the
+flag ``aged_last`` as the table gives. A read slot without room takes
+nothing and leaves ``aged_last`` as it is, while the ages go on rising.
 
 ======== ============================================= ========================== ==============
 Priority Condition                                     Taken                      ``aged_last``
@@ -463,6 +465,9 @@ Events spread evenly            1 event / 2 cycles each partition gets 1 / 8 on 
 Events on one instrument        1 event / 4 cycles needed, 1 / 3 available
 =============================== ================== =====================================
 
+Events are spread evenly when the instruments take them in rotation, each
+instrument every 16th event.
+
 Latency is counted in registers from the edge at which ``evt_valid`` and
 ``evt_ready`` are both high (edge 0) to the edge at which the message is
 first offered on ``msg_valid``. A store or partition with nothing
@@ -494,9 +499,11 @@ Edge     Register
 ======== ======================================================
 
 An isolated event takes 28 cycles against the requirement's bound of 32.
-Under load without contention, slot alignment adds at most 1 cycle at
-the order table, 2 at the partition's issue and 1 at the publish store,
-so the latency stays within 32.
+An event is without contention when ``msg_ready`` is high and no other
+event, result or republish waits ahead of it in any queue, so that it
+waits only for slot alignment. Under load without contention, slot
+alignment adds at most 1 cycle at the order table, 2 at the partition's
+issue and 1 at the publish store, so the latency stays within 32.
 
 While no republish request is pending, the egress runs cycle for cycle
 as in release 1.0, so the rates and the latency above hold unchanged. The
@@ -559,12 +566,12 @@ Reset          Effect                                                        Min
 ============== ============================================================= ==========
 ``rst_n``      Resets every core register that has a reset, which covers     8 ``clk``
 alone          pipeline valid bits, queues, credits, counters, ``ENABLE``,
-               ``BASE``, the scan masks and the register bridge's core
-               side apart from its acknowledge level. After the release
-               the top clears the order table (2048 cycles, both banks at
-               once) and the publish store, and each partition clears its
-               tree. ``evt_ready`` stays low and register accesses wait
-               until clearing is done.
+               ``BASE``, the scan masks (with ``test_mode`` low) and the
+               register bridge's core side apart from its acknowledge
+               level. After the release the top clears the order table
+               (2048 cycles, both banks at once) and the publish store,
+               and each partition clears its tree. ``evt_ready`` stays
+               low and register accesses wait until clearing is done.
                (1.1) The republish request vector, the pending requests
                with their ages and ``aged_last`` are reset too.
 ``rrst_n``     Resets only the ``rclk`` side of the register bridge, so      4 ``rclk``
@@ -588,22 +595,27 @@ and ``reg_ack`` and ``reg_rdata`` by that of the ``rclk`` synchronizer.
 They therefore fall (``reg_rdata`` to 0) at edge 3 of their reset and
 stay low while it lasts, and ``evt_ready`` stays low until clearing is
 done. An event or a message can still be taken at edge 3, but no
-acknowledge rises at that edge.
+acknowledge rises at that edge. For the release, count as edge 0 the
+first ``clk`` edge at or after the rise of ``rst_n``. ``evt_ready`` first
+rises at edge 2053, or at edge 2054 when the rise meets edge 0 and the
+synchronizer takes it one edge later.
 
 A register transfer that a reset meets is answered once at most, and no
 request is performed twice. The core's acknowledge level takes no core
 reset. It rises when the core performs a request and falls only once the
 synchronized request level is low. A request that the core performed
-before a core reset is therefore not performed again after clearing, even
-while ``reg_req`` stays high, and its acknowledge carries the data read
-before the reset, because the core's read-data holding register has no
-reset either. A request that the ``rclk`` side had taken and the core had
-not performed is performed once after clearing. A read across ``rst_n``
-returns either the value before the reset or the value after clearing.
-Across ``rrst_n``, a request already taken on the ``rclk`` side is
-performed once in the core but not acknowledged, and the ``rclk`` side
-takes no new request until the core's acknowledge, synchronized, is low.
-The interface description lists each case.
+before a core reset is therefore not performed again after clearing,
+even while ``reg_req`` stays high, and its acknowledge carries the data
+read before the reset, because the core's read-data holding register has
+no reset either. A request that the ``rclk`` side had taken and the core
+had not performed is performed once after clearing. A read across
+``rst_n`` returns either the value before the reset or the value after
+clearing. Across ``rrst_n``, a request that the ``rclk`` side has taken
+and not acknowledged before edge 3 is not acknowledged. It is performed
+once in the core, unless the core is in reset or clearing until
+``rrst_n`` withdraws it, and the ``rclk`` side takes no new request
+until the core's acknowledge, synchronized, is low. The interface
+description lists each case.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
