@@ -365,19 +365,16 @@ Where requests meet
    * - Register access during clearing
      - The access waits, and ``reg_ack`` rises after clearing.
    * - Register transfer across ``rst_n``
-     - The core performs no request after edge 4 of ``rst_n`` until
-       clearing is done, and performs each request once at most. A request
-       that the core performed before the reset is not performed again
-       after clearing, even while ``reg_req`` is still high. If its
-       acknowledge had not yet reached the ``rclk`` side, it is still
-       acknowledged, with the data read before the reset. The reset undoes
-       a write's effect, and a write that the core performs at edge 4 has
-       no effect at all, because the reset has priority. It is acknowledged
-       in the same way. A request that the ``rclk`` side had taken and the
-       core had not performed before the reset is performed once after
-       clearing, so a read returns the value after clearing and a write
-       takes effect then. A read therefore returns either the value before
-       the reset or the value after clearing.
+     - A request that the core performed before the reset is not
+       performed again after clearing, even while ``reg_req`` is still
+       high. If its acknowledge had not yet reached the ``rclk`` side, it
+       is still acknowledged, with the data read before the reset, and the
+       reset undoes a write's effect. A write whose performing edge is edge
+       4 of ``rst_n`` has no effect, because the reset has priority, and is
+       acknowledged in the same way. A request that the ``rclk`` side had
+       taken and the core had not performed is performed once after
+       clearing. A read therefore returns either the value before the
+       reset or the value after clearing.
    * - (1.1) Republish requests across ``rst_n``
      - Every pending request, including one still on its way to the
        egress, is cleared with ``REPUBLISHED``, and no message is sent for

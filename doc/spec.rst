@@ -583,39 +583,34 @@ Both           Both effects. The register port is usable again once both     bot
 ============== ============================================================= ==========
 
 No port accepts a transfer while the logic behind it is in reset or
-clearing. Count the edges of a reset's own clock from the fall of its
-pin, edge 1 being the first edge at or after the fall. The
-synchronizer's first stage takes the reset at edge 1 and its second
-stage at edge 2, and the internal reset rises at edge 3, so the top's
-registers of that domain take it from edge 4. When the fall meets edge
-1, the synchronizer can take it one edge later, and each of these edges
-is then one later. ``evt_ready`` and ``msg_valid`` are cleared by the
-second stage of the core synchronizer as well as by the internal reset,
-and ``reg_ack`` and ``reg_rdata`` by that of the ``rclk`` synchronizer.
-They therefore fall (``reg_rdata`` to 0) at edge 3 of their reset and
-stay low while it lasts, and ``evt_ready`` stays low until clearing is
-done. An event or a message can still be taken at edge 3, but no
-acknowledge rises at that edge. For the release, count as edge 0 the
-first ``clk`` edge at or after the rise of ``rst_n``. ``evt_ready`` first
-rises at edge 2053, or at edge 2054 when the rise meets edge 0 and the
-synchronizer takes it one edge later.
+clearing. Count as edge 1 the first edge of a reset's clock that samples
+its pin low. The synchronizer's stages take the reset at edges 1 and 2,
+and the internal reset rises at edge 3. ``evt_ready`` and ``msg_valid``
+fall at that edge, because the core synchronizer's second stage clears
+them as well, and ``evt_ready`` stays low until clearing is done. In the
+same way ``reg_ack`` falls and ``reg_rdata`` reads 0 at edge 3 of
+``rrst_n``. When a fall meets an edge, each of these edges can come one
+later. An event or a message can still be taken at edge 3, and none
+after it, and no acknowledge rises at or after edge 3. Counting the first
+``clk`` edge that samples ``rst_n`` high as edge 0, ``evt_ready`` first
+rises at edge 2053, or one edge later when the release meets an edge.
 
 A register transfer that a reset meets is answered once at most, and no
-request is performed twice. The core's acknowledge level takes no core
-reset. It rises when the core performs a request and falls only once the
+request is performed twice. The core's acknowledge level has no core
+reset. It rises when the core performs a request and falls once the
 synchronized request level is low. A request that the core performed
-before a core reset is therefore not performed again after clearing,
-even while ``reg_req`` stays high, and its acknowledge carries the data
-read before the reset, because the core's read-data holding register has
-no reset either. A request that the ``rclk`` side had taken and the core
-had not performed is performed once after clearing. A read across
-``rst_n`` returns either the value before the reset or the value after
-clearing. Across ``rrst_n``, a request that the ``rclk`` side has taken
-and not acknowledged before edge 3 is not acknowledged. It is performed
-once in the core, unless the core is in reset or clearing until
-``rrst_n`` withdraws it, and the ``rclk`` side takes no new request
-until the core's acknowledge, synchronized, is low. The interface
-description lists each case.
+before a core reset is therefore not performed again after clearing, even
+while ``reg_req`` stays high. Its acknowledge carries the data read
+before the reset, because the core's read-data holding register has no
+reset either, and the reset undoes a write's effect. A request that the
+``rclk`` side had taken and the core had not performed is performed once
+after clearing, so a read returns either the value before the reset or
+the value after clearing. Across ``rrst_n``, a request that the ``rclk``
+side had taken and not acknowledged by edge 3 gets no acknowledge. The
+core performs it once, unless the core is in reset or clearing until
+``rrst_n`` withdraws it, and the ``rclk`` side takes no new request until
+the core's acknowledge, synchronized, is low. The interface description
+lists each case.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
