@@ -29,14 +29,14 @@ except = [
   # by the patch's logic (dispatch's committed count, its in-flight finish
   # flags, which publish_done no longer pulses for a republish, the
   # publish store's enable and the spare message register)
-  "_16220_", "rebuffer4859", "load_slew6146", "load_slew6178",
-  "_26410_", "_26419_", "_26421_", "_26423_", "_26429_",
-  "rebuffer2059", "rebuffer1103",
-  # Moved by at most 1.1 um: cells resized on the changed paths, which
+  "_16214_", "_26389_", "_26394_", "_26396_", "_26398_", "_26400_",
+  "_26401_", "_26403_", "_26405_", "_26407_", "_26411_", "_26413_",
+  "_26415_", "_26417_", "_26419_", "rebuffer286", "rebuffer1906",
+  "rebuffer1907", "rebuffer4206", "rebuffer4876", "rebuffer6583",
+  # Moved by at most 0.8 um: cells resized on the changed paths, which
   # legalization shifted
-  "_16216_", "_16905_", "_17197_", "rebuffer264", "rebuffer276", "rebuffer2461",
-  "load_slew6080", "load_slew6081",
-  # Added to the clock tree: the new flops, and three leaf buffers copied
+  "_16210_", "hold9455", "hold9462", "hold9466", "hold9473",
+  # Added to the clock tree: the new flops, and a leaf buffer copied
   # beside the released leaf that feeds the egress's new flops
   "clock_eco_leaf_*",
   "u_egress.republish_*", "u_egress.aged_last*", "u_egress.read_republish*", "u_egress.compare_republish*",
@@ -47,10 +47,11 @@ except = [
 reason = "cells that the republish change removed, resized or added (see the comments above each group)"
 
 # Size of the change
-# The patched synthesis brings 976 cells that the released netlist lacks
-# (150 flops). The change may add at most 1.5 times that with its scan,
-# clock and repair cells, move at most 20 released cells, and route at most
-# two nets for each of those cells again.
+# The patched synthesis brings 979 cells that the released netlist lacks
+# (150 flops). The change may add at most 1,464 cells with its scan, clock
+# and repair cells, move at most 20 released cells, and route at most 1,952
+# nets again, which are 1.5 and 2 times the 976 cells of the first patched
+# synthesis.
 [[goal]]
 figure = "cells_added"
 max = 1464
