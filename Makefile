@@ -43,7 +43,7 @@ help:
 	@echo "         TOP_LEVEL=cab_top_eco runs the own checks (xsim, shift-sim, flat-timing, ir-drop,"
 	@echo "         check-targets and their failure runs) on the changed top"
 	@echo "Release 1.2 grade at 1 GHz: grade-source, and the stages above for the levels cab_part_1g and cab_top_1g"
-	@echo "         path-classes-<level> scan-doc-1g pin-table-1g; TOP_LEVEL=cab_top_1g runs the own checks on its top"
+	@echo "         path-classes-<level> scan-doc-1g pin-table; TOP_LEVEL=cab_top_1g runs the own checks on its top"
 	@echo "Release 1.3 change of the 1 GHz top: eco-1g-source synth-cab_top_1g_eco equivalence-cab_top_1g_eco"
 	@echo "Pictures: pictures (final layouts and the highlights of each release's changes into doc/images)"
 	@echo "Stage outputs go to $(BUILD)/<level>/; a stage reruns only when the content of its inputs changes."

@@ -10,7 +10,7 @@ FLOW_LEVELS = cab_part cab_top cab_part_1g cab_top_1g
 FLOW_COMMON = flow/flow.mk flow/common.tcl
 FLOW_BLOCK = flow/$1/setup.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.tcl flow/$1/floorplan.tcl flow/$1/grid.tcl flow/kept_pins.tcl \
-  $(wildcard flow/$1/pins.tsv)
+  $(if $(filter cab_top%,$1),flow/cab_top/pins.tsv)
 PLACE_SCRIPTS = flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl scripts/scan_description.tcl
 FLOW_VERSION := $(shell $(PNR) -version 2>/dev/null)
 

@@ -88,12 +88,12 @@ endef
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_synth_rules,$(level),$(GRADE_SOURCE),grade)))
 
-# Pin table of the release 1.1 top, which the grade's top keeps. The table
-# is committed, so that the grade builds without the release 1.1 layout.
-pin-table-1g: $(ECO_DIR)/final.def
-	python3 scripts/pin_table.py $(ECO_DIR)/final.def --out flow/cab_top_1g/pins.tsv
+# Pin table of the release 1.1 top, which every top keeps. The table is
+# committed, so that the tops build without a released layout.
+pin-table: $(ECO_DIR)/final.def
+	python3 scripts/pin_table.py $(ECO_DIR)/final.def --out flow/cab_top/pins.tsv
 
-.PHONY: pin-table-1g
+.PHONY: pin-table
 
 # Failing setup paths of a level by class, at placement, after the tree
 # and after routing, for the closure record

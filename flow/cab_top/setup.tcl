@@ -39,6 +39,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_ports {clk rclk}
 
+# Keep the released pins, so that a new layout of the top and the 1 GHz
+# grade drop into the same slot. The table is written by
+# scripts/pin_table.py from the routed release 1.1 top, which keeps
+# release 1.0's pins.
+set kept_pins_file [file join $flow_dir cab_top pins.tsv]
+
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

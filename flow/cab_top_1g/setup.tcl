@@ -8,10 +8,6 @@ source [file join $flow_dir cab_top setup.tcl]
 # layout check holds the level to 25% of its cells.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# Keep release 1.1's pins, so that the grade drops into the same slot. The
-# table is written by scripts/pin_table.py from the routed release 1.1 top.
-set kept_pins_file [file join $flow_dir cab_top_1g pins.tsv]
-
 # Levels whose chains the scan description reads
 set scan_part_level cab_part_1g
 set scan_top_level cab_top_1g
