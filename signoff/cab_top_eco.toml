@@ -31,14 +31,12 @@ except = [
   # publish store's enable and the spare message register)
   "_16214_", "_26389_", "_26394_", "_26396_", "_26398_", "_26400_",
   "_26401_", "_26403_", "_26405_", "_26407_", "_26411_", "_26413_",
-  "_26415_", "_26417_", "_26419_", "rebuffer286", "rebuffer1906",
-  "rebuffer1907", "rebuffer4206", "rebuffer4876", "rebuffer6583",
-  # Moved by at most 0.8 um: cells resized on the changed paths, which
-  # legalization shifted
-  "_16210_", "hold9455", "hold9462", "hold9466", "hold9473",
-  # Added to the clock tree: the new flops, and a leaf buffer copied
-  # beside the released leaf that feeds the egress's new flops
-  "clock_eco_leaf_*",
+  "_26415_", "_26417_", "_26419_", "rebuffer262", "rebuffer1655",
+  "rebuffer1861", "rebuffer1862", "load_slew6171",
+  # Moved by 1.0 um: a gate resized on a changed path, which legalization
+  # shifted
+  "_16210_",
+  # Added to the clock tree: the new flops, which hang on released leaves
   "u_egress.republish_*", "u_egress.aged_last*", "u_egress.read_republish*", "u_egress.compare_republish*",
   "u_egress.output_republish*", "u_egress.spare_republish*", "u_egress.count_republish*",
   "u_regs.republish_request*",
@@ -47,7 +45,7 @@ except = [
 reason = "cells that the republish change removed, resized or added (see the comments above each group)"
 
 # Size of the change
-# The patched synthesis brings 979 cells that the released netlist lacks
+# The patched synthesis brings 984 cells that the released netlist lacks
 # (150 flops). The change may add at most 1,464 cells with its scan, clock
 # and repair cells, move at most 20 released cells, and route at most 1,952
 # nets again, which are 1.5 and 2 times the 976 cells of the first patched
