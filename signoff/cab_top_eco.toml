@@ -33,10 +33,9 @@ except = [
   "_26401_", "_26403_", "_26405_", "_26407_", "_26411_", "_26413_",
   "_26415_", "_26417_", "_26419_", "rebuffer262", "rebuffer1655",
   "rebuffer1861", "rebuffer1862", "load_slew6171",
-  # Moved by 1.0 um: a gate resized on a changed path, which legalization
-  # shifted
-  "_16210_",
-  # Added to the clock tree: the new flops, which hang on released leaves
+  # Added to the clock tree: the new flops, and four leaf buffers copied
+  # beside the released leaf that feeds the egress's new flops
+  "clock_eco_leaf_*",
   "u_egress.republish_*", "u_egress.aged_last*", "u_egress.read_republish*", "u_egress.compare_republish*",
   "u_egress.output_republish*", "u_egress.spare_republish*", "u_egress.count_republish*",
   "u_regs.republish_request*",

@@ -103,13 +103,17 @@ foreach source [lsort -unique [dict values $sources]] {
 
 # Hang each on the nearest leaf of its branch that has room. A leaf has
 # room while it clocks no more registers than the fullest leaf that the
-# tree builder made on that branch. Where no leaf with room lies within
+# tree builder made on that branch, and has taken fewer new registers than
+# clock_leaf_new_max. A leaf with few registers can be long, and one that
+# took 59 new flops spread over the egress broke the clock slew limit.
+# Where no leaf with room lies within
 # reach, a copy of the nearest leaf's buffer is put beside the register, on
 # that buffer's input net, and takes the new registers around it. Loading
 # the leaves beside the egress control with all its new flops made them 33
 # ps late. A branch without buffers is its own leaf. New clock gates come
 # first, so that their registers find them.
 set leaf_sinks [dict create]
+set leaf_new [dict create]
 set leaf_copies {}
 set clock_report {}
 foreach inst [concat $new_gates $new_flops] {
@@ -128,12 +132,16 @@ foreach inst [concat $new_gates $new_flops] {
     if {[dict exists $leaf_sinks [$net getName]]} {
       set count [dict get $leaf_sinks [$net getName]]
     }
+    set added 0
+    if {[dict exists $leaf_new [$net getName]]} {
+      set added [dict get $leaf_new [$net getName]]
+    }
     set length [nearest_distance $here $points]
     if {$nearest eq {} || $length < $nearest_length} {
       set nearest $net
       set nearest_length $length
     }
-    if {$count <= $room && ($best eq {} || $length < $best_length)} {
+    if {$count <= $room && $added < $clock_leaf_new_max && ($best eq {} || $length < $best_length)} {
       set best $net
       set best_length $length
       set best_count $count
@@ -156,6 +164,7 @@ foreach inst [concat $new_gates $new_flops] {
   }
   [$inst findITerm CLK] connect $best
   dict set leaf_sinks [$best getName] [expr {$best_count + 1}]
+  dict incr leaf_new [$best getName]
   lappend clock_report [format "clock %s %s source %s %.1f um" [plain_name $inst] [$best getName] [$source getName] [expr {double($best_length) / $dbu}]]
 }
 

@@ -42,6 +42,9 @@ set scan_growth_limit 12
 # microns, or on a copy of the nearest leaf's buffer beside it
 set clock_leaf_reach 15
 
+# New registers that one released clock leaf may take
+set clock_leaf_new_max 16
+
 # Setup slack that the repair on global routes aims for, in ps. The new
 # counter's carry and the read choice ahead of dispatch ended 14 ps over
 # zero when repaired to zero; this keeps them clear of what detailed
