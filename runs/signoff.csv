@@ -32,70 +32,70 @@ cab_part_1g,wire_length_um,163389
 cab_top,bench_latency_max_cycles,28
 cab_top,bench_single_cycles_per_event,3
 cab_top,bench_spread_cycles_per_event,2
-cab_top,cell_area_um2,3314.46
+cab_top,cell_area_um2,3367.05
 cab_top,core_area_um2,103366
 cab_top,die_area_um2,104845
-cab_top,excepted_endpoints,277
+cab_top,excepted_endpoints,288
 cab_top,exceptions,20
-cab_top,hold_slack_ns,0.013298
+cab_top,hold_slack_ns,0.014009
 cab_top,max_delays_ns,1.176
 cab_top,period_ns,1.176
-cab_top,power_mw,99.4918
-cab_top,setup_slack_ns,0.085006
-cab_top,synth_cells,15197
+cab_top,power_mw,99.4478
+cab_top,setup_slack_ns,0.08838
+cab_top,synth_cells,15188
 cab_top,timed_endpoints,29367
-cab_top,wire_length_um,234591
+cab_top,wire_length_um,228988
 cab_top_1g,bench_latency_max_cycles,28
 cab_top_1g,bench_republish_result_extra_wait_max_cycles,2
 cab_top_1g,bench_republish_wait_max_slots,17
 cab_top_1g,bench_single_cycles_per_event,3
 cab_top_1g,bench_spread_cycles_per_event,2
-cab_top_1g,cell_area_um2,3600.27
+cab_top_1g,cell_area_um2,3597.45
 cab_top_1g,core_area_um2,103366
 cab_top_1g,die_area_um2,104845
-cab_top_1g,excepted_endpoints,240
+cab_top_1g,excepted_endpoints,267
 cab_top_1g,exceptions,20
-cab_top_1g,hold_slack_ns,0.017608
+cab_top_1g,hold_slack_ns,0.013279
 cab_top_1g,max_delays_ns,1
 cab_top_1g,period_ns,1
-cab_top_1g,power_mw,117.175
-cab_top_1g,setup_slack_ns,0.024277
-cab_top_1g,synth_cells,16350
-cab_top_1g,timed_endpoints,30519
-cab_top_1g,wire_length_um,239156
+cab_top_1g,power_mw,117.222
+cab_top_1g,setup_slack_ns,0.015376
+cab_top_1g,synth_cells,16098
+cab_top_1g,timed_endpoints,30525
+cab_top_1g,wire_length_um,240913
 cab_top_1g_eco,bench_latency_max_cycles,28
 cab_top_1g_eco,bench_republish_result_extra_wait_max_cycles,2
 cab_top_1g_eco,bench_republish_wait_max_slots,17
 cab_top_1g_eco,bench_single_cycles_per_event,3
 cab_top_1g_eco,bench_spread_cycles_per_event,2
-cab_top_1g_eco,cell_area_um2,3600.27
+cab_top_1g_eco,cell_area_um2,3597.45
 cab_top_1g_eco,core_area_um2,103366
 cab_top_1g_eco,die_area_um2,104845
-cab_top_1g_eco,excepted_endpoints,240
+cab_top_1g_eco,excepted_endpoints,267
 cab_top_1g_eco,exceptions,20
-cab_top_1g_eco,hold_slack_ns,0.017608
+cab_top_1g_eco,hold_slack_ns,0.013279
 cab_top_1g_eco,max_delays_ns,1
 cab_top_1g_eco,period_ns,1
-cab_top_1g_eco,power_mw,117.176
-cab_top_1g_eco,setup_slack_ns,0.021907
-cab_top_1g_eco,synth_cells,15992
-cab_top_1g_eco,timed_endpoints,30522
-cab_top_1g_eco,wire_length_um,239369
+cab_top_1g_eco,power_mw,117.222
+cab_top_1g_eco,setup_slack_ns,0.012481
+cab_top_1g_eco,synth_cells,16010
+cab_top_1g_eco,timed_endpoints,30528
+cab_top_1g_eco,wire_length_um,241316
 cab_top_eco,bench_latency_max_cycles,28
 cab_top_eco,bench_republish_result_extra_wait_max_cycles,2
 cab_top_eco,bench_republish_wait_max_slots,17
 cab_top_eco,bench_single_cycles_per_event,3
 cab_top_eco,bench_spread_cycles_per_event,2
-cab_top_eco,cell_area_um2,3444.77
+cab_top_eco,cell_area_um2,3496.11
 cab_top_eco,core_area_um2,103366
 cab_top_eco,die_area_um2,104845
-cab_top_eco,excepted_endpoints,277
+cab_top_eco,excepted_endpoints,288
 cab_top_eco,exceptions,20
-cab_top_eco,hold_slack_ns,0.01269
+cab_top_eco,hold_slack_ns,0.014046
 cab_top_eco,max_delays_ns,1.176
 cab_top_eco,period_ns,1.176
-cab_top_eco,power_mw,99.7353
-cab_top_eco,setup_slack_ns,0.052281
-cab_top_eco,synth_cells,16044
+cab_top_eco,power_mw,99.6896
+cab_top_eco,setup_slack_ns,0.003559
+cab_top_eco,synth_cells,16049
 cab_top_eco,timed_endpoints,30267
-cab_top_eco,wire_length_um,252561
+cab_top_eco,wire_length_um,247328
