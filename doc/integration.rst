@@ -33,31 +33,29 @@ Ports       Budget outside the block      Clock
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps. The
 neighbours on ``evt_*`` and ``msg_*`` must receive ``clk`` at the block's
 mean register arrival, at each corner, and the register port's neighbour
-must receive ``rclk`` the same way. The arrivals of releases 1.0 and 1.1
-below were measured on the final layout by ``make handoff`` (release run,
-84eb69c) and stand in the headers of the hand-off constraints. Those of
-the 1 GHz grade were measured the same way in its release run (cde10da)
-and equal sign-off's, and those of release 1.3, whose base and changed
-tops have the same tree, the same way in its release run (5ab2455).
+must receive ``rclk`` the same way. The arrivals below are those of the
+tops that the project builds, from sign-off's timing of each routed top
+(``runs/reset-entry.rst``). Release 1.2 builds only from its release
+commit, cde10da, and its arrivals were measured on its final layout by
+``make handoff`` in its release run, where they equalled sign-off's.
 
 ========= ============== ============== ============== ============
 Clock     SS             TT             FF             Release
 ========= ============== ============== ============== ============
-``clk``   415.1 ps       313.8 ps       257.1 ps       1.0, 1.1
-``rclk``  176.7 ps       129.5 ps       103.5 ps       1.0, 1.1
+``clk``   422.1 ps       321.0 ps       264.7 ps       1.0
+``clk``   423.4 ps       322.0 ps       265.4 ps       1.1
+``rclk``  178.3 ps       132.2 ps       106.7 ps       1.0, 1.1
 ``clk``   416.7 ps       315.4 ps       258.6 ps       1.2 (1 GHz)
 ``rclk``  175.8 ps       130.4 ps       105.2 ps       1.2 (1 GHz)
-``clk``   425.5 ps       323.7 ps       266.9 ps       1.3 (1 GHz)
-``rclk``  166.0 ps       123.3 ps       100.1 ps       1.3 (1 GHz)
+``clk``   419.3 ps       318.4 ps       261.5 ps       1.3 (1 GHz)
+``rclk``  161.2 ps       121.0 ps       99.0 ps        1.3 (1 GHz)
 ========= ============== ============== ============== ============
 
-Release 1.2's ``clk`` arrives within 1.6 ps of release 1.1's at every
-corner. Release 1.3's arrives about 10 ps later than release 1.1's
-(10.4, 9.9 and 9.8 ps), and its ``rclk`` about 10 ps earlier, since the
-base top's layout and tree were built again, now with the spare flops
-among the sinks. A chip that takes release 1.3 in release 1.1's slot must clock
-the neighbours on ``evt_*``, ``msg_*`` and ``reg_*`` at these arrivals,
-or give up that much of their budgets. Because the port budgets count from this arrival, a shorter
+Release 1.3's ``clk`` arrives within 4.1 ps of release 1.1's at every
+corner, and its ``rclk`` 7.7 to 17.1 ps earlier. A chip that takes
+release 1.3 in release 1.1's slot must clock the neighbours on ``evt_*``,
+``msg_*`` and ``reg_*`` at these arrivals, or give up that much of their
+budgets. Because the port budgets count from this arrival, a shorter
 tree would not give the messages more time.
 
 
@@ -80,10 +78,12 @@ Reset      Minimum low    After the release
                           earlier request.
 ========== ============== ===================================================
 
-You may assert either reset alone or both together. After a core reset,
-every counter, ``ENABLE`` and every ``BASE`` are 0, and with
-``test_mode`` low the scan masks observe nothing. Software must write the
-collar bases and then the enables before events are sent.
+You may assert either reset alone or both together, but at power-up you
+must assert both. The core side's acknowledge level has no reset, and it
+settles only once ``rrst_n`` has cleared the ``rclk`` side's request.
+After a core reset, every counter, ``ENABLE`` and every ``BASE`` are 0,
+and with ``test_mode`` low the scan masks observe nothing. Software must
+write the collar bases and then the enables before events are sent.
 
 
 Test port
@@ -178,9 +178,9 @@ Connect every bump site of the outline. The block routes no signal above
 M7. The static IR-drop limit of 3% per rail covers the block from its bumps
 down, so the drop of the package and bumps is counted outside it.
 
-The IR-drop results below are from ``make ir-drop`` in the release run
-(84eb69c), at the typical corner, fed at the bump points that sign-off
-uses. The functional case is at 1.25 times the sustained workload, and
+The IR-drop results below are from ``make ir-drop`` on the release 1.0
+top of commit 444f1dc, at the typical corner, fed at the bump points that
+sign-off uses. The functional case is at 1.25 times the sustained workload, and
 each shift case runs one group alone with half its flops toggling at the
 500 MHz edge rate. The worst top and partition drops need not lie at the
 same place, so their sum is an upper bound.
@@ -188,12 +188,12 @@ same place, so their sum is an upper bound.
 =========  ====  ==============  ================  ============
 Case       Rail  Top (limit 2%)  Partition (1%)    Sum (3%)
 =========  ====  ==============  ================  ============
-func       VDD   1.29%           0.78%             2.07%
-func       VSS   1.59%           0.96%             2.55%
-shift_g0   VDD   1.01%           0.29%             1.30%
-shift_g0   VSS   1.06%           0.34%             1.40%
+func       VDD   1.15%           0.78%             1.93%
+func       VSS   1.40%           0.96%             2.36%
+shift_g0   VDD   1.30%           0.29%             1.59%
+shift_g0   VSS   1.24%           0.34%             1.58%
 shift_g1   VDD   0.85%           0.51%             1.36%
-shift_g1   VSS   0.90%           0.66%             1.57%
+shift_g1   VSS   0.90%           0.66%             1.56%
 shift_g2   VDD   1.05%           0.57%             1.62%
 shift_g2   VSS   1.14%           0.68%             1.82%
 shift_g3   VDD   0.86%           0.51%             1.37%
