@@ -300,9 +300,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # Scan description of the release, held to the final layouts. The chain
 # check traces each layout's chains in the order of its chain list, the
 # description is made again from those lists, and the files handed over
-# must equal it.
+# must equal it. The top's check reads the partition's chain lengths from
+# the partition's own chain check, which runs first.
 $(HANDOFF_WORK)/scan.txt: $(HANDOFF_LAYOUTS) $(wildcard $(HANDOFF_SCAN)/*.txt) scripts/check_scan.tcl \
-  scripts/scan_description.tcl
+  scripts/scan_description.tcl | check-scan-$(HANDOFF_FLOW_cab_part)
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/levels
 	@rm -f $@ $@.new
 	@for level in $(HANDOFF_LEVELS); do \
