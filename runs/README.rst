@@ -59,6 +59,13 @@ release-1.3             5ab2455     top ECO   GDS, sign-off PASS     +52.3   0  
 release-1.3             5ab2455     part 1g   GDS, sign-off PASS     +42.7   0        +9.7       0         0    17,313
 release-1.3             5ab2455     top 1g    GDS, sign-off PASS     +24.3   0        +17.6      0         0    103,366
 release-1.3             5ab2455     1g ECO    GDS, sign-off PASS     +21.9   0        +17.6      0         0    103,366
+reset-entry             4ba90c1     cab_top   GDS, sign-off (10)     +90.4   0        +4.6       0         0    103,366
+reset-entry             444f1dc     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+reset-entry             444f1dc     cab_top   GDS, sign-off PASS     +88.4   0        +14.0      0         0    103,366
+reset-entry             444f1dc     top ECO   GDS, sign-off PASS     +3.6    0        +14.0      0         0    103,366
+reset-entry             444f1dc     part 1g   GDS, sign-off PASS     +42.7   0        +9.7       0         0    17,313
+reset-entry             444f1dc     top 1g    GDS, sign-off PASS     +15.4   0        +13.3      0         0    103,366
+reset-entry             444f1dc     1g ECO    GDS, sign-off PASS     +12.5   0        +13.3      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -89,6 +96,11 @@ Notes
    the partition's verdict. The first top (af8b7fa) had the spare column
    over the register bridge at 20 um, and its run read release 1.2's
    partition report, so its power figure left out the partitions.
+10. The first layout of the mended 1.0 top placed its pins from the
+    netlist and moved 260 of them. Its run with the release bars passed
+    every check but ``record`` (excepted endpoints 339 against 277, wire
+    2.9% shorter). The grade top's ``frozen`` check found the moved pins,
+    and commit a1a4e88 keeps the released pins at every top.
 
 Records
 -------
@@ -131,3 +143,6 @@ Records
 - `release-1.3.rst`: the release run of 1.3 from a clean checkout: all
   six configurations with the release bars, the own checks on four tops
   and the hand-offs.
+- `reset-entry.rst`: the handshakes at reset entry and the request
+  performed twice across a core reset, their tests, and the four tops
+  laid out and signed off again with the mend.

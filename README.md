@@ -19,17 +19,52 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.0 is commit 84eb69c. Both levels are routed, streamed to GDS and
-signed off: in one clean build of that commit, `make signoff` gave SIGNOFF
-PASS for `cab_part` and for `cab_top` in func, shift and capture at every
-corner, and every one of the project's own checks passed, each with its
-failure run. `signoff run --release` gave SIGNOFF PASS at both levels. Nothing is
-pending in `signoff/pending`. The RTL was frozen at commit 7aa14b7; the
-one change since, the read hold of commit 8d0d97d, answers the shift
-simulation's finding of unknowns after two capture pulses.
+Every top that the tree builds carries the reset-entry mend of commit
+4ba90c1, with which `evt_ready`, `msg_valid` and `reg_ack` fall at the
+edge at which the reset behind them rises, and no register request is
+performed twice across a core reset (specification, section Resets).
+Releases 1.0, 1.1 and 1.3 are built with it. Each top was laid out again
+from the mended RTL on the released pins, floorplan and partitions, and
+release 1.1's change and release 1.3's metal-only change were made again
+on the new layouts. The release commits, 84eb69c (1.0), 709a5e9 (1.1),
+cde10da (1.2) and 5ab2455 (1.3), are without the mend, and release 1.2,
+which builds only from its own commit, keeps the faults.
 
-The design is signed off. Points that fail no check but stay open are
-listed in [runs/release-1.0.rst](runs/release-1.0.rst). The partition's
+| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) |
+|---|---|---|---|---|---|
+| Sign-off, all modes | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | PASS (30 checks) |
+| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +3.6 / +14.0 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps |
+| Flat setup, hold | not negative | +26.5 / +9.4 ps | -7.2 ps (missed) / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps |
+| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.6 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps |
+| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) |
+| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) |
+| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% |
+| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% |
+| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 322.0, 265.4 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps |
+| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,177 | 16,098 and 23,734 | 16,010 and 23,734 |
+| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% |
+| Shift length, scan shift | at most 800 cycles, every chain whole | 358 + 4; 64 chains, 80 loads | 370 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads |
+| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% |
+
+Every figure of this table comes from one build tree on the layouts of
+commit 444f1dc, from `signoff run` of each level, with SIGNOFF PASS at all
+six (with `--record` at the tops and the release bars at the partitions),
+and the own checks on the four tops with their failure runs, recorded in
+[runs/reset-entry.rst](runs/reset-entry.rst). Every own check passed but
+the flat timing of release 1.1's top, which misses setup by 7.2 ps on the
+new counter's carry chain, where sign-off reads +3.6 ps. The record lists
+it with the three runs that did not recover it. The partitions are the
+released ones and gave their release figures again. No clean checkout of
+the mended tree has yet been through `make signoff` with the release bars
+and `make handoff`, so the hand-off views of the mended layouts are not
+built. The tables of the release sections below give each release run's
+figures at its release commit.
+
+## Release 1.0
+
+Release 1.0 is commit 84eb69c, and its release run signed it off. Points
+that fail no check but stay open are listed in
+[runs/release-1.0.rst](runs/release-1.0.rst). The partition's
 own IR drop at 1.25 times the workload, 0.96% against its 1% share, has
 the least margin. Captures of more than two pulses were not simulated,
 the SRAM read paths are observed by no logic pattern, and the layout has
@@ -78,11 +113,11 @@ current indicative state of chosen instruments sent again after a
 restart (`REPUBLISH` at 0x002, `REPUBLISHED` at 0x02A, see
 [doc/interface.rst](doc/interface.rst)). It is built as a functional ECO
 on the routed top of release 1.0. The RTL and testbench changes are the
-patches in `eco/`, which make applies to a copy of the frozen sources,
+patches in `eco/`, which make applies to a copy of the sources,
 and the layout stage in `flow/cab_top_eco/` brings the patched netlist
 into the released database with every released cell locked. The
-partition and its GDS are the released ones, and `make` still builds
-release 1.0 unchanged. The sign-off configuration is
+partition and its GDS are the released ones, and `make` builds
+release 1.0 too. The sign-off configuration is
 `signoff/cab_top_eco.toml`, with a `[frozen]` table on the released top
 and goals on the change's size.
 
@@ -133,8 +168,8 @@ in [runs/speed-grade-1g.rst](runs/speed-grade-1g.rst).
 ![cab_top_1g routed](doc/images/cab_top_1g_final.png)
 ![cab_top_1g SLVT cells](doc/images/cab_top_1g_slvt.png)
 
-The pictures show the top of commit b484031's layout, drawn by `make
-pictures`: the routed top, and its SLVT cells in green.
+The pictures show the routed grade top, and its SLVT cells in green, of
+the mended layout of commit 444f1dc, drawn by `make pictures`.
 
 | Figure | Limit or goal | 1 GHz grade | Run, commit |
 |---|---|---|---|
@@ -192,9 +227,9 @@ in [runs/metal-eco.rst](runs/metal-eco.rst).
 ![cab_top_1g spare clusters](doc/images/cab_top_1g_spares.png)
 ![cab_top_1g_eco changed nets](doc/images/cab_top_1g_eco_nets.png)
 
-The pictures show the base top with its 42 spare clusters and the
+The pictures show the base top with its 43 spare clusters and the
 changed top with the 23 nets that the change routed, in green, from the
-layouts of commits 69f77a9 and aa8f8c1 (`make pictures`).
+mended layouts of commit 444f1dc (`make pictures`).
 
 | Figure | Limit or goal | Base `cab_top_1g` | Change `cab_top_1g_eco` | Run, commit |
 |---|---|---|---|---|
@@ -266,7 +301,8 @@ function checks run beside the layout steps. On 15 cores it took 8.2
 minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
 18.4 minutes with the grade's steps on a clean clone of 96bf3bb, 7.5
 minutes with release 1.3's steps and the parallel parts on a clean clone
-of 124960c, and 7.9 minutes in the release 1.3 run.
+of 124960c, 7.9 minutes in the release 1.3 run, and 16.4 minutes on a
+clean clone of 444f1dc while two sign-off chains shared the machine.
 
     make signoff
 
