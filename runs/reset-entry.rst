@@ -275,7 +275,11 @@ Not checked
   SIGNOFF_FLAGS=--release`` and ``make handoff``. The hand-off views of
   the mended layouts were not built, so ``doc/integration.rst`` gives
   sign-off's clock arrivals, and the models were not compared with flat
-  timing. ``.ci/run`` passed on a clean clone of 444f1dc in 983 s, with
+  timing. ``make -j2 handoff`` in this build tree first stopped at the
+  scan step of 1.0 and 1.3, whose chain check of the top reads the
+  partition's chain report that only ``make ci`` had written; commit
+  85c0521 runs the partition's chain check first, and the scan steps
+  then passed, but that run had not ended when this record was written. ``.ci/run`` passed on a clean clone of 444f1dc in 983 s, with
   ``CI=true`` and an empty ``HOME``.
 - The top bench ran at the design files' periods only (1.176 ns, and
   1.000 ns for the grade), not at the other periods and seeds of
