@@ -56,8 +56,9 @@ new counter's carry chain, where sign-off reads +3.6 ps. The record lists
 it with the three runs that did not recover it. The partitions are the
 released ones and gave their release figures again. No clean checkout of
 the mended tree has yet been through `make signoff` with the release bars
-and `make handoff`, so the hand-off views of the mended layouts are not
-built. The tables of the release sections below give each release run's
+and `make handoff`. In the same build tree the hand-offs of releases 1.0
+and 1.3's base were built, with models within 7.3 and 6.7 ps of flat
+timing, and those of release 1.1 and 1.3's change were not finished. The tables of the release sections below give each release run's
 figures at its release commit.
 
 ## Release 1.0
