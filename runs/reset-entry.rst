@@ -272,17 +272,18 @@ Not checked
   on that path is +3.6 ps. Release 1.1's change needs its counter's
   cells placed closer.
 - No clean checkout went through ``make ci``, ``make signoff
-  SIGNOFF_FLAGS=--release`` and ``make handoff``. ``make -j2 handoff`` in this build tree first stopped at the
-  scan step of 1.0 and 1.3, whose chain check of the top reads the
-  partition's chain report that only ``make ci`` had written; commit
-  85c0521 runs the partition's chain check first. In the run after it,
-  ``handoff-1.0`` (2,994 s) and ``handoff-1.3-base`` (3,045 s) built
-  every view, with their models within 7.3 ps and 6.7 ps of flat timing
-  in every mode at SS, TT and FF, and the mean clock arrivals in their
-  constraints equal sign-off's of ``doc/integration.rst``. The hand-offs
-  of release 1.1 and release 1.3's change had not ended when this record
-  was written. ``.ci/run`` passed on a clean clone of 444f1dc in 983 s, with
-  ``CI=true`` and an empty ``HOME``.
+  SIGNOFF_FLAGS=--release`` and ``make handoff``. ``make -j2 handoff``
+  in this build tree first stopped at the scan step of 1.0 and 1.3,
+  whose chain check of the top reads the partition's chain report that
+  only ``make ci`` had written; commit 85c0521 runs the partition's
+  chain check first. In the run after it, ``handoff-1.0`` (2,994 s) and
+  ``handoff-1.3-base`` (3,045 s) built every view, with their models
+  within 7.3 ps and 6.7 ps of flat timing in every mode at SS, TT and
+  FF, and the mean clock arrivals in their constraints equal sign-off's
+  of ``doc/integration.rst``. The hand-offs of release 1.1 and release
+  1.3's change had not ended when this record was written. ``.ci/run``
+  passed on a clean clone of 444f1dc in 983 s, with ``CI=true`` and an
+  empty ``HOME``.
 - The top bench ran at the design files' periods only (1.176 ns, and
   1.000 ns for the grade), not at the other periods and seeds of
   ``bench-clock-periods.rst``.
