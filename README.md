@@ -30,21 +30,21 @@ on the new layouts. The release commits, 84eb69c (1.0), 709a5e9 (1.1),
 cde10da (1.2) and 5ab2455 (1.3), are without the mend, and release 1.2,
 which builds only from its own commit, keeps the faults.
 
-| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) |
-|---|---|---|---|---|---|
-| Sign-off, all modes | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | PASS (30 checks) |
-| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +3.6 / +14.0 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps |
-| Flat setup, hold | not negative | +26.5 / +9.4 ps | -7.2 ps (missed) / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps |
-| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.6 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps |
-| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) |
-| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) |
-| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% |
-| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% |
-| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 322.0, 265.4 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps |
-| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,177 | 16,098 and 23,734 | 16,010 and 23,734 |
-| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% |
-| Shift length, scan shift | at most 800 cycles, every chain whole | 358 + 4; 64 chains, 80 loads | 370 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads |
-| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% |
+| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) | Run, layouts of |
+|---|---|---|---|---|---|---|
+| Sign-off, all modes | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | PASS (30 checks) | `signoff run`, 444f1dc |
+| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +3.6 / +14.0 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps | `signoff run`, 444f1dc |
+| Flat setup, hold | not negative | +26.5 / +9.4 ps | -7.2 ps (missed) / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps | `make flat-timing`, 444f1dc |
+| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.6 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps | `make flat-timing`, 444f1dc |
+| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | `make flat-timing`, 444f1dc |
+| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) | `make ir-drop`, 444f1dc |
+| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% | `make ir-drop`, 444f1dc |
+| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% | `signoff run`, 444f1dc |
+| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 322.0, 265.4 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps | `signoff run`, 444f1dc |
+| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,177 | 16,098 and 23,734 | 16,010 and 23,734 | `signoff run`, 444f1dc |
+| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% | `make check-targets`, 444f1dc |
+| Shift length, scan shift | at most 800 cycles, every chain whole | 358 + 4; 64 chains, 80 loads | 370 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads | `make check-targets`, `make shift-sim`, 444f1dc |
+| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% | `signoff run`, 444f1dc |
 
 Every figure of this table comes from one build tree on the layouts of
 commit 444f1dc, from `signoff run` of each level, with SIGNOFF PASS at all
