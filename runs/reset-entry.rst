@@ -250,7 +250,19 @@ figures, sign-off's and the own checks'.
      - 99.86%, 99.65%
 
 Every own check passed, and each failure run failed, but
-``flat-timing`` on ``cab_top_eco``, which failed on the carry above.
+``flat-timing`` on ``cab_top_eco``, which failed on the carry above and
+stands in ``signoff/pending``. From the runs' output::
+
+    SIGNOFF PASS cab_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    fail slew/func/TT: 75.212 ps (at most 60), u_egress/count_republish$_SDFF_PP0_/CLK; 107 of 4748 pins over
+    flat timing func SS: FAIL setup: worst slack -7.2 ps, total -10.8 ps
+    flat timing func SS: PASS setup: worst slack 26.5 ps, total 0.0 ps
+    ir_drop: func      VSS  1.397% 9.78 mV pass        0.960% 6.72 mV u_part1  pass       2.357% pass      PASS
+    check_targets: cab_top_1g PASS kept_pin_places: 0 of 283 pins elsewhere or of another size, largest departure 0.000 um
+
+The lines are, in order, the 1.1 top's sign-off, its clock slew on the
+first change layout, its flat timing, the 1.0 top's flat timing and IR
+drop, and the grade top's pin check against release 1.1's pins.
 The grade's spare checks passed (partition 13 clusters and 26.5 um2,
 top 43 clusters and 87.8 um2, every cell within 37.9 um of a cluster),
 and their failure run failed. The tap finder's failure case named the

@@ -53,13 +53,15 @@ and the own checks on the four tops with their failure runs, recorded in
 [runs/reset-entry.rst](runs/reset-entry.rst). Every own check passed but
 the flat timing of release 1.1's top, which misses setup by 7.2 ps on the
 new counter's carry chain, where sign-off reads +3.6 ps. The record lists
-it with the three runs that did not recover it. The partitions are the
+it with the three runs that did not recover it, and it stands in
+`signoff/pending`, so the release bars stay closed. The partitions are the
 released ones and gave their release figures again. No clean checkout of
 the mended tree has yet been through `make signoff` with the release bars
 and `make handoff`. In the same build tree the hand-offs of releases 1.0
 and 1.3's base were built, with models within 7.3 and 6.7 ps of flat
-timing, and those of release 1.1 and 1.3's change were not finished. The tables of the release sections below give each release run's
-figures at its release commit.
+timing, and those of release 1.1 and 1.3's change were not finished. The
+tables of the release sections below give each release run's figures at
+its release commit.
 
 ## Release 1.0
 
