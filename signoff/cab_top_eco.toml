@@ -33,6 +33,9 @@ except = [
   "_26401_", "_26403_", "_26405_", "_26407_", "_26411_", "_26413_",
   "_26415_", "_26417_", "_26419_", "rebuffer262", "rebuffer1655",
   "rebuffer1861", "rebuffer1862", "load_slew6171",
+  # Resized by the setup repair, and moved 1 um as it grew: a gate of the
+  # result queue's count on the publish store's enable
+  "_16210_",
   # Added to the clock tree: the new flops, and four leaf buffers copied
   # beside the released leaf that feeds the egress's new flops
   "clock_eco_leaf_*",

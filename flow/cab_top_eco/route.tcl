@@ -27,8 +27,9 @@ write_spef $build_dir/route_first.spef
 read_spef $build_dir/route_first.spef
 report_corners route_first
 global_route -start_incremental
+set released_cells [read_released_cells]
 source $::env(ECO_REPAIR_HOOK)
-set statuses [lock_released $block [read_released_cells]]
+set statuses [lock_released $block $released_cells]
 detailed_placement
 unlock_released $block $statuses
 check_placement -verbose

@@ -50,3 +50,7 @@ set clock_leaf_new_max 16
 # zero when repaired to zero; this keeps them clear of what detailed
 # routing adds and costs no more released cells.
 set eco_setup_margin 30
+
+# Scan flops that the repair may give a new register, which the released
+# flow keeps out of every repair
+set eco_register_masters {SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_L}
