@@ -86,16 +86,16 @@ cab_top_eco,bench_republish_result_extra_wait_max_cycles,2
 cab_top_eco,bench_republish_wait_max_slots,17
 cab_top_eco,bench_single_cycles_per_event,3
 cab_top_eco,bench_spread_cycles_per_event,2
-cab_top_eco,cell_area_um2,3496.11
+cab_top_eco,cell_area_um2,3495.92
 cab_top_eco,core_area_um2,103366
 cab_top_eco,die_area_um2,104845
 cab_top_eco,excepted_endpoints,288
 cab_top_eco,exceptions,20
-cab_top_eco,hold_slack_ns,0.014046
+cab_top_eco,hold_slack_ns,0.014063
 cab_top_eco,max_delays_ns,1.176
 cab_top_eco,period_ns,1.176
-cab_top_eco,power_mw,99.6896
-cab_top_eco,setup_slack_ns,0.003559
+cab_top_eco,power_mw,99.6944
+cab_top_eco,setup_slack_ns,0.059341
 cab_top_eco,synth_cells,16049
 cab_top_eco,timed_endpoints,30267
-cab_top_eco,wire_length_um,247328
+cab_top_eco,wire_length_um,247274
