@@ -43,7 +43,7 @@ commit, cde10da, and its arrivals were measured on its final layout by
 Clock     SS             TT             FF             Release
 ========= ============== ============== ============== ============
 ``clk``   422.1 ps       321.0 ps       264.7 ps       1.0
-``clk``   423.4 ps       322.0 ps       265.4 ps       1.1
+``clk``   423.4 ps       321.9 ps       265.3 ps       1.1
 ``rclk``  178.3 ps       132.2 ps       106.7 ps       1.0, 1.1
 ``clk``   416.7 ps       315.4 ps       258.6 ps       1.2 (1 GHz)
 ``rclk``  175.8 ps       130.4 ps       105.2 ps       1.2 (1 GHz)
@@ -308,21 +308,21 @@ release 1.0, in ps, model against flat:
 ============= ====== ============= ============= =============
 Ports         Figure SS            TT            FF
 ============= ====== ============= ============= =============
-``evt_*``     setup  25.0 / 25.8   -13.3 / -13.2 -31.2 / -31.3
-``evt_*``     hold   323.2 / 323.4 252.1 / 252.6 212.6 / 212.8
-``msg_ready`` setup  -34.9 / -32.6 -55.8 / -54.3 -60.8 / -59.6
-``msg_ready`` hold   294.7 / 294.3 239.0 / 238.7 206.7 / 206.2
-``reg_*``     setup  356.0 / 358.4 225.2 / 227.1 155.3 / 156.8
-``reg_*``     hold   15.4 / 14.4   24.1 / 23.1   30.5 / 29.5
-``scan_in``   setup  91.9 / 93.0   61.1 / 60.8   44.9 / 43.5
-``scan_in``   hold   253.8 / 254.6 202.8 / 204.4 176.9 / 177.2
-``msg_*``     output 729.7 / 729.8 526.5 / 526.9 411.5 / 411.9
-``reg_*``     output 524.2 / 523.7 365.3 / 364.7 276.1 / 275.6
+``evt_*``     setup  12.7 / 13.0   -22.2 / -22.6 -39.3 / -39.9
+``evt_*``     hold   296.8 / 297.9 239.5 / 240.5 207.2 / 207.9
+``msg_ready`` setup  -46.7 / -44.9 -52.7 / -51.6 -56.0 / -55.2
+``msg_ready`` hold   258.1 / 258.4 213.6 / 213.7 190.2 / 190.3
+``reg_*``     setup  354.7 / 357.0 234.9 / 237.0 169.5 / 171.0
+``reg_*``     hold   -27.2 / -27.9 -1.0 / -2.0   14.6 / 13.6
+``scan_in``   setup  99.4 / 101.2  47.1 / 47.0   21.8 / 21.1
+``scan_in``   hold   220.8 / 221.6 178.2 / 179.4 158.6 / 160.9
+``msg_*``     output 764.4 / 764.7 561.7 / 562.0 448.5 / 448.8
+``reg_*``     output 497.1 / 497.2 345.4 / 345.3 261.9 / 261.4
 ============= ====== ============= ============= =============
 
 The ``reg_*`` figures are against ``rclk``, the others against ``clk``.
 At every port of every mode and corner the model and flat timing agree
-within 7.1 ps (``scan_in[1]`` setup in shift at FF, where the model is the
+within 7.3 ps (``scan_in[1]`` setup in shift at FF, where the model is the
 more pessimistic). The build fails where they differ by more than 10 ps.
 What the models leave out:
 

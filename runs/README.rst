@@ -66,6 +66,7 @@ reset-entry             444f1dc     top ECO   GDS, sign-off PASS     +3.6    0  
 reset-entry             444f1dc     part 1g   GDS, sign-off PASS     +42.7   0        +9.7       0         0    17,313
 reset-entry             444f1dc     top 1g    GDS, sign-off PASS     +15.4   0        +13.3      0         0    103,366
 reset-entry             444f1dc     1g ECO    GDS, sign-off PASS     +12.5   0        +13.3      0         0    103,366
+reset-entry             dd67627     top ECO   GDS, sign-off PASS     +59.3   0        +14.1      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes

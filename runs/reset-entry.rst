@@ -109,13 +109,14 @@ registers, so that the rest hang on copies of the nearest leaf's buffer,
 as on release 1.0's layout, where the change made three. The change then
 made four copies, and ``clocks`` passed with at most 50.4 ps.
 
-The worst setup path is again the ``REPUBLISHED`` counter's carry, from
-bit 323 to bit 351 through 25 gates, 1,127 ps from clock to data at SS.
-Sign-off reads +3.6 ps on it, but the flat timing of the own checks
-reads -7.2 ps (-10.8 ps in total), as the flow's own timing did (-7.3
-ps), so ``make flat-timing TOP_LEVEL=cab_top_eco`` fails. On release
-1.0's layout the same path had +52.3 ps at sign-off. Three more runs of
-the change's stage did not recover it, and none is kept:
+On the first change layout the worst setup path was again the
+``REPUBLISHED`` counter's carry, from bit 323 to bit 351 through 25
+gates, 1,127 ps from clock to data at SS. Sign-off read +3.6 ps on it,
+but the flat timing of the own checks read -7.2 ps (-10.8 ps in total),
+as the flow's own timing did (-7.3 ps), so ``make flat-timing
+TOP_LEVEL=cab_top_eco`` failed. On release 1.0's layout the same path
+had +52.3 ps at sign-off. Three more runs of the change's stage did not
+recover it, and none is kept:
 
 =================================================  ====================
 Attempt                                            Flow's setup (SS)
@@ -129,10 +130,38 @@ The first attempt put each new register word of more than 8 bits on
 copies of one leaf buffer, in case the carry's launch and capture leaves
 differed. They share the tree down to one buffer, and the difference in
 their arrivals was only the timing derate, which reconvergence removes.
-The repair reports that further sizing gains less than it costs, and the
-chain is already sized up (OR2x6 and AND2x4 on most stages), so the
-next step is the placement of the counter's new cells, which the change's
-stage puts beside their connections one by one.
+The other two left the gates of the chain as they were, since these are
+already sized up (OR2x6 and AND2x4 on most stages).
+
+The path's first stage showed the cause. Each counter bit drives up to
+seven gates of the carry, and its flop was the weakest scan flop,
+``SDFHx1``, whose output took 178.7 ps with a 174.8 ps edge into
+14.5 fF. The change's setup repair keeps every scan flop out of its
+cells, as the released flow does, so it could not size the new flops.
+Commit 1d285e5 (with f8e8f1b) marks the released registers untouchable
+during the change's setup repair and lets it size the new ones; hold
+repair runs after they are freed again. The repair then met its 30 ps
+margin on global routes, and flat timing passes in every mode. It grew
+one released gate, ``_16210_`` on the publish store's enable, which
+moved 1 um as it grew and is listed in the frozen exceptions.
+
+==========================================  ===================  ===================
+Figure                                      First change layout  New registers sized
+==========================================  ===================  ===================
+Flow's setup, global route (SS)             -13.5 ps             +38.1 ps
+Flow's setup, routed (SS)                   -7.3 ps              +42.1 ps
+Sign-off setup, hold                        +3.6 / +14.0 ps      +59.3 / +14.1 ps
+Flat setup (SS), hold (FF)                  -7.2 / +9.4 ps       +26.5 / +9.4 ps
+Cells added, removed, resized, moved        1,057, 20, 0, 0      1,058, 20, 1, 1
+Nets routed again (sign-off)                1,570                1,565
+Clock slew at TT (sign-off)                 50.4 ps              50.0 ps
+==========================================  ===================  ===================
+
+The carry is still the change's worst path at sign-off, now with
++59.3 ps, and the flat timing's worst path is a partition path, as on
+the released top. The new layout was made and signed off with
+``--record`` at commit dd67627 in the same build tree, and flat timing
+ran on it in all three modes at SS and FF.
 
 Release 1.3's metal-only change, made again on the new base top, routed
 the 23 nets of its goal, with no cell added, removed, resized or moved.
@@ -141,14 +170,14 @@ Its routes now use M7 and V6 as well (13 masks, ``eco_layers.rpt``).
 ==============================  ===========  ===============  ==============  ==================
 Figure                          ``cab_top``  ``cab_top_eco``  ``cab_top_1g``  ``cab_top_1g_eco``
 ==============================  ===========  ===============  ==============  ==================
-Cells placed (sign-off)         22,140       23,177           23,734          23,734
+Cells placed (sign-off)         22,140       23,178           23,734          23,734
 Top cells, synthesis            15,188       16,049           16,098          16,010
 Router faults                   0            0                0               0
-Flow's setup, routed (SS)       +98.8 ps     -7.3 ps          +10.8 ps        +10.8 ps
-Change's cells                  \-           1,057 added,     \-              0 of each
+Flow's setup, routed (SS)       +98.8 ps     +42.1 ps         +10.8 ps        +10.8 ps
+Change's cells                  \-           1,058 added,     \-              0 of each
                                              20 removed,
-                                             0 moved
-Nets routed again (sign-off)    \-           1,570            \-              23
+                                             1 moved
+Nets routed again (sign-off)    \-           1,565            \-              23
 ==============================  ===========  ===============  ==============  ==================
 
 Sign-off
