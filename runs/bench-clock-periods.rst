@@ -206,6 +206,31 @@ Run                                                0.95 ns      1.000 ns     1.0
 All 360 runs passed. Every run printed the same five figures as in
 release 1.2 (2.000, 3.000, 28, 17 and 2).
 
+Reset-entry mend
+----------------
+
+The mend of ``runs/reset-entry.rst`` added parts to the ``resets`` test
+(random reset phases, reads cut by a port reset, writes held across a
+core reset) and the test ``republish_held`` to the republish bench. The
+four tops' benches, built from the sources of commit dd67627, were run in
+the same way, with both ``+seed`` and ``+period_ns`` taken out of each
+line of the design file (the grade's lines carry ``+period_ns=1.0``,
+which would win over a later one). That is 12 lines, 5 periods and 3
+seeds, 180 runs for each top.
+
+=========================  ======================  ========================
+Top                        Runs passed             Figures at every run
+=========================  ======================  ========================
+``cab_top`` (1.0)          180 of 180              2.000, 3.000, 28
+``cab_top_eco`` (1.1)      180 of 180              2.000, 3.000, 28, 17, 2
+``cab_top_1g`` (1.3)       180 of 180              2.000, 3.000, 28, 17, 2
+``cab_top_1g_eco`` (1.3)   180 of 180              2.000, 3.000, 28, 17, 2
+=========================  ======================  ========================
+
+A first pass of the grade's two tops kept the lines' ``+period_ns=1.0``,
+so its 360 runs all ran at 1.000 ns (all passed). They were run again
+as above.
+
 Not checked
 -----------
 

@@ -76,6 +76,10 @@ mutants) passed on all six configurations in ``.ci/run`` on a clean
 clone of 444f1dc, and every mutant was killed; ``cab_top``'s bench covers
 99.85% of lines and 99.61% of branches.
 
+Each top's bench also passed all 180 runs at the five periods (0.95 to
+1.176 ns) and three seeds of ``bench-clock-periods.rst``, with the same
+figures at every run.
+
 The release patches in ``eco/`` were made again over the mended sources
 by a three-way merge of each patch; their own hunks are unchanged but
 for the new test names.
@@ -325,9 +329,6 @@ Not checked
   1.3's change had not ended when this record was written. ``.ci/run``
   passed on a clean clone of 444f1dc in 983 s, with ``CI=true`` and an
   empty ``HOME``.
-- The top bench ran at the design files' periods only (1.176 ns, and
-  1.000 ns for the grade), not at the other periods and seeds of
-  ``bench-clock-periods.rst``.
 - Release 1.2 builds only from its release commit and keeps the faults.
 - Flat setup of the grade's top is +10.8 ps (+28.9 ps at release 1.3),
   and clock skew of the 1.0 top 92.4 ps against 100.
