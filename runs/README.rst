@@ -67,6 +67,12 @@ reset-entry             444f1dc     part 1g   GDS, sign-off PASS     +42.7   0  
 reset-entry             444f1dc     top 1g    GDS, sign-off PASS     +15.4   0        +13.3      0         0    103,366
 reset-entry             444f1dc     1g ECO    GDS, sign-off PASS     +12.5   0        +13.3      0         0    103,366
 reset-entry             dd67627     top ECO   GDS, sign-off PASS     +59.3   0        +14.1      0         0    103,366
+reset-entry-release     dd67627     cab_part  GDS, sign-off PASS     +30.0   0        +9.0       0         0    17,313
+reset-entry-release     dd67627     cab_top   GDS, sign-off PASS     +88.4   0        +14.0      0         0    103,366
+reset-entry-release     dd67627     top ECO   GDS, sign-off PASS     +59.3   0        +14.1      0         0    103,366
+reset-entry-release     dd67627     part 1g   GDS, sign-off PASS     +42.7   0        +9.7       0         0    17,313
+reset-entry-release     dd67627     top 1g    GDS, sign-off PASS     +15.4   0        +13.3      0         0    103,366
+reset-entry-release     dd67627     1g ECO    GDS, sign-off PASS     +12.5   0        +13.3      0         0    103,366
 ======================  ==========  ========  =====================  ======  =======  =========  ========  ===  =================
 
 Notes
@@ -145,5 +151,6 @@ Records
   six configurations with the release bars, the own checks on four tops
   and the hand-offs.
 - `reset-entry.rst`: the handshakes at reset entry and the request
-  performed twice across a core reset, their tests, and the four tops
-  laid out and signed off again with the mend.
+  performed twice across a core reset, their tests, the four tops laid
+  out and signed off again with the mend, the sizing of release 1.1's
+  new registers, and the release run of dd67627 with the hand-offs.

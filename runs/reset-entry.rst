@@ -6,8 +6,9 @@ and in the 1 GHz grade. The mend (commit 4ba90c1) changes the RTL of
 every laid-out top, so releases 1.0, 1.1 and 1.3 were laid out again from
 it: both 850 MHz tops and both 1 GHz tops. The partitions do not change.
 This record gives the causes, the tests, the new layouts and their
-sign-off. The figures come from runs in one build tree on the layouts of
-commit 444f1dc unless a row says otherwise.
+sign-off. The layouts were first made and signed off in one build tree at
+commit 444f1dc. Release 1.1's change was made again at commit dd67627,
+whose release run from a clean checkout gives the sign-off figures.
 
 Faults and causes
 -----------------
@@ -187,12 +188,22 @@ Nets routed again (sign-off)    \-           1,565            \-              23
 Sign-off
 --------
 
-Every level was signed off with ``signoff run`` in one build tree, on the
-layouts of commit 444f1dc: the partitions with the release bars, the
-tops with ``--record``, which wrote their rows of ``runs/signoff.csv``.
-All six gave SIGNOFF PASS. The own checks ran on the four tops with the
-same layouts, each with its failure run. The table gives the tops'
-figures, sign-off's and the own checks'.
+Every level was first signed off with ``signoff run`` in one build tree,
+on the layouts of commit 444f1dc: the partitions with the release bars,
+the tops with ``--record``, which wrote their rows of
+``runs/signoff.csv``. All six gave SIGNOFF PASS, and every own check
+passed but the flat timing of release 1.1's change (see Layouts). The
+change's new layout was signed off with ``--record`` at dd67627.
+
+A clean checkout of dd67627 with an empty ``build/`` then made the
+release run. It passed ``.ci/run`` in 641 s (``CI=true``, an empty
+``HOME``) and ``make signoff SIGNOFF_FLAGS=--release`` in 9,747 s, with
+SIGNOFF PASS at all six configurations and every own check passing on
+the four tops, each failure run failing. Its final DEFs and netlists
+equal those of the build tree at every level, and so do sign-off's
+extractions but for their date lines. The partitions gave +30.0 / +9.0
+ps (``cab_part``) and +42.7 / +9.7 ps (``cab_part_1g``). The table gives
+the tops' figures from that run, sign-off's and the own checks'.
 
 .. list-table::
    :header-rows: 1
@@ -203,28 +214,28 @@ figures, sign-off's and the own checks'.
      - ``cab_top_eco``
      - ``cab_top_1g``
      - ``cab_top_1g_eco``
-   * - Sign-off, all modes
+   * - Sign-off, all modes, release bars
      - SIGNOFF PASS
-     - PASS (29 checks)
      - PASS (30 checks)
-     - PASS (30 checks)
-     - PASS (30 checks)
+     - PASS (31 checks)
+     - PASS (31 checks)
+     - PASS (31 checks)
    * - Setup, hold (sign-off)
      - not negative at SS, FF
      - +88.4 / +14.0 ps
-     - +3.6 / +14.0 ps
+     - +59.3 / +14.1 ps
      - +15.4 / +13.3 ps
      - +12.5 / +13.3 ps
    * - Flat setup, hold
      - not negative
      - +26.5 / +9.4 ps
-     - -7.2 ps (missed) / +9.4 ps
+     - +26.5 / +9.4 ps
      - +10.8 / +10.1 ps
      - +10.8 / +10.1 ps
    * - Insertion, skew (SS)
      - at most 600 ps, 100 ps
      - 472.2 ps, 92.4 ps
-     - 472.6 ps, 92.5 ps
+     - 472.5 ps, 92.5 ps
      - 463.5 ps, 80.0 ps
      - 463.5 ps, 80.0 ps
    * - Shift group edges
@@ -254,13 +265,13 @@ figures, sign-off's and the own checks'.
    * - Mean ``clk`` arrival SS, TT, FF
      - as stated for integration
      - 422.1, 321.0, 264.7 ps
-     - 423.4, 322.0, 265.4 ps
+     - 423.4, 321.9, 265.3 ps
      - 419.3, 318.4, 261.5 ps
      - 419.3, 318.3, 261.5 ps
    * - Top cells, synthesis and placed
      - ceiling 28,000 in synthesis
      - 15,188 and 22,140
-     - 16,049 and 23,177
+     - 16,049 and 23,178
      - 16,098 and 23,734
      - 16,010 and 23,734
    * - SLVT share (partition, top)
@@ -282,20 +293,20 @@ figures, sign-off's and the own checks'.
      - 99.86%, 99.65%
      - 99.86%, 99.65%
 
-Every own check passed, and each failure run failed, but
-``flat-timing`` on ``cab_top_eco``, which failed on the carry above and
-stands in ``signoff/pending``. From the runs' output::
+From the release run's output::
 
-    SIGNOFF PASS cab_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
-    fail slew/func/TT: 75.212 ps (at most 60), u_egress/count_republish$_SDFF_PP0_/CLK; 107 of 4748 pins over
+    SIGNOFF PASS cab_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cab_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cab_top_1g_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    flat timing func SS: PASS setup: worst slack 26.5 ps, total 0.0 ps (82 s)
+    flat timing func SS: RESULT PASS, summary in build/cab_top_eco/checks/flattiming/func_SS.summary (84 s)
+    check_targets: cab_top PASS shift_cycles: 374 cycles a load (370 for the longest stitched chain, 370 as described, and 4 for the masks), at most 800
+    signoff: every level and every own check on every top passed
+
+On the first change layout (444f1dc) the own flat timing had read::
+
     flat timing func SS: FAIL setup: worst slack -7.2 ps, total -10.8 ps
-    flat timing func SS: PASS setup: worst slack 26.5 ps, total 0.0 ps
-    ir_drop: func      VSS  1.397% 9.78 mV pass        0.960% 6.72 mV u_part1  pass       2.357% pass      PASS
-    check_targets: cab_top_1g PASS kept_pin_places: 0 of 283 pins elsewhere or of another size, largest departure 0.000 um
 
-The lines are, in order, the 1.1 top's sign-off, its clock slew on the
-first change layout, its flat timing, the 1.0 top's flat timing and IR
-drop, and the grade top's pin check against release 1.1's pins.
 The grade's spare checks passed (partition 13 clusters and 26.5 um2,
 top 43 clusters and 87.8 um2, every cell within 37.9 um of a cluster),
 and their failure run failed. The tap finder's failure case named the
@@ -309,26 +320,39 @@ register bridge, where links between the register port's flops and the
 core's flops went from 38 to 40 and from 27 to 33; the counts were not
 reconciled endpoint by endpoint.
 
+Hand-offs
+---------
+
+``make -j2 handoff`` in the build tree first stopped at the scan step of
+1.0 and 1.3, whose chain check of the top reads the partition's chain
+report that only ``make ci`` had written; commit 85c0521 runs the
+partition's chain check first. Each release's hand-off was then built
+by ``make handoff-<release>`` in the build tree, from the layouts that
+the release run made again, with hand-off scripts equal to those of
+dd67627 (unchanged since 85c0521). Every view was built, and every
+model agreed with flat timing within 10 ps in every mode at SS, TT and
+FF. The mean clock arrivals in their constraints equal sign-off's of
+``doc/integration.rst``.
+
+================  ============  ==================  ======================================
+Release           Build time    Models against      Largest gap
+                                flat timing
+================  ============  ==================  ======================================
+1.0               2,994 s       within 7.3 ps       ``scan_in[1]`` setup, shift, FF
+1.1               4,592 s       within 7.2 ps       ``scan_in[1]`` setup, shift, FF
+1.3 base          3,045 s       within 6.7 ps       ``scan_in[12]`` hold, shift, SS
+1.3 change        4,021 s       within 6.7 ps       ``scan_in[12]`` hold, shift, SS
+================  ============  ==================  ======================================
+
+The 1.1 and 1.3 change hand-offs ran side by side with the release run,
+which is why they took longer.
+
 Not checked
 -----------
 
-- ``make flat-timing TOP_LEVEL=cab_top_eco`` fails by 7.2 ps on the
-  ``REPUBLISHED`` counter's carry (see Layouts), and sign-off's margin
-  on that path is +3.6 ps. Release 1.1's change needs its counter's
-  cells placed closer.
-- No clean checkout went through ``make ci``, ``make signoff
-  SIGNOFF_FLAGS=--release`` and ``make handoff``. ``make -j2 handoff``
-  in this build tree first stopped at the scan step of 1.0 and 1.3,
-  whose chain check of the top reads the partition's chain report that
-  only ``make ci`` had written; commit 85c0521 runs the partition's
-  chain check first. In the run after it, ``handoff-1.0`` (2,994 s) and
-  ``handoff-1.3-base`` (3,045 s) built every view, with their models
-  within 7.3 ps and 6.7 ps of flat timing in every mode at SS, TT and
-  FF, and the mean clock arrivals in their constraints equal sign-off's
-  of ``doc/integration.rst``. The hand-offs of release 1.1 and release
-  1.3's change had not ended when this record was written. ``.ci/run``
-  passed on a clean clone of 444f1dc in 983 s, with ``CI=true`` and an
-  empty ``HOME``.
+- ``make -j2 handoff`` did not run in the clean checkout; the hand-offs
+  come from the build tree, whose layouts and extractions equal the
+  release run's.
 - Release 1.2 builds only from its release commit and keeps the faults.
 - Flat setup of the grade's top is +10.8 ps (+28.9 ps at release 1.3),
   and clock skew of the 1.0 top 92.4 ps against 100.

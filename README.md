@@ -30,38 +30,39 @@ on the new layouts. The release commits, 84eb69c (1.0), 709a5e9 (1.1),
 cde10da (1.2) and 5ab2455 (1.3), are without the mend, and release 1.2,
 which builds only from its own commit, keeps the faults.
 
-| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) | Run, layouts of |
-|---|---|---|---|---|---|---|
-| Sign-off, all modes | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | PASS (30 checks) | PASS (30 checks) | `signoff run`, 444f1dc |
-| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +3.6 / +14.0 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps | `signoff run`, 444f1dc |
-| Flat setup, hold | not negative | +26.5 / +9.4 ps | -7.2 ps (missed) / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps | `make flat-timing`, 444f1dc |
-| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.6 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps | `make flat-timing`, 444f1dc |
-| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | `make flat-timing`, 444f1dc |
-| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) | `make ir-drop`, 444f1dc |
-| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% | `make ir-drop`, 444f1dc |
-| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% | `signoff run`, 444f1dc |
-| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 322.0, 265.4 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps | `signoff run`, 444f1dc |
-| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,177 | 16,098 and 23,734 | 16,010 and 23,734 | `signoff run`, 444f1dc |
-| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% | `make check-targets`, 444f1dc |
-| Shift length, scan shift | at most 800 cycles, every chain whole | 358 + 4; 64 chains, 80 loads | 370 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads | 365 + 4; 64 chains, 80 loads | `make check-targets`, `make shift-sim`, 444f1dc |
-| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% | `signoff run`, 444f1dc |
+| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) |
+|---|---|---|---|---|---|
+| Sign-off, all modes, release bars | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (31 checks) | PASS (31 checks) |
+| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +59.3 / +14.1 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps |
+| Flat setup, hold | not negative | +26.5 / +9.4 ps | +26.5 / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps |
+| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.5 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps |
+| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) |
+| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) |
+| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% |
+| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% |
+| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 321.9, 265.3 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps |
+| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,178 | 16,098 and 23,734 | 16,010 and 23,734 |
+| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% |
+| Shift length | at most 800 cycles | 358 + 4 | 370 + 4 | 365 + 4 | 365 + 4 |
+| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% |
+| Top bench at 0.95 to 1.176 ns, seeds 1 to 3 | every run passes | 180 of 180 | 180 of 180 | 180 of 180 | 180 of 180 |
+| Hand-off models against flat timing | within 10 ps | within 7.3 ps | within 7.2 ps | within 6.7 ps | within 6.7 ps |
 
-Every figure of this table comes from one build tree on the layouts of
-commit 444f1dc, from `signoff run` of each level, with SIGNOFF PASS at all
-six (with `--record` at the tops and the release bars at the partitions),
-and the own checks on the four tops with their failure runs, recorded in
-[runs/reset-entry.rst](runs/reset-entry.rst). Every own check passed but
-the flat timing of release 1.1's top, which misses setup by 7.2 ps on the
-new counter's carry chain, where sign-off reads +3.6 ps. The record lists
-it with the three runs that did not recover it, and it stands in
-`signoff/pending`, so the release bars stay closed. The partitions are the
-released ones and gave their release figures again. No clean checkout of
-the mended tree has yet been through `make signoff` with the release bars
-and `make handoff`. In the same build tree the hand-offs of releases 1.0
-and 1.3's base were built, with models within 7.3 and 6.7 ps of flat
-timing, and those of release 1.1 and 1.3's change were not finished. The
-tables of the release sections below give each release run's figures at
-its release commit.
+Every figure of this table but the last two rows comes from the release
+run of commit dd67627, recorded in
+[runs/reset-entry.rst](runs/reset-entry.rst). A clean checkout with an
+empty `build/` passed `.ci/run` (641 s) and `make signoff
+SIGNOFF_FLAGS=--release` (9,747 s), with SIGNOFF PASS at all six
+configurations and every own check passing on the four tops, each
+failure run failing. The partitions are the released ones and gave
+their release figures again (`cab_part` +30.0 / +9.0 ps, `cab_part_1g`
++42.7 / +9.7 ps). The benches ran from the sources of dd67627
+([runs/bench-clock-periods.rst](runs/bench-clock-periods.rst)). The
+hand-offs were built by `make handoff-<release>` in a build tree whose
+final DEFs, netlists and sign-off extractions equal the release run's,
+and their constraints carry sign-off's clock arrivals. The tables of
+the release sections below give each release run's figures at its
+release commit.
 
 ## Release 1.0
 
@@ -304,8 +305,9 @@ function checks run beside the layout steps. On 15 cores it took 8.2
 minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
 18.4 minutes with the grade's steps on a clean clone of 96bf3bb, 7.5
 minutes with release 1.3's steps and the parallel parts on a clean clone
-of 124960c, 7.9 minutes in the release 1.3 run, and 16.4 minutes on a
-clean clone of 444f1dc while two sign-off chains shared the machine.
+of 124960c, 7.9 minutes in the release 1.3 run, 16.4 minutes on a
+clean clone of 444f1dc while two sign-off chains shared the machine, and
+10.7 minutes in the release run of dd67627.
 
     make signoff
 
@@ -327,8 +329,9 @@ keeps. In the release 1.0 run it took 50 minutes, in the release 1.1 run
 minutes. With the two chains and release 1.3's change it took 179
 minutes on a clean clone of 88d97af (the last sign-off after 70
 minutes), with at most 34.8 GB in use on the machine, and 175 minutes in
-the release 1.3 run (the last sign-off after 58 minutes); a top's
-sign-off took up to 9.6 GB in its largest process.
+the release 1.3 run (the last sign-off after 58 minutes), and 162
+minutes in the release run of dd67627 while two hand-offs shared the
+machine; a top's sign-off took up to 9.6 GB in its largest process.
 `make help` lists the stage targets (`synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `finish-` for each level). Every stage saves its database
 under `build/<level>/` and reruns only when the content of its inputs
