@@ -179,30 +179,28 @@ proc report_eco_paths {stage} {
   close $report
 }
 
-# Let the setup repair give the new registers a stronger scan flop while the
-# released registers keep theirs: mark the released ones untouchable and
-# free the scan flops from the repair's exclusions. The new counter's bits
-# drive up to seven gates of its carry, where the weakest flop's output
-# edge took 175 ps. Hold repair runs after the second call, so that it may
-# pad the nets of released registers.
-proc hold_released_registers {block released} {
-  global eco_register_masters eco_held_registers
-  set eco_held_registers {}
+# Let the setup repair size the new registers only: mark the released ones
+# untouchable and free the scan flops from the repair's exclusions. The new
+# counter's bits drive up to seven gates of its carry, where the weakest
+# flop's output edge took 175 ps. Hold repair runs after the registers are
+# freed again, so that it may pad their nets.
+proc lock_released_registers {block released} {
+  global eco_register_masters
+  set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]] && [[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
-      lappend eco_held_registers $inst
+      lappend locked $inst
     }
   }
   unset_dont_use $eco_register_masters
-  return [llength $eco_held_registers]
+  return $locked
 }
 
-proc free_released_registers {} {
-  global eco_register_masters eco_held_registers
+proc unlock_released_registers {locked} {
+  global eco_register_masters
   set_dont_use $eco_register_masters
-  foreach inst $eco_held_registers {
+  foreach inst $locked {
     $inst setDoNotTouch 0
   }
-  set eco_held_registers {}
 }
