@@ -345,7 +345,12 @@ Release           Build time    Models against      Largest gap
 ================  ============  ==================  ======================================
 
 The 1.1 and 1.3 change hand-offs ran side by side with the release run,
-which is why they took longer.
+which is why they took longer. Their manifests name the commit of the
+tree when they were written: 76c9d1f for 1.0 and 1.3's base, 19e09a7 for
+1.3's change and 5fc0e89 for 1.1, marked as changed because a picture of
+the documents was not yet committed. No hand-off input differs between
+those commits and dd67627 but the change's stage scripts, which 1.1 was
+built with.
 
 Not checked
 -----------

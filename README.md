@@ -30,39 +30,42 @@ on the new layouts. The release commits, 84eb69c (1.0), 709a5e9 (1.1),
 cde10da (1.2) and 5ab2455 (1.3), are without the mend, and release 1.2,
 which builds only from its own commit, keeps the faults.
 
-| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) |
-|---|---|---|---|---|---|
-| Sign-off, all modes, release bars | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (31 checks) | PASS (31 checks) |
-| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +59.3 / +14.1 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps |
-| Flat setup, hold | not negative | +26.5 / +9.4 ps | +26.5 / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps |
-| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.5 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps |
-| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) |
-| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) |
-| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% |
-| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% |
-| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 321.9, 265.3 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps |
-| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,178 | 16,098 and 23,734 | 16,010 and 23,734 |
-| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% |
-| Shift length | at most 800 cycles | 358 + 4 | 370 + 4 | 365 + 4 | 365 + 4 |
-| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% |
-| Top bench at 0.95 to 1.176 ns, seeds 1 to 3 | every run passes | 180 of 180 | 180 of 180 | 180 of 180 | 180 of 180 |
-| Hand-off models against flat timing | within 10 ps | within 7.3 ps | within 7.2 ps | within 6.7 ps | within 6.7 ps |
+| Figure | Limit | `cab_top` (1.0) | `cab_top_eco` (1.1) | `cab_top_1g` (1.3 base) | `cab_top_1g_eco` (1.3) | Run, commit |
+|---|---|---|---|---|---|---|
+| Sign-off, all modes, release bars | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (31 checks) | PASS (31 checks) | `make signoff SIGNOFF_FLAGS=--release`, release run, dd67627 |
+| Setup, hold (sign-off) | not negative at SS, FF | +88.4 / +14.0 ps | +59.3 / +14.1 ps | +15.4 / +13.3 ps | +12.5 / +13.3 ps | sign-off, release run, dd67627 |
+| Flat setup, hold | not negative | +26.5 / +9.4 ps | +26.5 / +9.4 ps | +10.8 / +10.1 ps | +10.8 / +10.1 ps | `make flat-timing`, release run, dd67627 |
+| Insertion, skew (SS) | at most 600 ps, 100 ps | 472.2 ps, 92.4 ps | 472.5 ps, 92.5 ps | 463.5 ps, 80.0 ps | 463.5 ps, 80.0 ps | `make flat-timing`, release run, dd67627 |
+| Shift group edges | within 150 ps | 91.8 ps (SS), 52.2 ps (FF) | 91.8 ps (SS), 52.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | 65.5 ps (SS), 44.2 ps (FF) | `make flat-timing`, release run, dd67627 |
+| IR drop, functional at 1.25x | 3% per rail (2% top, 1% partition) | 2.357% (1.397% + 0.960%, VSS) | 2.360% (1.400% + 0.960%, VSS) | 2.076% (1.589% + 0.487%, VSS) | 2.076% (1.589% + 0.487%, VSS) | `make ir-drop`, release run, dd67627 |
+| IR drop, each shift group | 3% per rail | at most 1.83% | at most 1.83% | at most 1.68% | at most 1.68% | `make ir-drop`, release run, dd67627 |
+| IR drop at 1.0x (sign-off) | 1.6% top | 0.95% | 0.95% | 1.12% | 1.12% | sign-off, release run, dd67627 |
+| Mean `clk` arrival SS, TT, FF | as stated for integration | 422.1, 321.0, 264.7 ps | 423.4, 321.9, 265.3 ps | 419.3, 318.4, 261.5 ps | 419.3, 318.3, 261.5 ps | sign-off, release run, dd67627 |
+| Top cells, synthesis and placed | ceiling 28,000 in synthesis | 15,188 and 22,140 | 16,049 and 23,178 | 16,098 and 23,734 | 16,010 and 23,734 | sign-off, release run, dd67627 |
+| SLVT share (partition, top) | at most 25% | 1.9%, 0.0% | 1.9%, 0.0% | 7.1%, 6.4% | 7.1%, 6.4% | `make check-targets`, release run, dd67627 |
+| Shift length | at most 800 cycles | 358 + 4 | 370 + 4 | 365 + 4 | 365 + 4 | `make check-targets`, release run, dd67627 |
+| Lines, branches covered | 90% | 99.85%, 99.61% | 99.86%, 99.65% | 99.86%, 99.65% | 99.86%, 99.65% | sign-off, release run, dd67627 |
+| Top bench at 0.95 to 1.176 ns, seeds 1 to 3 | every run passes | 180 of 180 | 180 of 180 | 180 of 180 | 180 of 180 | bench sweep, sources of dd67627 |
+| Hand-off models against flat timing | within 10 ps | within 7.3 ps | within 7.2 ps | within 6.7 ps | within 6.7 ps | `make handoff-<release>`, manifests of 76c9d1f (1.0, 1.3 base), 19e09a7 (1.3 change), 5fc0e89 (1.1) |
 
-Every figure of this table but the last two rows comes from the release
-run of commit dd67627, recorded in
+The release run of commit dd67627 is recorded in
 [runs/reset-entry.rst](runs/reset-entry.rst). A clean checkout with an
 empty `build/` passed `.ci/run` (641 s) and `make signoff
 SIGNOFF_FLAGS=--release` (9,747 s), with SIGNOFF PASS at all six
 configurations and every own check passing on the four tops, each
 failure run failing. The partitions are the released ones and gave
 their release figures again (`cab_part` +30.0 / +9.0 ps, `cab_part_1g`
-+42.7 / +9.7 ps). The benches ran from the sources of dd67627
-([runs/bench-clock-periods.rst](runs/bench-clock-periods.rst)). The
-hand-offs were built by `make handoff-<release>` in a build tree whose
-final DEFs, netlists and sign-off extractions equal the release run's,
-and their constraints carry sign-off's clock arrivals. The tables of
-the release sections below give each release run's figures at its
-release commit.
++42.7 / +9.7 ps). The bench sweep is recorded in
+[runs/bench-clock-periods.rst](runs/bench-clock-periods.rst). The
+hand-offs were built in a build tree whose final DEFs, netlists and
+sign-off extractions equal the release run's, and their constraints
+carry sign-off's clock arrivals. `signoff/pending` is empty, so every
+release bar is closed for releases 1.0, 1.1 and 1.3. Open: `make
+handoff` has not run in a clean checkout of the mended tree; release
+1.2 keeps the faults; the grade's flat setup (+10.8 ps) and the 1.0
+top's skew (92.4 ps against 100) have little margin. The tables of the
+release sections below give each release run's figures at its release
+commit.
 
 ## Release 1.0
 
