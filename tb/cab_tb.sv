@@ -715,6 +715,14 @@ module cab_tb;
     end
   end
 
+  // Check reg_rdata 0 over the same edges, since it reads 0 from edge 3 of rrst_n
+  // like reg_ack falls (specification, section Resets)
+  always @(negedge rclk) begin
+    if (port_edges_low >= 3 && port_edges_high <= 2 && reg_rdata !== '0) begin
+      fail($sformatf("reg_rdata 0x%08x during register port reset", reg_rdata));
+    end
+  end
+
   // Wait for the end of clearing after a core reset
   task automatic wait_core_ready();
     int waited;
