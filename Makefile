@@ -35,7 +35,7 @@ help:
 	@echo "Targets: synth-<level> floorplan-<level> place-<level> views-cab_part cts-<level> route-<level> finish-<level>"
 	@echo "         equivalence-<level> equivalence-layout-<level> check-floorplan-<level> check-scan-<level>"
 	@echo "         check-floorplan-fault check-scan-fault"
-	@echo "         bench unit unit-faults xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault"
+	@echo "         bench bench-faults unit unit-faults xsim xsim-faults shift-sim shift-sim-fault shift-sim-hold-fault"
 	@echo "         flat-timing flat-timing-fault ir-drop ir-drop-fault check-targets check-targets-fault"
 	@echo "         scan-doc signoff handoff (handoff-1.0 handoff-1.1 handoff-1.3 handoff-1.3-base handoff-1.3-change) ci"
 	@echo "         (levels: cab_part cab_top)"
@@ -224,6 +224,56 @@ bench: $(TOP_SOURCES_READY)
 	  echo "bench: $$name passed"; \
 	done
 
+# Show that the bench fails on broken copies of the top's RTL
+# Each fault is a sed script in tests/cases that changes one line of one
+# source file. The bench is built with the changed copy in place of that
+# file and runs the design file's lines that start with the fault's test.
+# A run counts only when it ends in BENCH FAIL and its log holds the
+# message of the check that the fault breaks, since a crash, a time-out or
+# another check's message shows nothing about that check.
+BENCH_FAULTS = cab_reg_port_rdata_and
+BENCH_FAULT_FILE_cab_reg_port_rdata_and = rtl/top/cab_reg_port.sv
+BENCH_FAULT_TEST_cab_reg_port_rdata_and = resets
+BENCH_FAULT_MESSAGE_cab_reg_port_rdata_and = reg_rdata 0x[0-9a-f]{8} during register port reset
+BENCH_FAULT_TIMEOUT = 600
+
+# Arguments: fault, build folder
+define bench_fault_run
+	@mkdir -p $2
+	@original=$(TOP_SOURCE)$(BENCH_FAULT_FILE_$1); changed=$2/$(notdir $(BENCH_FAULT_FILE_$1)); \
+	  test -f $$original || { echo "bench: $$original is missing"; exit 1; }; \
+	  sed -f tests/cases/$1.sed $$original > $$changed; \
+	  lines=$$(diff $$original $$changed | grep -c '^>'); \
+	  if [ "$$lines" != 1 ]; then echo "bench: tests/cases/$1.sed changes $$lines lines of $$original, not one"; exit 1; fi; \
+	  echo "bench: build with $$changed in place of $$original"
+	@$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  --Mdir $2/obj $(BENCH_INCLUDES) \
+	  $(filter-out $(TOP_SOURCE)$(BENCH_FAULT_FILE_$1),$(wildcard $(BENCH_SOURCES))) $2/$(notdir $(BENCH_FAULT_FILE_$1)) \
+	  -v $(BENCH_CELL_MODELS) -o bench > $2/build.log 2>&1 || { tail -40 $2/build.log; exit 1; }
+	@runs=$$(jq -r '.bench.plusargs[] | select(test("^[+]test=$(BENCH_FAULT_TEST_$1)([, ]|$$)"))' $(DESIGN_JSON)); \
+	  if [ -z "$$runs" ]; then echo "bench: no line of $(DESIGN_JSON) runs the test $(BENCH_FAULT_TEST_$1)"; exit 1; fi; \
+	  echo "$$runs" | while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); log=$2/$$name.log; \
+	    echo "bench: run $$name with $1"; \
+	    timeout $(BENCH_FAULT_TIMEOUT) $2/obj/bench $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 124 ] || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH FAIL" ] || \
+	       ! grep -q -E "$(BENCH_FAULT_MESSAGE_$1)" $$log; then \
+	      echo "bench: $$name did not fail on $1 with its check's message (status $$status, log $$log)"; \
+	      tail -5 $$log; exit 1; \
+	    fi; \
+	    echo "bench: $$name failed on $1 as it must: $$(grep -c -E "$(BENCH_FAULT_MESSAGE_$1)" $$log) reports"; \
+	  done
+
+endef
+
+bench-faults: $(TOP_SOURCES_READY)
+	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) is missing"; exit 1; }
+	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault_run,$(fault),$(BENCH_DIR)/faults/$(fault)))
+	@echo "bench: every broken copy failed its test"
+
+.PHONY: bench-faults
+
 # Unit benches of the scan control
 include tb/unit/unit.mk
 include tb/xsim/xsim.mk
@@ -322,16 +372,18 @@ signoff:
 # Three parts run side by side once the patched sources exist. The first
 # two run sign-off's function checks on every configuration: both levels
 # and release 1.1's change on its patched sources, and both levels of the
-# 1 GHz grade and release 1.3's change. The third runs the unit benches and
-# their failure checks, the partition through placement with its floorplan
-# and chain checks, equivalence of its stitched netlist, the top through
-# placement with the same checks and their failure runs, the four-state
-# reset check of both placed netlists with its failure runs, sign-off's
-# early checks of both placed levels, equivalence of release 1.1's changed
-# netlist with its patched RTL, and for the 1 GHz grade its partition
-# through placement with the same checks, the spare check and its failure
-# run, and sign-off's early checks. The top is placed and judged with the
-# partition's views from its placement.
+# 1 GHz grade and release 1.3's change, each with the failure runs of the
+# top benches of its tops. The third runs the top bench's failure runs on
+# the 850 MHz top, the unit benches and their failure checks, the
+# partition through placement with its floorplan and chain checks,
+# equivalence of its stitched netlist, the top through placement with the
+# same checks and their failure runs, the four-state reset check of both
+# placed netlists with its failure runs, sign-off's early checks of both
+# placed levels, equivalence of release 1.1's changed netlist with its
+# patched RTL, and for the 1 GHz grade its partition through placement
+# with the same checks, the spare check and its failure run, and
+# sign-off's early checks. The top is placed and judged with the partition's
+# views from its placement.
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
@@ -351,13 +403,17 @@ ci-function-850:
 	$(SIGNOFF) run signoff/cab_part.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part-function
 	$(SIGNOFF) run signoff/cab_top_eco.toml --only $(CI_FUNCTION_CHECKS) $(ECO_SIGNOFF_VARS) \
 	  --out $(CI_OUT)/cab_top_eco-function
+	$(CI_MAKE) TOP_LEVEL=cab_top_eco bench-faults
 
 ci-function-1g:
 	$(SIGNOFF) run signoff/cab_part_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_part_1g-function
 	$(SIGNOFF) run signoff/cab_top_1g.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g-function
 	$(SIGNOFF) run signoff/cab_top_1g_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/cab_top_1g_eco-function
+	$(CI_MAKE) TOP_LEVEL=cab_top_1g bench-faults
+	$(CI_MAKE) TOP_LEVEL=cab_top_1g_eco bench-faults
 
 ci-layout:
+	$(CI_MAKE) bench-faults
 	$(CI_MAKE) unit unit-faults
 	$(CI_MAKE) PARTITION_VIEW_STAGE=place place-cab_part views-cab_part check-floorplan-cab_part check-scan-cab_part
 	$(CI_MAKE) equivalence-layout-cab_part
