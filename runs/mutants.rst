@@ -57,6 +57,41 @@ the partition bench. The ``res_offset`` survivor above then stands again
 ``res_offset``), beside the two below it, and the partition keeps 18 of 20
 control mutants against the bar of 14.
 
+Named faults
+------------
+
+Faults named outside the draw are kept in ``tests/cases`` as sed scripts
+that change one line of the RTL. ``make bench-faults`` builds the top
+bench with the changed copy and runs the design file's line of the
+fault's test, which must end in BENCH FAIL with the message of the check
+that the fault breaks. CI runs it on all four tops.
+
+``cab_reg_port_rdata_and``: the port's read data clears on
+``rrst & rrst_early`` in place of ``rrst | rrst_early``
+(``rtl/top/cab_reg_port.sv``). It leaves the last read value, or a read
+answered at edge 3, on ``reg_rdata`` for one cycle after the port's
+internal reset rises, while ``reg_ack`` is already low, against the
+specification's section Resets. The bench holds ``reg_rdata`` at 0 from
+edge 3 of a port reset until the second edge after it ends, over the same
+edges as its ``reg_ack`` check.
+
+================  ===========================  ======================================
+Top               Reports in the resets line   Run, commit
+================  ===========================  ======================================
+cab_top           3                            ``make bench-faults``, b379c1e
+cab_top_eco       6                            same, ``TOP_LEVEL=cab_top_eco``
+cab_top_1g        6                            same, ``TOP_LEVEL=cab_top_1g``
+cab_top_1g_eco    6                            same, ``TOP_LEVEL=cab_top_1g_eco``
+================  ===========================  ======================================
+
+All 12 bench lines of each top were also run with the fault, on the
+sources of b9c492c. The resets and sweep lines fail on every top (26
+reports in sweep), and so does the regs line of release 1.3's change,
+which resets the port right after reading ``REFUSAL_CAUSE``. The other
+lines pass: none of their port resets meets a nonzero ``reg_rdata`` or a
+read answered at edge 3. Without the fault every line of every top
+passes.
+
 Not checked
 -----------
 

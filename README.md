@@ -288,29 +288,32 @@ The test command is:
 
 It runs sign-off's function checks (lock, design, testbench, coverage and
 mutants) at both levels and the unit benches of the scan clock control and
-compactor with their failure checks. It then places the partition, writes
-its views from that placement and places the top with them. Both placed
-levels are held to their floorplan and scan-chain checks (outline,
-utilization, pin sides and clock pins, channel width, macro orientation,
-keep-outs, routing layers and chains). On the top, each of these checks
-must also fail on a test case in `tests/cases` that breaks one rule. The
-equivalence checker proves the partition's stitched netlist equal to its
-RTL, the four-state reset check runs on both placed netlists with its
-failure runs, and sign-off's early checks run on both placed layouts, the
-top's with the partition's views from the same placement. For release
-1.1 it also runs the function checks of `signoff/cab_top_eco.toml` on
-the patched sources and proves the patched synthesis equal to the
-patched RTL. For the 1 GHz grade it runs the function checks of both
-grade configurations and of release 1.3's change at 1.0 ns, and places
-the grade's partition with the same floorplan and chain checks, the spare
+compactor with their failure checks. On each of the four tops the top
+bench runs again on a one-line fault of the RTL from `tests/cases` and
+must fail with the message of the check that the fault breaks
+(`make bench-faults`; [runs/mutants.rst](runs/mutants.rst)). It then places the
+partition, writes its views from that placement and places the top with
+them. Both placed levels are held to their floorplan and scan-chain checks
+(outline, utilization, pin sides and clock pins, channel width, macro
+orientation, keep-outs, routing layers and chains). On the top, each of
+these checks must also fail on a test case in `tests/cases` that breaks
+one rule. The equivalence checker proves the partition's stitched netlist
+equal to its RTL, the four-state reset check runs on both placed netlists
+with its failure runs, and sign-off's early checks run on both placed
+layouts, the top's with the partition's views from the same placement. For
+release 1.1 it also runs the function checks of `signoff/cab_top_eco.toml`
+on the patched sources and proves the patched synthesis equal to the
+patched RTL. For the 1 GHz grade it runs the function checks of both grade
+configurations and of release 1.3's change at 1.0 ns, and places the
+grade's partition with the same floorplan and chain checks, the spare
 cluster check and its failure run, and sign-off's early checks. The
 function checks run beside the layout steps. On 15 cores it took 8.2
 minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
 18.4 minutes with the grade's steps on a clean clone of 96bf3bb, 7.5
 minutes with release 1.3's steps and the parallel parts on a clean clone
-of 124960c, 7.9 minutes in the release 1.3 run, 16.4 minutes on a
-clean clone of 444f1dc while two sign-off chains shared the machine, and
-10.7 minutes in the release run of dd67627.
+of 124960c, 7.9 minutes in the release 1.3 run, 16.4 minutes on a clean
+clone of 444f1dc while two sign-off chains shared the machine, and 10.7
+minutes in the release run of dd67627.
 
     make signoff
 
