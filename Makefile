@@ -230,7 +230,10 @@ bench: $(TOP_SOURCES_READY)
 # file and runs the design file's lines that start with the fault's test.
 # A run counts only when it ends in BENCH FAIL and its log holds the
 # message of the check that the fault breaks, since a crash, a time-out or
-# another check's message shows nothing about that check.
+# another check's message shows nothing about that check. The broken copy's
+# bench is compiled without C++ optimization: the changed tops' bench then
+# builds in about 80 s and its resets line runs in under a minute, where
+# the default took up to 24 minutes to build.
 BENCH_FAULTS = cab_reg_port_rdata_and
 BENCH_FAULT_FILE_cab_reg_port_rdata_and = rtl/top/cab_reg_port.sv
 BENCH_FAULT_TEST_cab_reg_port_rdata_and = resets
@@ -249,7 +252,7 @@ define bench_fault_run
 	@$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
 	  --Mdir $2/obj $(BENCH_INCLUDES) \
 	  $(filter-out $(TOP_SOURCE)$(BENCH_FAULT_FILE_$1),$(wildcard $(BENCH_SOURCES))) $2/$(notdir $(BENCH_FAULT_FILE_$1)) \
-	  -v $(BENCH_CELL_MODELS) -o bench > $2/build.log 2>&1 || { tail -40 $2/build.log; exit 1; }
+	  -v $(BENCH_CELL_MODELS) -MAKEFLAGS "OPT_FAST=-O0" -o bench > $2/build.log 2>&1 || { tail -40 $2/build.log; exit 1; }
 	@runs=$$(jq -r '.bench.plusargs[] | select(test("^[+]test=$(BENCH_FAULT_TEST_$1)([, ]|$$)"))' $(DESIGN_JSON)); \
 	  if [ -z "$$runs" ]; then echo "bench: no line of $(DESIGN_JSON) runs the test $(BENCH_FAULT_TEST_$1)"; exit 1; fi; \
 	  echo "$$runs" | while read -r plusargs; do \
