@@ -78,7 +78,7 @@ edges as its ``reg_ack`` check.
 ================  ===========================  ======================================
 Top               Reports in the resets line   Run, commit
 ================  ===========================  ======================================
-cab_top           3                            ``make bench-faults``, b379c1e
+cab_top           3                            ``make bench-faults``, f6408b1
 cab_top_eco       6                            same, ``TOP_LEVEL=cab_top_eco``
 cab_top_1g        6                            same, ``TOP_LEVEL=cab_top_1g``
 cab_top_1g_eco    6                            same, ``TOP_LEVEL=cab_top_1g_eco``

@@ -312,8 +312,9 @@ minutes in the release 1.0 run and 9.9 minutes in the release 1.1 run,
 18.4 minutes with the grade's steps on a clean clone of 96bf3bb, 7.5
 minutes with release 1.3's steps and the parallel parts on a clean clone
 of 124960c, 7.9 minutes in the release 1.3 run, 16.4 minutes on a clean
-clone of 444f1dc while two sign-off chains shared the machine, and 10.7
-minutes in the release run of dd67627.
+clone of 444f1dc while two sign-off chains shared the machine, 10.7
+minutes in the release run of dd67627, and 15.4 minutes on a clean clone
+of f6408b1 with the bench's failure runs on the four tops.
 
     make signoff
 
