@@ -205,12 +205,19 @@ BENCH_INCLUDES = $(addprefix -I,$(call bench_query,.inc[]) $(call bench_query,.b
 BENCH_PERIOD = $(call bench_query,.clocks[0].period_ns)
 BENCH_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# Build the bench
+# Arguments: sources, build folder, further Verilator options
+define bench_build
+	@mkdir -p $2
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  --Mdir $2/obj $(BENCH_INCLUDES) $1 -v $(BENCH_CELL_MODELS) \
+	  $3 -o bench > $2/build.log 2>&1 || { tail -40 $2/build.log; exit 1; }
+
+endef
+
 bench: $(TOP_SOURCES_READY)
 	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) is missing"; exit 1; }
-	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
-	  --Mdir $(BENCH_DIR)/obj $(BENCH_INCLUDES) $(BENCH_SOURCES) -v $(BENCH_CELL_MODELS) \
-	  -o bench > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	$(call bench_build,$(BENCH_SOURCES),$(BENCH_DIR),)
 	@jq -r '.bench.plusargs[]' $(DESIGN_JSON) | while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  echo "bench: run $$name"; \
@@ -249,10 +256,8 @@ define bench_fault_run
 	  lines=$$(diff $$original $$changed | grep -c '^>'); \
 	  if [ "$$lines" != 1 ]; then echo "bench: tests/cases/$1.sed changes $$lines lines of $$original, not one"; exit 1; fi; \
 	  echo "bench: build with $$changed in place of $$original"
-	@$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
-	  --Mdir $2/obj $(BENCH_INCLUDES) \
-	  $(filter-out $(TOP_SOURCE)$(BENCH_FAULT_FILE_$1),$(wildcard $(BENCH_SOURCES))) $2/$(notdir $(BENCH_FAULT_FILE_$1)) \
-	  -v $(BENCH_CELL_MODELS) -MAKEFLAGS "OPT_FAST=-O0" -o bench > $2/build.log 2>&1 || { tail -40 $2/build.log; exit 1; }
+	$(call bench_build,$(filter-out $(TOP_SOURCE)$(BENCH_FAULT_FILE_$1),$(wildcard $(BENCH_SOURCES))) \
+	  $2/$(notdir $(BENCH_FAULT_FILE_$1)),$2,-MAKEFLAGS "OPT_FAST=-O0")
 	@runs=$$(jq -r '.bench.plusargs[] | select(test("^[+]test=$(BENCH_FAULT_TEST_$1)([, ]|$$)"))' $(DESIGN_JSON)); \
 	  if [ -z "$$runs" ]; then echo "bench: no line of $(DESIGN_JSON) runs the test $(BENCH_FAULT_TEST_$1)"; exit 1; fi; \
 	  echo "$$runs" | while read -r plusargs; do \

@@ -708,18 +708,16 @@ module cab_tb;
     end
   end
 
-  // Check reg_ack low from the third edge of a port reset until it has passed the synchronizer
+  // Check reg_ack low and reg_rdata 0 from the third edge of a port reset until it has
+  // passed the synchronizer (specification, section Resets)
   always @(negedge rclk) begin
-    if (port_edges_low >= 3 && port_edges_high <= 2 && reg_ack === 1'b1) begin
-      fail("reg_ack high during register port reset");
-    end
-  end
-
-  // Check reg_rdata 0 over the same edges, since it reads 0 from edge 3 of rrst_n
-  // like reg_ack falls (specification, section Resets)
-  always @(negedge rclk) begin
-    if (port_edges_low >= 3 && port_edges_high <= 2 && reg_rdata !== '0) begin
-      fail($sformatf("reg_rdata 0x%08x during register port reset", reg_rdata));
+    if (port_edges_low >= 3 && port_edges_high <= 2) begin
+      if (reg_ack === 1'b1) begin
+        fail("reg_ack high during register port reset");
+      end
+      if (reg_rdata !== '0) begin
+        fail($sformatf("reg_rdata 0x%08x during register port reset", reg_rdata));
+      end
     end
   end
 
